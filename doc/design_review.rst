@@ -1,0 +1,163 @@
+Siaya-ZRR design review record
+==============================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it, and a second review of the plan added six more cases. Each
+row gives the failing case, its severity, the fix or the reason for none, and
+the test or run that covers it. Bench runs are named by their ``+test``
+value. Rows 1 to 12 are the first review, rows 13 to 18 the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Head at slot 2 with 62 ranges, then two appends wrap into leaf 0,
+       whose separator becomes the newest end. A read stopping at leaf 0 and
+       reading leaves 0 to 3 misses the address of an old block. Any zone
+       with more than ``64 - (head mod 4)`` ranges fails.
+     - serious
+     - The search starts at the leaf after the head leaf and tests the head
+       leaf last. Leaves ``j-1`` to ``j+2`` are read, and ranges are compared
+       in ring order from the head.
+     - bench ``ring`` (64 one-block ranges, head at each slot, reads at every
+       offset); Murphi pipeline model
+   * - 2
+     - A release step learned the head range's end only at C5. A read one
+       cycle later used the old release pointer, escaped the fence and could
+       read a returned stripe, and the late pointer write lost an append's
+       count update.
+     - serious
+     - Release is a probe that changes nothing and a commit that updates the
+       pointer word at C4 with forwarding, relative to the forwarded word.
+       The fence counts hit blocks of reads accepted before the commit.
+     - bench ``release`` (reads in each of the 8 cycles after a release,
+       stream stalled); Murphi message model
+   * - 3
+     - A range ending at offset 65535 has end 65536 in 16 bits, which wraps
+       to 0, and a 16-bit write pointer wraps.
+     - serious
+     - Inclusive 16-bit range ends compared with ``>=``, 17-bit pointers.
+     - bench ``limits`` (fill to 65535, read the last blocks, one append past
+       the end)
+   * - 4
+     - A synchronizer on the fabric reset lost the first address phase;
+       HREADYOUT low in reset; a status read during a core reset waited for a
+       handshake that never answered.
+     - serious
+     - ``ahb_hresetn`` used directly, HREADYOUT high in reset, core reset
+       state synchronized to the fabric side, status reads during a core
+       reset complete at once, configuration reloaded after a core reset.
+     - bench ``reset_core``, ``reset_fabric``
+   * - 5
+     - Random or all-ones power-up contents made pointer words read as full
+       and stripe records as done.
+     - serious
+     - Valid flags in flip-flops for each zone and stripe tag, cleared by
+       reset.
+     - bench ``reset_min`` and ``reset_ones`` from random and all-ones
+       memories; gate simulation of the sign-off
+   * - 6
+     - A refused append's blocks were counted in the done event but never
+       inserted, so its stripe was never returned.
+     - serious
+     - Blocks are counted as appends insert them; ``sb_done`` carries only the
+       tag; a done stripe with nothing inserted is returned at once.
+     - bench ``release``; Murphi message model
+   * - 7
+     - Gating every group of eight bits gave some 200 gated subtrees, whose
+       branches differed by 32 to 118 ps against 80 ps of skew.
+     - serious
+     - Gates only on groups of 32 bits or more, one gate size, free branches
+       balanced with buffers.
+     - own skew and insertion script after clock tree synthesis (not run
+       yet: the flow stops at placement)
+   * - 8
+     - About 1,200 nets of pipeline 1's outer bank columns crossed the inner
+       pair on M6, against about 1,190 usable tracks.
+     - serious
+     - Bank-side logic in the channels beside the banks, narrow operands out
+       and one address bus of about 200 bits a wall back.
+     - placement congestion map of the first placed run
+   * - 9
+     - The cell estimate was low, so the first outline sat at 54%.
+     - minor
+     - Estimates raised; the floorplan computes the outline from the
+       synthesized area.
+     - cell counts at synthesis and after placement in the runs table
+   * - 10
+     - Two channels facing a core edge or the notch were 12 um against the
+       plan's own 14 um rule.
+     - minor
+     - Those channels are 14 um.
+     - CI floorplan check
+   * - 11
+     - The root's data pins sit at the M4 pitch, so an origin off the M4 track
+       grid leaves no pin on a track.
+     - minor
+     - Macro origins placed so that M4 pins lie on M4 tracks.
+     - CI floorplan check
+   * - 12
+     - M8 straps reach M6 only through M7, and default via arrays would put
+       power on reserved M7 tracks.
+     - minor
+     - M8 over M6 at a common pitch, single-track V6 and V7 stacks on free M7
+       tracks only.
+     - DFM rule report on the routed block (not run yet)
+   * - 13
+     - After 64 appends of 25 blocks, full release and a zone reset, one
+       append of 255 blocks writes separator 254 in leaf 0. A read of offset
+       210 stops at leaf 2 on a stale separator and matches a stale end, so
+       it returns another block's data with a valid CRC.
+     - serious
+     - The lookup masks every leaf and range outside the live ring, so stale
+       separators and ends never match.
+     - bench ``release`` (this exact case)
+   * - 14
+     - The single-port stripe table needs two port cycles per update, but
+       two lanes can send one notice a cycle, and the notice queue had no
+       back-pressure. A lost notice frees a stripe that holds live ranges.
+     - serious
+     - Notices are read-modify-writes of two port cycles, from queues of
+       eight per pipeline, and ``cmd_ready`` requires room in the queue for
+       every append in flight.
+     - bench ``workload`` (append bursts on both lanes); bench ``release``
+   * - 15
+     - After a core reset a partly written zone restarts at offset 0, and no
+       command can restore its pointers, so appends reuse live LBAs.
+     - serious
+     - Zone set restores both pointers of an empty zone; the FTL must issue
+       it after a core reset before other commands to a partly written zone.
+     - bench ``reset_core``
+   * - 16
+     - A core reset during a buffer read lets the old burst's data arrive as
+       the next read's data, and a stripe done before the reset is never
+       freed.
+     - serious
+     - ``core_rst_n`` is also the reset of the port's far end, which drops
+       unfinished bursts, and the controller repeats ``sb_done`` for every
+       stripe not yet returned, which is returned at once.
+     - bench ``reset_core``
+   * - 17
+     - ``sb_done`` for a stripe arrives while its only append waits in the
+       lane or the pipeline, so the empty stripe is freed and the append then
+       inserts a range into the freed buffer.
+     - serious
+     - The controller sends ``sb_done`` only after taking the completions of
+       the stripe's appends, and the resolver queues each insert notice no
+       later than it presents the completion; done events wait behind the
+       notices queued before them.
+     - bench ``release``; Murphi message model
+   * - 18
+     - ``core_rst_n`` asserted asynchronously into logic that uses it
+       synchronously can make port registers metastable while neighbours
+       still sample them.
+     - serious
+     - Both assertion and release pass through the two-stage reset
+       synchronizer; the minimum reset length includes those cycles.
+     - bench ``reset_min``; crossings check of the sign-off (not run yet)

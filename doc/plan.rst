@@ -1,0 +1,289 @@
+Siaya-ZRR specification
+=======================
+
+Siaya-ZRR is the zone append read resolver of the zoned-namespace SSD
+controller. Zone append returns an LBA before the data reaches NAND, so a
+read below a zone's write pointer can find its data still in the write
+buffer. The resolver keeps, for 128 open zones with up to 64 ranges in flight
+each, where every buffered block lives. It splits each read into hit and miss
+positions within a fixed bound of 10 core cycles, fetches the hit blocks from
+the write buffer over AXI4, checks their CRC-32C and streams them out. It is
+one block on ASAP7, closed at 850 MHz at SS (0.63 V, 100 C).
+
+What is seen at the ports and registers is given in the interface
+specification (Siaya-ZRR interface). This document gives the structure
+behind it: units, pipelines, memories, clocks and resets, scan, floorplan,
+and the sizes and margins that follow from them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``zrr``
+     - top: lanes, pipelines, mover, release engine, registers
+   * - ``zrr_cmd_lane``
+     - input register of one lane, lane and count checks
+   * - ``zrr_pipe``
+     - one lookup pipeline: slot arbiter, credits, memories, forwarding
+   * - ``zrr_allocator``
+     - inside ``zrr_pipe``: append, zone set and commit; read-modify-write
+       of pointer, root, leaf and payload words
+   * - ``zrr_lookup``
+     - inside ``zrr_pipe``: separator search, range search, hit window and
+       buffer addresses
+   * - ``zrr_release``
+     - stripe table, insert notices and done events, probe and commit
+       scheduling, fence, ``sb_free``
+   * - ``zrr_mover``
+     - hit queues of both pipelines, AXI4 read issue, CRC-32C check,
+       AXI4-Stream out
+   * - ``zrr_crc32c``
+     - CRC-32C of 256 bits a cycle in two stages
+   * - ``zrr_cpl_queue``, ``zrr_miss_queue``
+     - output queues of eight entries, one each per lane
+   * - ``zrr_ahb_regs``, ``zrr_cfg_sync``
+     - AHB-Lite slave on ``fabric_clk``, handshake crossings of configuration
+       and status
+   * - wrappers
+     - ``zrr_sram_64x256``, ``zrr_sram_256x64``, ``zrr_sram_256x128``,
+       ``zrr_rf_64x64``, ``zrr_clock_gate``, ``zrr_sync``, ``zrr_reset_sync``
+
+Operations
+----------
+
+We keep the plan's operations with three changes, each made after the review
+of the plan (see the design review record):
+
+- Zone reset becomes zone set. It sets both pointers of an empty zone to a
+  given offset, so that the FTL can restore a partly written zone after a
+  core reset. A zone reset is a zone set to 0.
+- The lookup masks every leaf and range outside the zone's live ring (from
+  the head range index for the number of ranges in flight). Separators and
+  range ends left by released ranges, or by the zone's life before a zone
+  set, can then never match, and no memory has to be cleared.
+- Insert notices and done events reach the stripe table through ordered
+  queues with credits, and the write-buffer controller sends a stripe's
+  ``sb_done`` only after taking the completions of its appends.
+
+The ordering rules, which the Murphi models check:
+
+- Every command sees the effect of every command and commit accepted before
+  it in its pipeline, with no stall for a same-zone hazard.
+- A hit never reads a buffer block whose stripe has been returned with
+  ``sb_free``.
+- Releases within a zone are in pointer order, and a read that enters the
+  pipeline after a commit finds the released blocks as misses.
+- Appends to one zone return strictly increasing, contiguous offsets, and no
+  stripe is returned before all its inserted blocks are released.
+
+The models, their sizes and what they found are in the model checking notes
+(Siaya-ZRR model checking).
+
+.. include:: plan/pipeline.rst
+
+.. include:: plan/periphery.rst
+
+Memories
+--------
+
+All memories are the kit's fakeram macros, with a typical view only. Sizes
+are for two pipelines, so 64 zones a pipeline (local zone ``q = z / 2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - word
+     - address
+   * - pointer file
+     - ``fakeregfile_64x64``
+     - 1 a pipeline
+     - write pointer ``[16:0]``, release pointer ``[33:17]``, head range
+       index ``[39:34]``, ranges in flight ``[46:40]``
+     - ``q``
+   * - root
+     - ``fakeram7_64x256``
+     - 1 a pipeline
+     - 16 separators, separator ``j`` in ``[16j+15:16j]``: inclusive end of
+       the newest range of leaf ``j``
+     - ``q``
+   * - leaf banks
+     - ``fakeram_256x64``
+     - 4 a pipeline
+     - four inclusive range ends of 16 bits, slot ``s`` in ``[16s+15:16s]``
+     - leaf ``j`` in bank ``j mod 4``, word ``4q + j/4``
+   * - payload banks
+     - ``fakeram_256x128``
+     - 4 a pipeline
+     - per range slot ``s``: buffer address ``[32s+23:32s]``, stripe tag
+       ``[32s+31:32s+24]``
+     - as the leaf banks
+   * - stripe table
+     - ``fakeram_256x64``
+     - 1
+     - zone ``[6:0]``, blocks inserted ``[30:7]``, blocks released ``[54:31]``
+     - stripe tag
+
+Range ``r`` (0 to 63) of a zone lies in leaf ``r / 4``, slot ``r mod 4``. The
+fakerams have no write mask, so every write of a leaf, payload or root word
+is a read-modify-write of the whole word.
+
+Macro contents are not reset. A valid flag in flip-flops for each zone (64 a
+pipeline) and for each stripe tag (256), cleared by the core reset, makes an
+unwritten pointer word or stripe record read as empty, so a command in the
+first cycle after reset works from any power-up contents. Roots, leaves and
+payloads need no flag, because the lookup reads only the live ring.
+
+``LOOKUP_PIPES`` of 2 to 4 keeps the same 21 macros, half or less filled
+above 2. A single pipeline would need 128-word pointer files and roots and
+twice the bank words, which the wrappers do not provide, so the RTL rejects
+it at elaboration.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 1.176 ns (850 MHz)
+     - everything but the AHB-Lite slave
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz), asynchronous
+     - ``zrr_ahb_regs`` and the fabric half of ``zrr_cfg_sync``
+
+``core_rst_n`` is asserted and released through ``zrr_reset_sync``, two
+flip-flops without reset on ``core_clk``. The core's registers use its output
+synchronously, since ASAP7's scan flip-flops have no reset pin. Passing the
+assertion through the synchronizer too keeps a metastable value of a port
+register out of a neighbour that is still running. It costs two cycles at the
+start of each reset, which the minimum reset length of 16 cycles covers.
+
+``ahb_hresetn`` is the bus's HRESETn, already synchronous to ``fabric_clk``,
+and is used directly with the AHB input budget, so that the slave takes the
+first address phase after the reset. The reset state of each domain reaches
+the other through a two-stage synchronizer, and each handshake crossing
+returns to idle on either side's reset. The minimum lengths are derived in
+the periphery section, and the interface specification states what a reset
+of one domain alone does.
+
+Scan and clock gating
+---------------------
+
+- Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+  ``scan_mode`` are 1 and both clocks run at 10 ns.
+- Every flip-flop becomes a scan flip-flop (``SDFHx*``) before placement.
+  The flow stitches 16 chains by placement, balanced in length. A chain
+  changes clock domain only through a lockup latch, and no chain ends on a
+  synchronizer's first stage.
+- Registers sit behind ``zrr_clock_gate`` (one size of the kit's
+  integrated clock gate, test enable from ``scan_en``) where a group of 32 or
+  more bits shares an enable, so that gated branches stay few enough to be
+  balanced against free ones within the 80 ps skew target.
+
+Floorplan
+---------
+
+The outline is an L: a bounding box 1.2 wide to 1 tall, less a notch of 40%
+of each at the northeast corner, which the write-buffer controller fills.
+
+Size of the L
+  The 21 macros cover 21,136 um2 (two of 1,556, nine of 702, eight of 1,404
+  and two of 234 um2). The plan's cell estimate is about 8,700 um2, so
+  cells and macros cover about 29,800 um2. At the starting utilization of
+  52% the L needs 57,400 um2. The L is 84% of its box
+  (``1 - 0.4 * 0.4``), so the box is 68,300 um2, or about 286 x 239 um with
+  a notch of 115 x 96 um. The synthesized area replaces the estimate, and the
+  floorplan script computes the box from it.
+
+Regions
+  - Pipeline 0's leaf and payload banks form a wall along the north edge,
+    west of the notch, with each bank's leaf and payload macros together
+    and their pins facing 12 um channels.
+  - Pipeline 1's banks form a wall along the east edge south of the notch.
+  - The hub, south and west, holds both roots and pointer files beside their
+    pipelines' front ends, the release engine and stripe table, the mover
+    control and the AHB-Lite slave. The root read and the separator search
+    are the critical loop, so the roots sit next to the logic that searches
+    them.
+  - The bank-side logic (C5 registers, forwarding, merge and range compares)
+    lives in the channels beside its banks. Only narrow operands go out to
+    the walls, and the per-block buffer addresses come back as one bus of
+    about 200 bits a wall.
+  - The 256-bit R channel enters on the notch's west edge and runs west over
+    pipeline 0's banks on M6 to the ``hit_`` pins on the west edge, with the
+    mover's delay and CRC stages in the channels. It never bends around the
+    notch.
+
+Pins
+  ``cmd_`` on the west edge (south part) and ``hit_`` on the west edge (north
+  part). The stripe-buffer R channel on the notch's west edge, and the rest
+  of ``sb_`` on its south edge. ``cpl_``, ``miss_``, ``ahb_``, scan, clocks and
+  reset on the south edge.
+
+Macros
+  R0 or MY, flush with the core edge or at least 14 um from it, with a 2 um
+  halo, channels of 12 um (14 um where a channel faces a core edge or the
+  notch), origins placed so that their M4 pins lie on M4 tracks.
+
+Power
+  M1 and M2 rails, M5 and M6 straps, M8 and M9 as the block's mesh with pins
+  on M9. M8 straps lie over M6 straps at a common pitch, joined by
+  single-track V6 and V7 stacks on free M7 tracks only. Nothing of the grid
+  lies in the notch. Signals route on M1 to M7.
+
+DFM rules
+  A build-time script derives from the installed kit the cells with five or
+  more signal pins, which get one site of placement padding on each side at
+  every legalization, and the reserved M7 tracks (index 3 mod 4 from the
+  track origin), which carry no signal, pin or power shape. Clock trunks, from
+  the root to the last clock gates, route on M6 and M7 apart from pin access.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget (in and out)
+     - left in the block at 1.176 ns
+   * - ``cmd_``
+     - 530 ps
+     - 611 ps, less 35 ps uncertainty and setup, to the lane register
+   * - ``hit_``
+     - 470 ps
+     - 671 ps from the output register
+   * - ``sb_``
+     - 420 ps
+     - 721 ps
+   * - ``cpl_``
+     - 640 ps
+     - 501 ps
+   * - ``miss_``
+     - 590 ps
+     - 551 ps
+   * - ``ahb_`` (2.5 ns)
+     - 1.25 ns
+     - 1.175 ns, less 75 ps uncertainty
+
+Every port is registered at the block's edge, so each budget leaves at least
+half the period for the wire from the pin to the register. Crossings between
+``core_clk`` and ``fabric_clk`` are bounded by ``set_max_delay`` of one
+``core_clk`` period with the clock latency ignored, and their hold checks are
+removed, because each one ends on a synchronizer's first stage or on data
+that a synchronized request qualifies.
+
+The fakerams have only a typical view, so their delays get a derate of 10%,
+against 5% for cells and nets. The root's 218 ps clock-to-output (240 ps
+derated) is registered before the separator search, which keeps it out of
+the C2 to C3 path.
