@@ -552,7 +552,7 @@ address phase after ``ahb_hresetn`` rises is taken.
 Rates and latency
 -----------------
 
-With ``miss_ready`` high, a read's descriptor is valid 5 ``core_clk`` cycles
+With ``miss_ready`` high, a read's descriptor is valid 4 ``core_clk`` cycles
 after the read is accepted, and never more than 10. A lane takes one read or
 zone set a cycle. An append takes a second slot three cycles after its own,
 so ``cmd_ready`` is low in that cycle. Each release takes slots of its zone's

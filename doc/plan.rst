@@ -276,8 +276,12 @@ Timing budgets
      - 1.25 ns
      - 1.175 ns, less 75 ps uncertainty
 
-Every port is registered at the block's edge, so each budget leaves at least
-half the period for the wire from the pin to the register. Crossings between
+Data, valid and command fields are registered at the block's edge, so each
+budget leaves at least half the period for the wire from the pin to the
+register. The ready inputs (``hit_tready``, ``cpl_ready``, ``miss_ready``,
+``sb_arready``, ``sb_free_ready``) feed the output stage's handshake logic
+directly, as AXI allows, and are the ports that the placed timing reports
+first. Crossings between
 ``core_clk`` and ``fabric_clk`` are bounded by ``set_max_delay`` of one
 ``core_clk`` period with the clock latency ignored, and their hold checks are
 removed, because each one ends on a synchronizer's first stage or on data

@@ -1,0 +1,209 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import zrr_model as m  # noqa: E402
+
+
+@pytest.fixture
+def resolver():
+    return m.Resolver(pipes=2)
+
+
+# CRC-32C
+def test_crc_check_value():
+    assert m.crc32c(b"123456789") == 0xE3069283
+
+
+def test_crc_known_vectors():
+    # iSCSI test patterns of 32 bytes of zeros and of ones
+    assert m.crc32c(bytes(32)) == 0x8A9136AA
+    assert m.crc32c(bytes([0xFF] * 32)) == 0x62A8AB43
+    assert m.crc32c(bytes(range(32))) == 0x46DD794E
+
+
+def test_crc_runs_on():
+    data = bytes(range(256)) * 16
+    assert m.crc32c(data[2048:], m.crc32c(data[:2048])) == m.crc32c(data)
+
+
+# APPEND
+def test_appends_return_contiguous_offsets(resolver):
+    assert resolver.append(0, 4, 10, 0x100, 7) == (m.OK, 0)
+    assert resolver.append(0, 4, 1, 0x200, 7) == (m.OK, 10)
+    assert resolver.append(0, 4, 255, 0x300, 8) == (m.OK, 11)
+    assert resolver.zones[4].write == 266
+    assert resolver.stripes[7].inserted == 11
+
+
+def test_append_status_order(resolver):
+    assert resolver.append(1, 4, 0, 0, 0) == (m.BAD, 0)
+    assert resolver.append(0, 4, 0, 0, 0) == (m.BAD, 0)
+    for index in range(64):
+        assert resolver.append(0, 4, 1, index, 1)[0] == m.OK
+    assert resolver.append(0, 4, 1, 0, 1) == (m.FULL, 0)
+    assert resolver.append(1, 4, 1, 0, 1) == (m.BAD, 0)
+    assert resolver.zones[4].write == 64
+
+
+def test_append_to_the_zone_end(resolver):
+    assert resolver.zone_set(1, 9, 65530) == (m.OK, 65530)
+    assert resolver.append(1, 9, 7, 0x40, 2) == (m.END, 0)
+    assert resolver.append(1, 9, 6, 0x40, 2) == (m.OK, 65530)
+    assert resolver.zones[9].write == 65536
+    assert resolver.append(1, 9, 1, 0x50, 2) == (m.END, 0)
+    descriptor = resolver.read(1, 9, 65534, 8)
+    assert (descriptor.hit_first, descriptor.hit_end) == (0, 2)
+    assert [block.address for block in descriptor.blocks] == [0x44, 0x45]
+
+
+def test_refused_append_changes_nothing(resolver):
+    resolver.append(0, 2, 3, 0x10, 5)
+    resolver.append(0, 2, 0, 0x20, 6)
+    assert resolver.zones[2].write == 3
+    assert 6 not in resolver.stripes
+
+
+# READ
+def test_read_windows(resolver):
+    # release 4, write 12: miss below 4, hit 4 to 11, unwritten from 12
+    resolver.append(0, 0, 4, 0x100, 1)
+    resolver.append(0, 0, 8, 0x200, 2)
+    resolver.done(1)
+    assert resolver.zones[0].release == 4
+    cases = {
+        (0, 8): (4, 8),
+        (2, 8): (2, 8),
+        (6, 8): (0, 6),
+        (12, 3): (0, 0),
+        (0, 3): (3, 3),
+        (10, 1): (0, 1),
+    }
+    for (offset, count), window in cases.items():
+        descriptor = resolver.read(0, 0, offset, count)
+        assert (descriptor.hit_first, descriptor.hit_end) == window
+        assert not descriptor.error
+
+
+def test_read_addresses_span_ranges(resolver):
+    resolver.append(1, 3, 2, 0x1000, 1)
+    resolver.append(1, 3, 3, 0xFFFFFE, 2)
+    descriptor = resolver.read(1, 3, 1, 5)
+    assert [b.position for b in descriptor.blocks] == [0, 1, 2, 3]
+    assert [b.address for b in descriptor.blocks] == [0x1001, 0xFFFFFE, 0xFFFFFF, 0x000000]
+    assert [b.stripe for b in descriptor.blocks] == [1, 2, 2, 2]
+    assert [b.range_start for b in descriptor.blocks] == [False, True, False, False]
+
+
+def test_read_errors(resolver):
+    resolver.append(0, 6, 4, 0, 0)
+    for lane, count in ((1, 1), (0, 0), (0, 9)):
+        descriptor = resolver.read(lane, 6, 0, count)
+        assert descriptor.error and descriptor.hit_first == 0 and descriptor.hit_end == 0
+        assert descriptor.blocks == []
+
+
+# ZONE SET
+def test_zone_set_busy_until_released(resolver):
+    resolver.append(1, 5, 25, 0x10, 3)
+    assert resolver.zone_set(1, 5, 0) == (m.BUSY, 0)
+    assert resolver.zone_set(0, 5, 0) == (m.BAD, 0)
+    resolver.done(3)
+    assert resolver.zone_set(1, 5, 100) == (m.OK, 100)
+    assert resolver.zones[5].write == 100 and resolver.zones[5].release == 100
+    descriptor = resolver.read(1, 5, 96, 8)
+    assert (descriptor.hit_first, descriptor.hit_end) == (4, 4)
+
+
+def test_zone_set_forgets_old_ranges(resolver):
+    for index in range(64):
+        resolver.append(0, 0, 25, 0x1000 + 25 * index, index)
+    for index in range(64):
+        resolver.done(index)
+    assert resolver.zones[0].release == 1600
+    assert resolver.zone_set(0, 0, 0) == (m.OK, 0)
+    assert resolver.append(0, 0, 255, 0x9000, 100) == (m.OK, 0)
+    descriptor = resolver.read(0, 0, 210, 1)
+    assert descriptor.blocks[0].address == 0x9000 + 210
+
+
+def test_undefined_op(resolver):
+    assert resolver.execute(0, m.OP_UNDEFINED, 0) == (m.BAD, 0)
+
+
+# RELEASE
+def test_release_in_pointer_order(resolver):
+    resolver.append(0, 8, 2, 0x10, 1)
+    resolver.append(0, 8, 3, 0x20, 2)
+    resolver.append(0, 8, 4, 0x30, 1)
+    assert resolver.done(2) == []
+    assert resolver.zones[8].release == 0
+    assert resolver.done(1) == [1, 2]
+    assert resolver.zones[8].release == 9
+
+
+def test_release_stops_at_a_stripe_not_done(resolver):
+    resolver.append(0, 8, 2, 0x10, 1)
+    resolver.append(0, 8, 3, 0x20, 2)
+    resolver.append(0, 8, 4, 0x30, 1)
+    assert resolver.done(1) == []
+    assert resolver.zones[8].release == 2
+    assert resolver.stripes[1].released == 2
+
+
+def test_empty_stripe_returns_at_once(resolver):
+    assert resolver.done(40) == [40]
+    resolver.free(40)
+    resolver.zone_set(0, 2, 65535)
+    assert resolver.append(0, 2, 2, 0, 41) == (m.END, 0)
+    assert resolver.done(41) == [41]
+
+
+def test_partly_refused_stripe_returns(resolver):
+    resolver.zone_set(0, 4, 65530)
+    assert resolver.append(0, 4, 4, 0x10, 9)[0] == m.OK
+    assert resolver.append(0, 4, 4, 0x20, 9)[0] == m.END
+    assert resolver.stripes[9].inserted == 4
+    assert resolver.done(9) == [9]
+    resolver.free(9)
+    assert 9 not in resolver.stripes
+
+
+def test_second_done_has_no_effect(resolver):
+    resolver.append(0, 0, 1, 0, 1)
+    resolver.append(0, 0, 1, 1, 2)
+    resolver.done(2)
+    resolver.done(2)
+    assert resolver.returnable() == []
+    assert resolver.done(1) == [1, 2]
+
+
+def test_free_only_when_returnable(resolver):
+    resolver.append(0, 0, 1, 0, 1)
+    with pytest.raises(ValueError):
+        resolver.free(1)
+
+
+def test_core_reset_clears_everything(resolver):
+    resolver.append(0, 0, 3, 0, 1)
+    resolver.core_reset()
+    assert resolver.zones[0].write == 0
+    assert resolver.done(1) == [1]
+
+
+def test_full_ring_with_head_at_slot_two(resolver):
+    # two ranges released first, 62 more, then two that wrap into the first leaf
+    for index in range(2):
+        resolver.append(0, 0, 1, 0x100 + 2 * index, 1)
+    resolver.done(1)
+    resolver.free(1)
+    for index in range(64):
+        assert resolver.append(0, 0, 1, 0x200 + 2 * index, 2)[0] == m.OK
+    assert resolver.append(0, 0, 1, 0x300, 2) == (m.FULL, 0)
+    descriptor = resolver.read(0, 0, 40, 1)
+    assert descriptor.blocks[0].address == 0x200 + 2 * 38
+    descriptor = resolver.read(0, 0, 62, 4)
+    assert [b.address for b in descriptor.blocks] == [0x200 + 2 * i for i in (60, 61, 62, 63)]
