@@ -546,16 +546,21 @@ takes ``CONTROL`` again when it leaves reset (``STATUS.config_pending`` reads
 A fabric reset alone returns ``CONTROL`` and ``IRQ_STATUS`` to their reset
 values and does not disturb traffic. The core then takes the reset value of
 ``CONTROL``. Events counted during the fabric reset set no ``IRQ_STATUS``
-bit. ``ahb_hreadyout`` is high while ``ahb_hresetn`` is low, and the first
-address phase after ``ahb_hresetn`` rises is taken.
+bit. ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge that
+samples ``ahb_hresetn`` low until the reset ends, and the first address
+phase after ``ahb_hresetn`` rises is taken. Because the reset is synchronous,
+a cycle that is already in the second cycle of an ERROR response when the
+reset falls keeps ``ahb_hreadyout`` low until that edge.
 
 Rates and latency
 -----------------
 
 With ``miss_ready`` high, a read's descriptor is valid 4 ``core_clk`` cycles
 after the read is accepted, and never more than 10. A lane takes one read or
-zone set a cycle. An append takes a second slot three cycles after its own,
-so ``cmd_ready`` is low in that cycle. Each release takes slots of its zone's
+zone set a cycle. An append that passes the lane checks takes a second slot
+three cycles after its own, so ``cmd_ready`` is low in that cycle, even when
+the append then completes with FULL or END. An append refused as BAD takes
+one slot. Each release takes slots of its zone's
 pipeline. ``cmd_ready`` also falls while an output queue or the hit queue of
 the lane could not take the results of the commands in flight, and while the
 stripe table's event queue is short of room for the appends in flight. With

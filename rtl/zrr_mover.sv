@@ -2,9 +2,9 @@
 module zrr_mover #(
   parameter int LOOKUP_PIPES = 2
 ) (
-  input  logic                      clk,
-  input  logic                      core_reset,
-  input  logic                      scan_en,
+  input  logic                        clk,
+  input  logic                        core_reset,
+  input  logic                        scan_en,
 
   // HIT ENTRIES FROM THE PIPELINES
   input  logic [LOOKUP_PIPES-1:0]     hit_push,
@@ -48,7 +48,7 @@ module zrr_mover #(
 );
 
   localparam int P = LOOKUP_PIPES;
-  localparam int ENTRY_BITS = 8 + 4 + 4 + 192;
+  localparam int ENTRY_BITS = 8 + 4 + 4 + 192;  // tag, first, blocks, buffers
   localparam int OUTSTANDING = 8;       // blocks read ahead of the stream
   localparam int DATA_RING = 6;         // beats held behind the stream register
   localparam int INFO_BITS = 13;        // lane, position, tag as in hit_tuser
@@ -92,17 +92,19 @@ module zrr_mover #(
   end
 
   // BURST ISSUE
+  // A block holds one information entry from issue until its last beat enters
+  // the stream register. The arrival pointer follows the bursts on the R channel.
   logic [INFO_BITS-1:0] info [OUTSTANDING];
   logic [2:0]           info_write_pointer;
   logic [2:0]           info_arrival_pointer;
   logic [2:0]           info_out_pointer;
   logic [2:0]           issue_position;
-  logic [3:0]          outstanding;
-  logic                issue;
+  logic [3:0]           outstanding;
+  logic                 issue;
   logic [LANE_BITS-1:0] issue_lane;
-  logic                issue_found;
+  logic                 issue_found;
   logic [LANE_BITS-1:0] last_lane;
-  logic                block_sent;
+  logic                 block_sent;
 
   always_comb begin
     issue_found = 1'b0;
@@ -175,9 +177,6 @@ module zrr_mover #(
   end
 
   // BLOCK INFORMATION
-  // One entry per block from issue until its last beat enters the stream
-  // register. The arrival pointer follows the bursts on the R channel.
-
   assign issue_position = 3'(head_first[issue_lane]) + block_index[issue_lane];
 
   always_ff @(posedge clk) begin

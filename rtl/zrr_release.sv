@@ -578,26 +578,34 @@ module zrr_release #(
   end
 
   // STRIPE FLAG UPDATES
+  // Tags are decoded through two 16-way predecoders, so the 512 flags share one
+  // decoder per event instead of a full compare each.
+  function automatic logic [255:0] decode(logic enable, logic [7:0] stripe);
+    logic [15:0] high;
+    logic [15:0] low;
+    high = enable ? (16'd1 << stripe[7:4]) : 16'd0;
+    low = 16'd1 << stripe[3:0];
+    for (int i = 0; i < 256; i++) begin
+      decode[i] = high[i / 16] && low[i % 16];
+    end
+  endfunction
+
+  logic [255:0] notice_mask;
+  logic [255:0] done_mask;
+  logic [255:0] free_mask;
+
   assign free_taken = sb_free_valid && sb_free_ready;
+  assign notice_mask = decode(merge_valid && (merge_operation.kind == KIND_NOTICE), merge_operation.stripe);
+  assign done_mask = decode(done_new, merge_operation.stripe);
+  assign free_mask = decode(free_taken, sb_free_stripe);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       stripe_valid <= '0;
       stripe_done <= '0;
     end else begin
-      for (int stripe = 0; stripe < 256; stripe++) begin
-        if (merge_valid && (merge_operation.kind == KIND_NOTICE) && (merge_operation.stripe == stripe[7:0])) begin
-          stripe_valid[stripe] <= 1'b1;
-        end else if (free_taken && (sb_free_stripe == stripe[7:0])) begin
-          stripe_valid[stripe] <= 1'b0;
-        end
-
-        if (done_new && (merge_operation.stripe == stripe[7:0])) begin
-          stripe_done[stripe] <= 1'b1;
-        end else if (free_taken && (sb_free_stripe == stripe[7:0])) begin
-          stripe_done[stripe] <= 1'b0;
-        end
-      end
+      stripe_valid <= (stripe_valid & ~free_mask) | notice_mask;
+      stripe_done <= (stripe_done & ~free_mask) | done_mask;
     end
   end
 

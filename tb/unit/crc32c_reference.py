@@ -1,4 +1,3 @@
-"""Reference CRC-32C values for the CRC unit testbench."""
 import sys
 
 POLYNOMIAL = 0x82F63B78

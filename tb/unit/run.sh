@@ -1,5 +1,4 @@
 #!/bin/sh
-# Unit testbenches of the core periphery, in Icarus and Verilator.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=${UNIT_BUILD:-$ROOT/build/rtl_top/unit}
