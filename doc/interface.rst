@@ -357,7 +357,11 @@ Other commands
 The pointers after a core reset are 0 for every zone. A zone that was partly
 written before the reset must be restored with a zone set to its write
 pointer before any other command uses it, because the resolver keeps no state
-across a core reset. Its data must be in NAND by then.
+across a core reset. Its data must be in NAND by then. The write pointer to
+restore is the one that the FTL's last taken completion of the zone implies
+(an append's first offset plus its count, or a zone set's pointer). A command
+whose completion was not taken before the reset is lost and must be sent
+again.
 
 Hit blocks
 ----------
@@ -410,7 +414,10 @@ The controller must follow these rules:
   that stripe, whose ``sb_free`` can then come before the append's range is
   released.
 - A second ``sb_done`` of a stripe that is done and not yet returned has no
-  effect.
+  effect, also when it is still queued as the stripe is returned: it is then
+  dropped, so one use of a tag gets exactly one ``sb_free``. The controller
+  sends ``sb_done`` once for each use of a tag and repeats it only after a
+  core reset.
 
 Seen from outside, a read accepted before the ``sb_done`` of a stripe was
 accepted finds that stripe's unreleased blocks as hits, and a read accepted
