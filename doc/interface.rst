@@ -567,7 +567,12 @@ after the read is accepted, and never more than 10. A lane takes one read or
 zone set a cycle. An append that passes the lane checks takes a second slot
 three cycles after its own, so ``cmd_ready`` is low in that cycle, even when
 the append then completes with FULL or END. An append refused as BAD takes
-one slot. Each release takes slots of its zone's
+one slot, and so does a command with ``cmd_op`` 3.
+
+Each lane's completion and descriptor queues hold eight entries. While six
+or fewer completions of a lane wait untaken, the lane takes reads at one a
+cycle. With seven waiting it takes a read every other cycle, and with eight
+it takes no command until one is taken. Each release takes slots of its zone's
 pipeline. ``cmd_ready`` also falls while an output queue or the hit queue of
 the lane could not take the results of the commands in flight, and while the
 stripe table's event queue is short of room for the appends in flight. With

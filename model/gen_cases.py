@@ -69,6 +69,8 @@ MARK_MOVER_START = 2
 MARK_MOVER_END = 3
 MARK_FULL_RATE_START = 4
 MARK_FULL_RATE_END = 5
+MARK_EXACT_READY_START = 6
+MARK_EXACT_READY_END = 7
 
 # REGISTERS
 REG_ID = 0x00
@@ -110,6 +112,7 @@ class Case:
         self.last_cmd = None
         self.stripe_last = {}  # the last append that carried each stripe tag
         self.blocked = set()  # tags that may still be held from before a core reset
+        self.exact_ready = False  # cmd_ready is checked in every cycle
         # the case starts in the power-on reset
         self.wait(W_IN_RESET)
 
@@ -199,10 +202,16 @@ class Case:
                 if op == OP_ZONE_SET and (fewest > 0) != (most > 0):
                     raise Ambiguous(f"zone set of zone {zone}: BUSY depends on release timing")
             status, cpl_offset = self.model.execute(lane, op, zone, offset, count, buffer, stripe)
+        if self.exact_ready:
+            # op 3 has no stated slot count, and hit blocks fill the hit queue
+            assert op != OP_UNDEFINED, f"{self.name}: op 3 in an exact cmd_ready stretch"
+            assert error or hit_min == hit_end, f"{self.name}: read of zone {zone} with hits in an exact cmd_ready stretch"
+        slots = self.model.slots(lane, op, zone, count)
         index = self.emit(K_CMD, [
             (120, 4, lane), (116, 4, op), (108, 8, zone), (92, 16, offset), (84, 8, count),
             (60, 24, buffer), (52, 8, stripe), (44, 8, tag), (40, 4, status), (24, 16, cpl_offset),
-            (20, 4, hit_min), (16, 4, hit_max), (12, 4, hit_end), (8, 4, error), (4, 4, len(blocks))])
+            (20, 4, hit_min), (16, 4, hit_max), (12, 4, hit_end), (8, 4, error), (4, 4, len(blocks)),
+            (0, 4, slots)])
         for block in blocks:
             self.emit(K_HIT, [(120, 4, block.position), (96, 24, block.address),
                               (88, 8, block.stripe), (84, 4, int(block.range_start))])
@@ -239,6 +248,7 @@ class Case:
         record = self.model.stripes.get(stripe)
         if record is not None and record.done:
             assert stripe not in self.returnable, "a second done may only meet a blocked stripe"
+        assert not self.exact_ready, f"{self.name}: a release in an exact cmd_ready stretch"
         after = self.stripe_last.get(stripe, -1)
         self.emit(K_DONE, [(120, 4, 0 if ordered else 1), (112, 8, stripe), (80, 32, after + 1)])
         self.returnable |= set(self.model.done(stripe))
@@ -315,6 +325,7 @@ class Case:
 
     def core_reset(self, delay, length=16, phase=0, reads=()):
         """Start a core reset; AHB reads run while it lasts, and the next commands meet its end."""
+        assert not self.exact_ready, f"{self.name}: a core reset in an exact cmd_ready stretch"
         self.reset(RESET_CORE, delay, length, phase)
         self.blocked |= set(self.model.stripes) | self.returnable | set(self.stripe_last)
         self.model.core_reset()
@@ -338,6 +349,19 @@ class Case:
     def mark(self, which):
         self.emit(K_MARK, [(120, 4, which)])
 
+    def exact_ready_start(self, gap=0):
+        """Every output ready, no release running and no hit block queued: cmd_ready falls only in second slots."""
+        self.wait(W_RESULTS)
+        self.wait_returnable()
+        self.drain()
+        self.traffic(gap=gap)
+        self.mark(MARK_EXACT_READY_START)
+        self.exact_ready = True
+
+    def exact_ready_end(self):
+        self.mark(MARK_EXACT_READY_END)
+        self.exact_ready = False
+
     def finish(self):
         self.wait(W_RESULTS)
         self.wait_returnable()
@@ -347,6 +371,51 @@ class Case:
 
 
 # TESTS
+def refused_appends(case, lane, zone):
+    """Appends refused as BAD, each followed at once by commands of the zone that the lane serves.
+
+    Every read stays clear of hit blocks, so that the stretch may check cmd_ready exactly.
+    """
+    other = zone ^ 1  # a zone of the other lane
+    write = case.zone(zone).write
+    case.read(zone, write, 8)
+    case.append(other, 4, lane=lane, expect=BAD)
+    case.read(zone, write, 8)
+    case.read(zone, write + 1, 2)
+    case.append(zone, 0, expect=BAD)
+    case.read(zone, write, 8)
+    case.append(other, 3, lane=lane, expect=BAD)
+    case.append(zone, 2, expect=OK)
+    case.read(zone, write + 2, 8)
+    case.append(zone, 0, expect=BAD)
+    case.append(zone, 1, expect=OK)
+    case.read(zone, write + 3, 8)
+    case.append(other, 5, lane=lane, expect=BAD)
+    case.append(zone, 0, expect=BAD)
+    case.zone_set(zone, 0, expect=BUSY)
+    case.read(zone, write + 3, 1)
+
+
+def second_slots(case, lane, zones):
+    """Reads, zone sets and appends of every outcome on one lane, with no hit block."""
+    zone, spare, full, end = zones
+    case.read(spare, 0, 8)
+    case.zone_set(spare, 100 + case.zone(spare).write, expect=OK)
+    case.read(spare, case.zone(spare).write - 4, 8)
+    refused_appends(case, lane, zone)
+    case.append(full, 1, expect=FULL)
+    case.read(zone, 0, 0)
+    case.read(zone, 0, 9)
+    case.read(zone ^ 1, 0, 4, lane=lane)
+    case.append(end, 8, expect=END)
+    case.zone_set(zone ^ 1, 0, lane=lane, expect=BAD)
+    case.append(full, 2, expect=FULL)
+    case.append(end, 7, expect=END)
+    case.append(full, 0, expect=BAD)
+    case.read(spare, case.zone(spare).write, 3)
+    case.zone_set(spare, case.zone(spare).write + 1, expect=OK)
+
+
 def case_basic(case):
     rng = case.rng
     case.traffic(gap=30, hit_ready=90, cpl_ready=90, miss_ready=90, r_latency=4, r_ready=90)
@@ -414,6 +483,33 @@ def case_basic(case):
     for zone in range(10):
         state = case.zone(zone)
         case.read(zone, max(0, state.write - 4), 8)
+
+    # refused appends back to back with commands of their lane's zones, hit blocks allowed
+    case.traffic(gap=0)
+    for zone in (10, 11):
+        case.append(zone, 6, expect=OK)
+        case.append(zone, 2, expect=OK)
+        refused_appends(case, zone % 2, zone)
+        case.read(zone, 0, 8)
+        case.read(zone, 4, 8)
+
+    # second slots: cmd_ready checked in every cycle, first with commands back to back
+    lanes = {lane: (30 + lane, 32 + lane, 34 + lane, 36 + lane) for lane in (0, 1)}
+    for lane, (_, _, full, end) in lanes.items():
+        stripe = case.alloc_stripe()
+        for _ in range(64):
+            case.append(full, 1, stripe=stripe, expect=OK)
+        case.zone_set(end, 65530, expect=OK)
+    for gap in (0, 40):
+        case.exact_ready_start(gap=gap)
+        for lane, zones in lanes.items():
+            second_slots(case, lane, zones)
+        case.exact_ready_end()
+    for zones in lanes.values():
+        for zone in zones:
+            case.release_all(zone)
+    for zone in (10, 11):
+        case.release_all(zone)
 
     # mixed traffic on both lanes with back-pressure everywhere
     case.traffic(gap=15, hit_ready=85, hit_stretch=20, cpl_ready=80, miss_ready=80, ar_ready=80,
@@ -664,6 +760,38 @@ def case_release(case):
     case.read(zone, 1590, 8)
     case.read(zone, 250, 8)
     case.release_all(zone)
+
+    # every stripe tag held at a zone's head while the stripe behind it is done
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    assert not case.model.stripes, "the tag sweep needs every tag back"
+    zones = list(range(52, 60))
+    for first in range(0, 256, len(zones)):
+        heads = [first + index for index in range(len(zones))]
+        behind = [(tag + 128) % 256 for tag in heads]
+        empty = [(tag + 64) % 256 for tag in heads]
+        for zone, head, back in zip(zones, heads, behind):
+            case.append(zone, 1 + head % 3, stripe=head, expect=OK)
+            case.append(zone, 2, stripe=back, expect=OK)
+        case.wait(W_RESULTS)
+        for back in behind:
+            case.done(back)
+        # time for a wrong release to show
+        case.cycles(80)
+        for zone in zones:
+            case.zone_set(zone, 0, expect=BUSY)
+        zone = zones[(first // len(zones)) % len(zones)]
+        state = case.zone(zone)
+        case.read(zone, state.ranges[state.released].start, 1)
+        # a done stripe with no blocks comes back at once, whatever the others hold
+        for tag in empty:
+            case.done(tag)
+        for tag in empty:
+            case.wait_free(tag, timeout=200)
+        for head in heads:
+            case.done(head)
+        for tag in heads + behind:
+            case.wait_free(tag)
     case.finish()
 
 
@@ -825,6 +953,7 @@ def case_workload(case):
 
     # back-to-back reads, outputs ready
     case.traffic(gap=0, r_latency=2)
+    case.exact_ready_start()
     case.mark(MARK_READS_START)
     for index in range(8800):
         zone = 2 * rng.randint(0, 7) + (index % 2)
@@ -835,6 +964,7 @@ def case_workload(case):
             offset = rng.randint(state.write, state.write + 40) % 65536
         case.read(zone, offset, rng.randint(1, 8))
     case.mark(MARK_READS_END)
+    case.exact_ready_end()
     case.drain()
 
     # back-to-back hit blocks, buffer at full rate

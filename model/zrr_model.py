@@ -181,6 +181,17 @@ class Resolver:
                 return item
         raise ValueError(f"zone {zone} block {block} is in no range")
 
+    # PIPELINE SLOTS
+    def slots(self, lane, op, zone, count):
+        """Slots of the lane's pipeline that a command takes.
+
+        An append that passes the lane checks takes a second slot, even when it
+        then completes with FULL or END. One refused as BAD takes one slot.
+        """
+        if op == OP_APPEND and lane == self.lane_of(zone) and count != 0:
+            return 2
+        return 1
+
     def execute(self, lane, op, zone, offset=0, count=0, buffer=0, stripe=0):
         if op == OP_READ:
             return self.read(lane, zone, offset, count)

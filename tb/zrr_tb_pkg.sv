@@ -57,6 +57,8 @@ package zrr_tb_pkg;
   localparam int MARK_MOVER_END = 3;
   localparam int MARK_FULL_RATE_START = 4;
   localparam int MARK_FULL_RATE_END = 5;
+  localparam int MARK_EXACT_READY_START = 6;
+  localparam int MARK_EXACT_READY_END = 7;
 
   // COMPLETION STATUS
   localparam int ST_OK = 0;

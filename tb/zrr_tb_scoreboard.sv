@@ -79,6 +79,7 @@ module zrr_tb_scoreboard (
   int miss_queue [LANES][$];
   int hit_queue [LANES][$];
   int last_miss_low [LANES];
+  int second_slot [LANES][$];  // cycles in which an accepted append takes its second slot
 
   // PER STRIPE TAG
   int tag_state [256];
@@ -158,6 +159,7 @@ module zrr_tb_scoreboard (
   int mover_last;
   int mover_blocks;
   int mover_figure;
+  bit exact_ready;
 
   // CHECK COUNTS
   int checks;
@@ -167,6 +169,8 @@ module zrr_tb_scoreboard (
   int blocks_checked;
   int frees_checked;
   int window_checks;
+  int slot_checks;
+  int ready_checks;
   int errors;
 
   string test_name;
@@ -228,6 +232,7 @@ module zrr_tb_scoreboard (
     mover_blocks = 0;
     mover_first = -1;
     mover_last = -1;
+    exact_ready = 1'b0;
     checks = 0;
     commands_accepted = 0;
     descriptors_checked = 0;
@@ -235,6 +240,8 @@ module zrr_tb_scoreboard (
     blocks_checked = 0;
     frees_checked = 0;
     window_checks = 0;
+    slot_checks = 0;
+    ready_checks = 0;
     errors = 0;
     core_flush();
     expect_true(~crc_bytes(32'hFFFF_FFFF, 256'h39_3837_3635_3433_3231, 9) == 32'hE306_9283,
@@ -264,6 +271,7 @@ module zrr_tb_scoreboard (
       cpl_queue[lane].delete();
       miss_queue[lane].delete();
       hit_queue[lane].delete();
+      second_slot[lane].delete();
     end
     for (int tag = 0; tag < 256; tag++) begin
       if (tag_state[tag] == ACTIVE || tag_state[tag] == DONE) tag_state[tag] = LOST;
@@ -391,6 +399,14 @@ module zrr_tb_scoreboard (
           end
         end
       end
+      MARK_EXACT_READY_START: begin
+        exact_ready = 1'b1;
+        expect_true(done_tags.size() == 0, "bench: exact cmd_ready stretch with a done event waiting");
+        for (int tag = 0; tag < 256; tag++) begin
+          expect_true(tag_state[tag] != DONE, $sformatf("bench: exact cmd_ready stretch while stripe %0d is released", tag));
+        end
+      end
+      MARK_EXACT_READY_END: exact_ready = 1'b0;
       MARK_MOVER_START: begin
         mover_marking = 1'b1;
         mover_started = 1'b0;
@@ -411,6 +427,7 @@ module zrr_tb_scoreboard (
     $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees, %0d reset-window cycles, %0d first-cycle commands",
              checks, commands_accepted, completions_checked, descriptors_checked, blocks_checked,
              frees_checked, window_checks, first_cycle_commands);
+    $display("cmd_ready: %0d second slots, %0d lane cycles checked exactly", slot_checks, ready_checks);
     if (latency_reads > 0) $display("read latency: largest %0d cycles over %0d reads", latency_max, latency_reads);
     if (reads_figure >= 0) begin
       $display("FIGURE read_latency_cycles %0d", latency_max);
@@ -443,6 +460,7 @@ module zrr_tb_scoreboard (
     status = int'(record[43:40]);
     accept_cycle[index] = cycle;
     result_seen[index] = 1'b0;
+    if (int'(record[3:0]) == 2) second_slot[lane].push_back(cycle + 3);
     if (reads_marking && op == 0) begin
       if (reads_first[lane] < 0) reads_first[lane] = cycle;
       reads_last[lane] = cycle;
@@ -774,6 +792,7 @@ module zrr_tb_scoreboard (
   function automatic void done_taken(int tag);
     if (trace) $display("[%0d] sb_done %0d", cycle, tag);
     checks = checks + 1;
+    if (exact_ready) fail($sformatf("bench: sb_done of stripe %0d in an exact cmd_ready stretch", tag));
     tag_state[tag] = DONE;
   endfunction
 
@@ -859,6 +878,23 @@ module zrr_tb_scoreboard (
     if (!window || window_end || (since_fall <= 3 && !power_on)) begin
       // controller's done events
       if (sb_done_valid && sb_done_ready) done_taken(int'(sb_done_stripe));
+
+      // An append that passes the lane checks takes a second slot three cycles
+      // after its own. With every output ready, no release running and no hit
+      // block queued, nothing else lowers cmd_ready.
+      for (int lane = 0; lane < LANES; lane++) begin
+        bit slot_taken;
+        while (second_slot[lane].size() > 0 && second_slot[lane][0] < cycle) void'(second_slot[lane].pop_front());
+        slot_taken = second_slot[lane].size() > 0 && second_slot[lane][0] == cycle;
+        if (slot_taken) begin
+          slot_checks = slot_checks + 1;
+          expect_true(!cmd_ready[lane], $sformatf("lane %0d: cmd_ready high in the second slot of an append", lane));
+        end else if (exact_ready) begin
+          ready_checks = ready_checks + 1;
+          expect_true(cpl_ready == 2'b11 && miss_ready == 2'b11, "bench: an output held back in an exact cmd_ready stretch");
+          expect_true(cmd_ready[lane], $sformatf("lane %0d: cmd_ready low outside a second slot, with every output ready", lane));
+        end
+      end
 
       // commands
       for (int lane = 0; lane < LANES; lane++) begin

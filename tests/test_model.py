@@ -207,3 +207,45 @@ def test_full_ring_with_head_at_slot_two(resolver):
     assert descriptor.blocks[0].address == 0x200 + 2 * 38
     descriptor = resolver.read(0, 0, 62, 4)
     assert [b.address for b in descriptor.blocks] == [0x200 + 2 * i for i in (60, 61, 62, 63)]
+
+
+# PIPELINE SLOTS
+def test_append_takes_two_slots(resolver):
+    assert resolver.slots(0, m.OP_APPEND, 4, 1) == 2
+    assert resolver.slots(1, m.OP_APPEND, 5, 255) == 2
+
+
+def test_refused_append_takes_one_slot(resolver):
+    assert resolver.slots(1, m.OP_APPEND, 4, 3) == 1
+    assert resolver.slots(0, m.OP_APPEND, 4, 0) == 1
+    assert resolver.slots(0, m.OP_APPEND, 5, 0) == 1
+
+
+def test_full_and_end_appends_take_two_slots(resolver):
+    for index in range(64):
+        resolver.append(0, 6, 1, index, 3)
+    assert resolver.append(0, 6, 1, 0x80, 3) == (m.FULL, 0)
+    assert resolver.slots(0, m.OP_APPEND, 6, 1) == 2
+    resolver.zone_set(1, 7, 65530)
+    assert resolver.append(1, 7, 8, 0x90, 4) == (m.END, 0)
+    assert resolver.slots(1, m.OP_APPEND, 7, 8) == 2
+
+
+def test_reads_and_zone_sets_take_one_slot(resolver):
+    for lane, op, zone, count in ((0, m.OP_READ, 2, 8), (0, m.OP_READ, 2, 9), (1, m.OP_READ, 2, 1),
+                                  (0, m.OP_ZONE_SET, 2, 0), (1, m.OP_ZONE_SET, 2, 0)):
+        assert resolver.slots(lane, op, zone, count) == 1
+
+
+# STRIPE TAGS
+def test_done_behind_a_held_head_releases_nothing(resolver):
+    for tag in range(256):
+        zone = 2 * (tag % 64)
+        resolver.append(0, zone, 1, 2 * tag, tag)
+        resolver.append(0, zone, 2, 2 * tag + 512, (tag + 128) % 256)
+        assert resolver.done((tag + 128) % 256) == []
+        assert resolver.zone_set(0, zone, 0) == (m.BUSY, 0)
+        assert resolver.done(tag) == sorted((tag, (tag + 128) % 256))
+        resolver.free(tag)
+        resolver.free((tag + 128) % 256)
+    assert resolver.stripes == {}
