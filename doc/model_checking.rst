@@ -484,7 +484,82 @@ Cases for the testbench
 -----------------------
 
 Each counterexample becomes a directed case at full size. The bench checks
-every result against its reference model.
+every result against its reference model. The table gives the run of the
+testbench (``+test=NAME``) that drives each case, and the descriptions of the
+cases follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - what the run drives and checks
+   * - ``done_behind_notice``
+     - ``release``
+     - Four trials in which ``sb_done`` is presented in the cycle after the
+       append's completion is taken, while 26 appends of other stripes insert
+       on both lanes around it. The two reads accepted before the done must
+       hit, and the stripe must not be returned while its range is held.
+   * - ``done_with_refused_append``
+     - ``release``
+     - One stripe refused with FULL on a full zone, then with END at offset
+       65532. It must come back within 200 cycles of its ``sb_done``, no
+       second ``sb_free`` may follow in the next 200 cycles, and reads of the
+       zone find none of its blocks. Earlier trials cover stripes partly or
+       wholly refused with END, BAD or FULL alone.
+   * - ``free_waits_for_hit``
+     - ``release``
+     - Twelve trials with ``hit_tready`` low and reads in each cycle across
+       the release, and one in which the stripe's read waits behind ten blocks
+       in the mover. No ``sb_free`` may come before the last beat on ``sb_r``
+       of any burst of the stripe, no burst of it may start after its
+       ``sb_free``, and a read accepted after the ``sb_free`` misses.
+   * - ``done_twice``
+     - ``release``
+     - In the trial with ten blocks ahead, a second ``sb_done`` 150 cycles
+       after the first. It must be taken while the stripe is done and fenced,
+       and the stripe is returned once. An earlier trial sends the second done
+       while the stripe is held behind a head stripe that is not done.
+   * - ``restore_after_reset``
+     - ``reset_core``
+     - A core reset with an open stripe, a done stripe fenced by a stalled
+       hit read and a zone written to offset 12. Every repeated ``sb_done``
+       returns its stripe once, zone sets then restore both zones to their
+       write pointers, reads below them miss, and the next append completes
+       with the restored pointer as its offset.
+   * - ``reset_during_zone_set``
+     - ``reset_core``
+     - Zone resets on both lanes offered while eight completions wait, so the
+       lanes take none of them, then a core reset. Then zone resets taken with
+       their completions held back, and a second core reset. Each repeated
+       zone reset completes OK and the zone reads as unwritten from 0.
+   * - ``read_after_commit_each_cycle``
+     - ``release``
+     - The twelve trials above place reads of the released blocks in each
+       cycle after the done. The release pointer that they see never moves
+       back, a miss needs a stripe that was done at acceptance and a hit a
+       stripe not yet returned. Eight reads follow a zone set to 0, and eight
+       more a zone set to 40 blocks past the old pointer, each with the new
+       pointers.
+   * - ``append_pair_same_leaf``
+     - ``ring``
+     - Two and three appends back to back on zones 24 and 25 (starting at
+       slots 0 and 1), so that they fall in one leaf or across a boundary,
+       with the reads of the new ranges 1 to 4 cycles behind. Reads over both
+       zones then check every range's buffer addresses.
+   * - ``ring_wrap_head_leaf``
+     - ``ring``
+     - The head at each slot of a leaf, 64 ranges of one block, a read at
+       every offset, then a quarter released and reads across the new head.
+   * - ``append_slot_bubble``
+     - ``basic``
+     - Two stretches (no gap, and gaps of 40%) in which ``cmd_ready`` is
+       checked in every cycle: low exactly in the second slot of each append
+       that passes the lane checks, high in every other cycle.
+   * - ``stale_separator_after_zone_reset``
+     - ``release``
+     - Zone 50 as described below: all 64 ranges released, zone reset, one
+       append of 255 blocks, and reads at offsets 210, 250 and 1590.
 
 ``done_behind_notice``
   An append whose stripe's ``sb_done`` is presented in the cycle after its

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 from zrr_model import (APPEND_MAX, BAD, BUSY, END, FULL, OK, OP_APPEND, OP_READ, OP_UNDEFINED,
-                       OP_ZONE_SET, RANGES_PER_ZONE, Resolver)
+                       OP_ZONE_SET, QUEUE_ENTRIES, RANGES_PER_ZONE, Resolver, read_spacing)
 
 PIPES = 2
 BUFFER_SLOTS = 0xF00000 // 512
@@ -71,6 +71,8 @@ MARK_FULL_RATE_START = 4
 MARK_FULL_RATE_END = 5
 MARK_EXACT_READY_START = 6
 MARK_EXACT_READY_END = 7
+MARK_SPACING_START = 8
+MARK_SPACING_END = 9
 
 # REGISTERS
 REG_ID = 0x00
@@ -113,6 +115,8 @@ class Case:
         self.stripe_last = {}  # the last append that carried each stripe tag
         self.blocked = set()  # tags that may still be held from before a core reset
         self.exact_ready = False  # cmd_ready is checked in every cycle
+        self.completions_waiting = None  # per lane, while cpl_ready is held low
+        self.spacing = None  # cycles between reads in a read spacing stretch, 0 for none
         # the case starts in the power-on reset
         self.wait(W_IN_RESET)
 
@@ -206,6 +210,11 @@ class Case:
             # op 3 has no stated slot count, and hit blocks fill the hit queue
             assert op != OP_UNDEFINED, f"{self.name}: op 3 in an exact cmd_ready stretch"
             assert error or hit_min == hit_end, f"{self.name}: read of zone {zone} with hits in an exact cmd_ready stretch"
+        if self.spacing:
+            assert op == OP_READ and not error, f"{self.name}: op {op} in a read spacing stretch"
+            assert hit_min == hit_end, f"{self.name}: read of zone {zone} with hits in a read spacing stretch"
+        if self.completions_waiting is not None and op != OP_READ:
+            self.completions_waiting[lane] += 1
         slots = self.model.slots(lane, op, zone, count)
         index = self.emit(K_CMD, [
             (120, 4, lane), (116, 4, op), (108, 8, zone), (92, 16, offset), (84, 8, count),
@@ -243,14 +252,22 @@ class Case:
         return self.command(OP_UNDEFINED, zone, lane=lane)
 
     # RELEASE
-    def done(self, stripe, ordered=True):
-        """sb_done of a stripe, sent once the completion of its last append is taken."""
+    def done(self, stripe, ordered=True, again=False):
+        """sb_done of a stripe, sent once the completion of its last append is taken.
+
+        A second done (again) is sent while the stripe is held, by a range ahead of it
+        or by the fence of a hit read; the bench checks that it finds the stripe done.
+        """
         record = self.model.stripes.get(stripe)
-        if record is not None and record.done:
+        if again:
+            assert record is not None and record.done, f"{self.name}: a second done of stripe {stripe} before the first"
+        elif record is not None and record.done:
             assert stripe not in self.returnable, "a second done may only meet a blocked stripe"
         assert not self.exact_ready, f"{self.name}: a release in an exact cmd_ready stretch"
+        assert self.spacing is None, f"{self.name}: a release in a read spacing stretch"
         after = self.stripe_last.get(stripe, -1)
-        self.emit(K_DONE, [(120, 4, 0 if ordered else 1), (112, 8, stripe), (80, 32, after + 1)])
+        self.emit(K_DONE, [(120, 4, 0 if ordered else 1), (112, 8, stripe), (80, 32, after + 1),
+                           (76, 4, int(again))])
         self.returnable |= set(self.model.done(stripe))
 
     def wait_free(self, stripe, timeout=20000):
@@ -326,7 +343,10 @@ class Case:
     def core_reset(self, delay, length=16, phase=0, reads=()):
         """Start a core reset; AHB reads run while it lasts, and the next commands meet its end."""
         assert not self.exact_ready, f"{self.name}: a core reset in an exact cmd_ready stretch"
+        assert self.spacing is None, f"{self.name}: a core reset in a read spacing stretch"
         self.reset(RESET_CORE, delay, length, phase)
+        if self.completions_waiting is not None:
+            self.completions_waiting = [0] * PIPES
         self.blocked |= set(self.model.stripes) | self.returnable | set(self.stripe_last)
         self.model.core_reset()
         self.known = [0] * 128
@@ -346,8 +366,37 @@ class Case:
     def fabric_reset(self, delay, length=4):
         self.reset(RESET_FABRIC, delay, length)
 
-    def mark(self, which):
-        self.emit(K_MARK, [(120, 4, which)])
+    def mark(self, which, waiting=0, spacing=0):
+        self.emit(K_MARK, [(120, 4, which), (112, 8, waiting), (104, 8, spacing)])
+
+    def hold_completions(self):
+        """cpl_ready low on both lanes from an empty pipeline, with no release running."""
+        self.wait(W_RESULTS)
+        self.wait_returnable()
+        self.drain()
+        self.traffic(gap=0, cpl_ready=0)
+        self.completions_waiting = [0] * PIPES
+
+    def take_completions(self):
+        self.traffic(gap=0)
+        self.completions_waiting = None
+
+    def spacing_start(self):
+        """Reads from here on are taken at the rate that the completions waiting allow."""
+        waiting = self.completions_waiting
+        assert waiting is not None and len(set(waiting)) == 1, f"{self.name}: lanes differ in completions waiting"
+        assert 0 < waiting[0] <= QUEUE_ENTRIES
+        # time for every completion to reach its queue
+        self.cycles(20)
+        self.spacing = read_spacing(waiting[0]) or 0
+        self.mark(MARK_SPACING_START, waiting[0], self.spacing)
+
+    def spacing_end(self):
+        if self.spacing == 0:
+            # the lanes take nothing, so the stretch is timed
+            self.cycles(100)
+        self.mark(MARK_SPACING_END, self.completions_waiting[0], self.spacing)
+        self.spacing = None
 
     def exact_ready_start(self, gap=0):
         """Every output ready, no release running and no hit block queued: cmd_ready falls only in second slots."""
@@ -634,7 +683,34 @@ def case_ring(case):
         case.read(zone, base + 63, 2)
         case.release_all(zone)
         case.read(zone, base, 8)
+    append_pairs(case, (24, 25), (126, 127))
     case.finish()
+
+
+def append_pairs(case, zones, fillers):
+    """Two and three appends back to back into one leaf and across leaf boundaries, read 1 to 4 cycles behind."""
+    rng = case.rng
+    case.traffic(gap=0, r_latency=1)
+    # the second zone starts one slot further into its leaf
+    case.append(zones[1], 1, expect=OK)
+    for delay in range(4):
+        for count in (2, 3):
+            for zone, filler in zip(zones, fillers):
+                start = case.zone(zone).write
+                for _ in range(count):
+                    case.append(zone, rng.randint(1, 3), expect=OK)
+                # reads of an empty zone of the lane put the reads of the new ranges further behind
+                for _ in range(delay):
+                    case.read(filler, 0, 1)
+                end = case.zone(zone).write
+                case.read(zone, start, min(8, end - start))
+                case.read(zone, max(0, end - 8), 8)
+    # no range lost
+    for zone in zones:
+        for offset in range(0, case.zone(zone).write, 5):
+            case.read(zone, offset, 8)
+    for zone in zones:
+        case.release_all(zone)
 
 
 def case_release(case):
@@ -792,7 +868,115 @@ def case_release(case):
             case.done(head)
         for tag in heads + behind:
             case.wait_free(tag)
+
+    reads_after_zone_set(case, 34)
+    done_behind_notices(case)
+    refused_stripe(case, 112)
+    fenced_stripe(case, 113)
     case.finish()
+
+
+def reads_after_zone_set(case, zone):
+    """Reads accepted 1 to 8 cycles after a zone set see its pointers."""
+    case.traffic(gap=0, r_latency=1)
+    case.release_all(zone)
+    old = case.zone(zone).write
+    case.zone_set(zone, 0, expect=OK)
+    for step in range(8):
+        case.read(zone, max(0, old - 8 + step), 8)
+    value = old + 40
+    case.zone_set(zone, value, expect=OK)
+    for step in range(8):
+        case.read(zone, value - 8 + step, 8)
+    case.append(zone, 3, expect=OK)
+    case.read(zone, value - 2, 8)
+    case.release_all(zone)
+
+
+def done_behind_notices(case):
+    """sb_done in the cycle after its append's completion is taken, among notices of other stripes from both pipelines."""
+    case.traffic(gap=0, r_latency=1)
+    fillers = ((106, 108, 110), (107, 109, 111))
+    for trial in range(4):
+        lane = trial % 2
+        zone = 104 + lane
+        others = []
+
+        def other_append(filler_zone):
+            stripe = case.alloc_stripe()
+            others.append(stripe)
+            case.append(filler_zone, 1 + len(others) % 3, stripe=stripe, expect=OK)
+
+        for index in range(16):
+            other_append(fillers[1 - lane][index % 3])
+        for index in range(4):
+            other_append(fillers[lane][index % 3])
+        stripe = case.alloc_stripe()
+        start = case.zone(zone).write
+        case.append(zone, 2 + trial, stripe=stripe, expect=OK)
+        # accepted before the done, so they must hit
+        case.read(zone, start, 8)
+        case.read(zone, max(0, start - 3), 8)
+        for index in range(6):
+            other_append(fillers[lane][index % 3])
+        case.done(stripe, ordered=False)
+        for _ in range(6):
+            case.read(zone, start, 8)
+        case.wait_free(stripe)
+        case.read(zone, start, 8)
+        case.wait(W_RESULTS)
+        for other in others:
+            case.done(other)
+        case.wait_returnable()
+
+
+def refused_stripe(case, zone):
+    """A stripe whose only appends are refused, FULL and then END, comes back at once and exactly once."""
+    case.traffic(gap=0, r_latency=1)
+    case.zone_set(zone, 65536 - RANGES_PER_ZONE - 4, expect=OK)
+    held = case.alloc_stripe()
+    for _ in range(RANGES_PER_ZONE):
+        case.append(zone, 1, stripe=held, expect=OK)
+    stripe = case.alloc_stripe()
+    case.append(zone, 1, stripe=stripe, expect=FULL)
+    case.read(zone, 65528, 8)
+    case.wait(W_RESULTS)
+    case.done(held)
+    case.wait_free(held)
+    case.append(zone, 8, stripe=stripe, expect=END)
+    case.read(zone, 65528, 8)
+    case.wait(W_RESULTS)
+    case.done(stripe)
+    case.wait_free(stripe, timeout=200)
+    # time for a second sb_free to show
+    case.cycles(200)
+    case.read(zone, 65528, 8)
+
+
+def fenced_stripe(case, zone):
+    """sb_free waits for a hit read stalled behind ten blocks in the mover; a second sb_done meets the fenced stripe."""
+    case.traffic(gap=0, hit_ready=0, r_latency=1)
+    base = case.zone(zone).write
+    first = case.alloc_stripe()
+    filler = case.alloc_stripe()
+    case.append(zone, 1, stripe=first, expect=OK)
+    case.append(zone, 10, stripe=filler, expect=OK)
+    case.read(zone, base + 1, 8)
+    case.read(zone, base + 9, 2)
+    case.read(zone, base, 1)
+    case.wait(W_RESULTS)
+    case.done(first)
+    case.cycles(150)
+    case.done(first, again=True)
+    case.cycles(150)
+    case.read(zone, base, 2)
+    case.traffic(gap=0, hit_ready=100, r_latency=1)
+    case.wait_free(first)
+    case.cycles(100)
+    case.read(zone, base, 2)
+    case.wait(W_RESULTS)
+    case.done(filler)
+    case.wait_free(filler)
 
 
 def case_errors(case):
@@ -887,7 +1071,33 @@ def case_errors(case):
         case.done(stripe)
         case.read(zone, 0, 8)
     case.traffic(gap=0)
+    completion_backlog(case, (68, 69), (70, 71))
     case.finish()
+
+
+def completion_backlog(case, zones, spares):
+    """Reads with six, seven and eight completions waiting untaken on each lane."""
+    rng = case.rng
+    case.traffic(gap=0, r_latency=1)
+    for zone in zones:
+        case.append(zone, 20, expect=OK)
+    for zone in zones:
+        case.release_all(zone)
+    case.hold_completions()
+    for waiting in range(1, QUEUE_ENTRIES + 1):
+        for spare in spares:
+            case.zone_set(spare, 1000 * waiting, expect=OK)
+        if waiting < QUEUE_ENTRIES - 2:
+            continue
+        case.spacing_start()
+        for _ in range(16 if case.spacing else 4):
+            for zone in zones:
+                case.read(zone, rng.randint(0, 30), rng.randint(1, 8))
+        case.spacing_end()
+    case.take_completions()
+    case.wait(W_RESULTS)
+    for zone in zones:
+        case.read(zone, 12, 8)
 
 
 def workload_mix(case, zones, steps, hit_share):
@@ -1059,7 +1269,87 @@ def case_reset_core(case):
     traffic_burst(case, zones, 30)
     for zone in zones:
         case.release_all(zone)
+    restore_after_reset(case, 78, 79)
+    reset_during_zone_set(case, (74, 75), (76, 77))
     case.finish()
+
+
+def restore_after_reset(case, written, fenced):
+    """A core reset with an open stripe, a fenced done stripe and a zone partly written."""
+    case.traffic(gap=0, hit_ready=0, r_latency=1)
+    open_stripe = case.alloc_stripe()
+    for _ in range(3):
+        case.append(written, 4, stripe=open_stripe, expect=OK)
+    base = case.zone(fenced).write
+    first = case.alloc_stripe()
+    filler = case.alloc_stripe()
+    case.append(fenced, 1, stripe=first, expect=OK)
+    case.append(fenced, 10, stripe=filler, expect=OK)
+    case.read(fenced, base + 1, 8)
+    case.read(fenced, base + 9, 2)
+    case.read(fenced, base, 1)
+    case.wait(W_RESULTS)
+    case.done(first)
+    case.cycles(100)
+    pointers = {zone: case.zone(zone).write for zone in (written, fenced)}
+    case.core_reset(5, length=16, phase=4)
+    case.traffic(gap=0, hit_ready=100, r_latency=1)
+    # every stripe back, so the data of both zones is in NAND
+    case.after_core_reset()
+    for zone, write in pointers.items():
+        case.zone_set(zone, write, expect=OK)
+        case.read(zone, write - 4, 8)
+    status, offset, _ = case.append(written, 3, expect=OK)
+    assert offset == pointers[written]
+    case.read(written, offset - 2, 8)
+    case.release_all(written)
+    case.read(written, offset - 2, 8)
+
+
+def reset_during_zone_set(case, zones, fillers):
+    """A core reset while zone resets wait in their lanes, and again once they are taken with their completions not."""
+    case.traffic(gap=0, r_latency=1)
+    for zone in zones:
+        case.append(zone, 6, expect=OK)
+        case.append(zone, 2, expect=OK)
+    for zone in zones:
+        case.release_all(zone)
+
+    # eight completions waiting stop the lanes
+    case.hold_completions()
+    for index in range(QUEUE_ENTRIES):
+        for filler in fillers:
+            case.zone_set(filler, 100 * index, expect=OK)
+    case.spacing_start()
+    for zone in zones:
+        case.zone_set(zone, 0, expect=OK)
+    case.spacing_end()
+    case.core_reset(2, length=16, phase=7)
+    case.take_completions()
+    case.after_core_reset()
+    for zone in zones:
+        case.zone_set(zone, 0, expect=OK)
+        case.read(zone, 0, 8)
+        case.append(zone, 5, expect=OK)
+    for zone in zones:
+        case.release_all(zone)
+
+    # taken, with the completions held back
+    case.hold_completions()
+    for zone in zones:
+        case.zone_set(zone, 0, expect=OK)
+    case.wait(W_ISSUED)
+    case.cycles(20)
+    case.core_reset(3, length=16, phase=1)
+    case.take_completions()
+    case.after_core_reset()
+    for zone in zones:
+        case.zone_set(zone, 0, expect=OK)
+        case.read(zone, 0, 8)
+        case.append(zone, 2, expect=OK)
+        case.read(zone, 0, 8)
+    for zone in zones:
+        case.release_all(zone)
 
 
 def case_reset_fabric(case):

@@ -7,6 +7,7 @@ RANGES_PER_ZONE = 64
 BUFFER_MASK = (1 << 24) - 1
 READ_MAX = 8
 APPEND_MAX = 255
+QUEUE_ENTRIES = 8  # each lane's completion and descriptor queues
 
 # COMMAND CODES
 OP_READ = 0
@@ -43,6 +44,19 @@ def crc32c(data, crc=0):
     for byte in data:
         crc = _CRC_TABLE[(crc ^ byte) & 0xFF] ^ (crc >> 8)
     return crc ^ 0xFFFFFFFF
+
+
+# LANE RATE
+def read_spacing(waiting):
+    """Cycles between the reads that a lane takes while completions wait untaken.
+
+    None means that the lane takes no command until a completion is taken.
+    """
+    if waiting >= QUEUE_ENTRIES:
+        return None
+    if waiting == QUEUE_ENTRIES - 1:
+        return 2
+    return 1
 
 
 @dataclass

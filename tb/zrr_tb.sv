@@ -509,7 +509,7 @@ module zrr_tb;
             while (!issued()) @(posedge core_clk);
           end
           free_target[tag] = u_scoreboard.tag_instance[tag] + 1;
-          u_scoreboard.done_push(tag, int'(record[111:80]) - 1);
+          u_scoreboard.done_push(tag, int'(record[111:80]) - 1, record[76]);
         end
         K_WAIT: begin
           tag = int'(record[119:112]);
@@ -556,9 +556,12 @@ module zrr_tb;
         K_AHB: ahb_record(record);
         K_RESET: start_reset(int'(record[123:120]), int'(record[119:88]), int'(record[87:56]), int'(record[51:48]));
         K_MARK: begin
-          // a stretch ends when its last command is taken
-          while (!issued()) @(posedge core_clk);
-          u_scoreboard.mark(int'(record[123:120]));
+          // A stretch ends when its last command is taken, except one in which
+          // the lanes take no command: that one ends with its commands still offered.
+          if (record[123:120] != MARK_SPACING_END || record[111:104] != 0) begin
+            while (!issued()) @(posedge core_clk);
+          end
+          u_scoreboard.mark(int'(record[123:120]), int'(record[119:112]), int'(record[111:104]));
         end
         K_REDONE: u_scoreboard.redone();
         default: begin

@@ -59,6 +59,8 @@ package zrr_tb_pkg;
   localparam int MARK_FULL_RATE_END = 5;
   localparam int MARK_EXACT_READY_START = 6;
   localparam int MARK_EXACT_READY_END = 7;
+  localparam int MARK_SPACING_START = 8;
+  localparam int MARK_SPACING_END = 9;
 
   // COMPLETION STATUS
   localparam int ST_OK = 0;

@@ -110,6 +110,7 @@ module zrr_tb_scoreboard (
   // DONE EVENTS OF THE CONTROLLER
   int done_tags [$];
   int done_after [$];
+  bit done_again [$];  // a second done, which must find its stripe done and held
   int unsigned state;
 
   // COUNTERS AND CONFIGURATION AS THE REGISTERS SHOULD SHOW THEM
@@ -161,6 +162,14 @@ module zrr_tb_scoreboard (
   int mover_figure;
   bit exact_ready;
 
+  // READ SPACING WITH COMPLETIONS WAITING
+  bit spacing_marking;
+  int spacing_expected;  // cycles between reads, 0 for none taken
+  int spacing_waiting;
+  int spacing_last [LANES];
+  int spacing_reads [LANES];
+  int spacing_refused [LANES];
+
   // CHECK COUNTS
   int checks;
   int commands_accepted;
@@ -171,6 +180,7 @@ module zrr_tb_scoreboard (
   int window_checks;
   int slot_checks;
   int ready_checks;
+  int spacing_checks;
   int errors;
 
   string test_name;
@@ -233,6 +243,8 @@ module zrr_tb_scoreboard (
     mover_first = -1;
     mover_last = -1;
     exact_ready = 1'b0;
+    spacing_marking = 1'b0;
+    spacing_checks = 0;
     checks = 0;
     commands_accepted = 0;
     descriptors_checked = 0;
@@ -288,6 +300,7 @@ module zrr_tb_scoreboard (
     hit_index = -1;
     done_tags.delete();
     done_after.delete();
+    done_again.delete();
     crc_count = '0;
     axi_count = '0;
     command_count = '0;
@@ -298,16 +311,17 @@ module zrr_tb_scoreboard (
   endfunction
 
   // CALLS FROM THE CASE SEQUENCER
-  function automatic void done_push(int tag, int after);
+  function automatic void done_push(int tag, int after, bit again);
     done_tags.push_back(tag);
     done_after.push_back(after);
+    done_again.push_back(again);
   endfunction
 
   function automatic void redone();
     for (int tag = 0; tag < 256; tag++) begin
       if (tag_state[tag] == LOST) begin
         tag_redone[tag] = 1'b1;
-        done_push(tag, -1);
+        done_push(tag, -1, 1'b0);
       end
     end
   endfunction
@@ -366,7 +380,7 @@ module zrr_tb_scoreboard (
     irq_expected = '0;
   endfunction
 
-  function automatic void mark(int which);
+  function automatic void mark(int which, int waiting, int spacing);
     case (which)
       MARK_READS_START, MARK_FULL_RATE_START: begin
         reads_marking = 1'b1;
@@ -407,6 +421,38 @@ module zrr_tb_scoreboard (
         end
       end
       MARK_EXACT_READY_END: exact_ready = 1'b0;
+      MARK_SPACING_START: begin
+        spacing_marking = 1'b1;
+        spacing_expected = spacing;
+        spacing_waiting = waiting;
+        expect_true(done_tags.size() == 0, "bench: read spacing stretch with a done event waiting");
+        for (int tag = 0; tag < 256; tag++) begin
+          expect_true(tag_state[tag] != DONE, $sformatf("bench: read spacing stretch while stripe %0d is released", tag));
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          spacing_last[lane] = -1;
+          spacing_reads[lane] = 0;
+          spacing_refused[lane] = 0;
+          expect_true(cpl_queue[lane].size() == waiting && cpl_valid[lane] && !cpl_ready[lane],
+                      $sformatf("lane %0d: %0d completions wait untaken (cpl_valid %0d cpl_ready %0d), the case expects %0d",
+                                lane, cpl_queue[lane].size(), cpl_valid[lane], cpl_ready[lane], waiting));
+        end
+      end
+      MARK_SPACING_END: begin
+        spacing_marking = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          expect_true(cpl_queue[lane].size() == spacing_waiting,
+                      $sformatf("lane %0d: %0d completions wait at the end of a read spacing stretch, %0d at its start",
+                                lane, cpl_queue[lane].size(), spacing_waiting));
+          if (spacing_expected == 0) begin
+            expect_true(spacing_refused[lane] >= 50,
+                        $sformatf("bench: lane %0d offered a command in only %0d cycles of a stretch that takes none", lane, spacing_refused[lane]));
+          end else begin
+            expect_true(spacing_reads[lane] >= 8,
+                        $sformatf("bench: lane %0d took only %0d reads in a read spacing stretch", lane, spacing_reads[lane]));
+          end
+        end
+      end
       MARK_MOVER_START: begin
         mover_marking = 1'b1;
         mover_started = 1'b0;
@@ -427,7 +473,8 @@ module zrr_tb_scoreboard (
     $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees, %0d reset-window cycles, %0d first-cycle commands",
              checks, commands_accepted, completions_checked, descriptors_checked, blocks_checked,
              frees_checked, window_checks, first_cycle_commands);
-    $display("cmd_ready: %0d second slots, %0d lane cycles checked exactly", slot_checks, ready_checks);
+    $display("cmd_ready: %0d second slots, %0d lane cycles checked exactly, %0d reads and refusals with completions waiting",
+             slot_checks, ready_checks, spacing_checks);
     if (latency_reads > 0) $display("read latency: largest %0d cycles over %0d reads", latency_max, latency_reads);
     if (reads_figure >= 0) begin
       $display("FIGURE read_latency_cycles %0d", latency_max);
@@ -461,6 +508,22 @@ module zrr_tb_scoreboard (
     accept_cycle[index] = cycle;
     result_seen[index] = 1'b0;
     if (int'(record[3:0]) == 2) second_slot[lane].push_back(cycle + 3);
+    if (spacing_marking) begin
+      spacing_checks = spacing_checks + 1;
+      if (spacing_expected == 0) begin
+        fail($sformatf("lane %0d: command %0d taken with %0d completions waiting", lane, index, cpl_queue[lane].size()));
+      end else if (op != 0) begin
+        fail($sformatf("bench: lane %0d takes op %0d in a read spacing stretch", lane, op));
+      end else begin
+        if (spacing_last[lane] >= 0) begin
+          expect_true(cycle - spacing_last[lane] == spacing_expected,
+                      $sformatf("lane %0d: reads taken %0d cycles apart with %0d completions waiting, expected %0d",
+                                lane, cycle - spacing_last[lane], cpl_queue[lane].size(), spacing_expected));
+        end
+        spacing_last[lane] = cycle;
+        spacing_reads[lane] = spacing_reads[lane] + 1;
+      end
+    end
     if (reads_marking && op == 0) begin
       if (reads_first[lane] < 0) reads_first[lane] = cycle;
       reads_last[lane] = cycle;
@@ -793,6 +856,10 @@ module zrr_tb_scoreboard (
     if (trace) $display("[%0d] sb_done %0d", cycle, tag);
     checks = checks + 1;
     if (exact_ready) fail($sformatf("bench: sb_done of stripe %0d in an exact cmd_ready stretch", tag));
+    if (spacing_marking) fail($sformatf("bench: sb_done of stripe %0d in a read spacing stretch", tag));
+    if (done_again.size() > 0 && done_again[0]) begin
+      expect_true(tag_state[tag] == DONE, $sformatf("second sb_done of stripe %0d taken after its sb_free (state %0d)", tag, tag_state[tag]));
+    end
     tag_state[tag] = DONE;
   endfunction
 
@@ -899,6 +966,10 @@ module zrr_tb_scoreboard (
       // commands
       for (int lane = 0; lane < LANES; lane++) begin
         if (cmd_valid[lane] && cmd_ready[lane]) accept(lane, lane == 0 ? cmd_index0 : cmd_index1);
+        if (spacing_marking && spacing_expected == 0 && cmd_valid[lane] && !cmd_ready[lane]) begin
+          spacing_refused[lane] = spacing_refused[lane] + 1;
+          spacing_checks = spacing_checks + 1;
+        end
       end
 
       // completions and descriptors
@@ -967,6 +1038,7 @@ module zrr_tb_scoreboard (
       if (sb_done_valid && sb_done_ready) begin
         void'(done_tags.pop_front());
         void'(done_after.pop_front());
+        void'(done_again.pop_front());
       end
       if (!sb_done_valid || sb_done_ready) begin
         if (done_tags.size() > 0 && (done_after[0] < 0 || result_seen[done_after[0]])

@@ -1,3 +1,4 @@
+import subprocess
 import sys
 from pathlib import Path
 
@@ -249,3 +250,56 @@ def test_done_behind_a_held_head_releases_nothing(resolver):
         resolver.free(tag)
         resolver.free((tag + 128) % 256)
     assert resolver.stripes == {}
+
+
+# LANE RATE
+def test_read_spacing_by_completions_waiting():
+    assert [m.read_spacing(waiting) for waiting in range(7)] == [1] * 7
+    assert m.read_spacing(7) == 2
+    assert m.read_spacing(m.QUEUE_ENTRIES) is None
+
+
+# CASES FROM THE MODEL CHECKING
+def test_stripe_refused_full_then_end_returns_at_once(resolver):
+    resolver.zone_set(0, 2, 65536 - 68)
+    for index in range(64):
+        resolver.append(0, 2, 1, index, 1)
+    assert resolver.append(0, 2, 1, 0x100, 9) == (m.FULL, 0)
+    assert resolver.done(1) == [1]
+    resolver.free(1)
+    assert resolver.append(0, 2, 8, 0x100, 9) == (m.END, 0)
+    assert resolver.done(9) == [9]
+    resolver.free(9)
+    with pytest.raises(ValueError):
+        resolver.free(9)
+    descriptor = resolver.read(0, 2, 65528, 8)
+    assert (descriptor.hit_first, descriptor.hit_end) == (4, 4)
+
+
+def test_zone_restored_after_core_reset(resolver):
+    resolver.append(0, 4, 12, 0x40, 3)
+    write = resolver.zones[4].write
+    resolver.core_reset()
+    assert resolver.done(3) == [3]
+    assert resolver.zone_set(0, 4, write) == (m.OK, write)
+    descriptor = resolver.read(0, 4, write - 4, 8)
+    assert (descriptor.hit_first, descriptor.hit_end) == (4, 4)
+    assert resolver.append(0, 4, 3, 0x80, 5) == (m.OK, write)
+
+
+# CASE FILES
+def generated_differences(case_dir, out):
+    """Case files in case_dir that differ from what the generator writes into out."""
+    root = Path(__file__).resolve().parents[1]
+    subprocess.run([sys.executable, str(root / "model" / "gen_cases.py"), "--out", str(out)],
+                   check=True, capture_output=True)
+    written = sorted(path.name for path in Path(out).glob("*.hex"))
+    assert written, "the generator wrote no case file"
+    return [name for name in written
+            if not (Path(case_dir) / name).exists()
+            or (Path(case_dir) / name).read_bytes() != (Path(out) / name).read_bytes()]
+
+
+def test_case_files_are_generated(tmp_path):
+    root = Path(__file__).resolve().parents[1]
+    assert generated_differences(root / "tests" / "cases", tmp_path) == []
