@@ -1,0 +1,20 @@
+# Units are the cell libraries': ps and fF.
+
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# FABRIC CLOCK
+create_clock -name fabric_clk -period 10000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 75 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+# MODE
+# Scan shift holds the scan enable at 1, so every scan flop takes SI and the
+# clock gates pass the clock.
+set_case_analysis 1 [get_ports scan_en]
+# Scan mode is held at 1 throughout a scan test.
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/zrr_ports.sdc

@@ -1,0 +1,76 @@
+# BACKEND STAGES
+STITCH  = $(FLOW_BUILD)/stitch
+CTS     = $(FLOW_BUILD)/cts
+GRT     = $(FLOW_BUILD)/grt
+ROUTE   = $(FLOW_BUILD)/route
+FINISH  = $(FLOW_BUILD)/finish
+ECO     = $(FLOW_BUILD)/eco
+BACKEND = flow/backend.tcl
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+.PHONY: stitch cts grt route finish eco gds stream_check_bad_case
+
+# SCAN STITCHING
+stitch: $(STITCH)/$(TOP).odb
+$(STITCH)/inputs.md5: $(PLACE)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/stitch.tcl $(COMMON),)
+$(STITCH)/$(TOP).odb: $(STITCH)/inputs.md5
+	@mkdir -p $(STITCH)
+	$(OPENROAD_RUN) -log $(STITCH)/stitch.log flow/stitch.tcl
+
+# CLOCK TREE AND TIMING REPAIR
+cts: $(CTS)/$(TOP).odb
+$(CTS)/inputs.md5: $(STITCH)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/cts.tcl $(BACKEND),)
+$(CTS)/$(TOP).odb: $(CTS)/inputs.md5
+	@mkdir -p $(CTS) $(REPORTS)
+	$(OPENROAD_RUN) -log $(CTS)/cts.log flow/cts.tcl
+
+# GLOBAL ROUTE
+grt: $(GRT)/$(TOP).odb
+$(GRT)/inputs.md5: $(CTS)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/grt.tcl flow/congestion_map.tcl $(BACKEND),)
+$(GRT)/$(TOP).odb: $(GRT)/inputs.md5
+	@mkdir -p $(GRT) $(REPORTS)
+	$(OPENROAD_RUN) -log $(GRT)/grt.log flow/grt.tcl
+
+# DETAILED ROUTE
+route: $(ROUTE)/$(TOP).odb
+$(ROUTE)/inputs.md5: $(GRT)/$(TOP).odb FORCE
+	$(call stamp,$@,$< flow/drt.tcl $(BACKEND),)
+$(ROUTE)/$(TOP).odb: $(ROUTE)/inputs.md5
+	@mkdir -p $(ROUTE) $(REPORTS)
+	$(OPENROAD_RUN) -log $(ROUTE)/drt.log flow/drt.tcl
+
+# FILL, VIEWS AND ROUTED TIMING
+finish: $(FINISH)/$(TOP).odb
+$(FINISH)/inputs.md5: $(ROUTE)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(SDC_FILES) flow/finish.tcl $(BACKEND),)
+$(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v &: $(FINISH)/inputs.md5
+	@mkdir -p $(FINISH) $(REPORTS)
+	$(OPENROAD_RUN) -log $(FINISH)/finish.log flow/finish.tcl
+
+# GDS
+gds: $(FINISH)/$(TOP).gds
+$(FINISH)/$(TOP).gds: $(FINISH)/$(TOP).def flow/stream_gds.py
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
+	  --lef $(PLACE_LEFS) --gds $(CELL_GDS) --reserved $(DFM)/reserved_m7.json --trunks $(FINISH)/trunk_nets.txt \
+	  --out $@ --picture $(REPORTS)/route_layout.png
+
+# ECO ON THE ROUTED DATABASE
+eco: $(ECO)/$(TOP).odb
+$(ECO)/inputs.md5: $(FINISH)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(SDC_FILES) flow/eco.tcl $(BACKEND),)
+$(ECO)/$(TOP).odb: $(ECO)/inputs.md5
+	@mkdir -p $(ECO) $(REPORTS)
+	$(OPENROAD_RUN) -log $(ECO)/eco.log flow/eco.tcl
+
+# The stream checks must fail on this layout: a trunk wire on M3 and a
+# signal wire on a reserved M7 track.
+stream_check_bad_case:
+	@if $(KLAYOUT_PYTHON) flow/stream_gds.py --def tests/cases/routed_bad/trunk_on_m3_and_reserved_track.def \
+	  --top $(TOP) --tech $(KLAYOUT_TECH) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --gds $(CELL_GDS) \
+	  --reserved $(DFM)/reserved_m7.json --trunks tests/cases/routed_bad/trunk_nets.txt \
+	  --out /tmp/stream_check_bad_case.gds --picture /tmp/stream_check_bad_case.png; then \
+	  echo "the stream checks passed a bad layout"; exit 1; fi

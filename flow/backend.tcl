@@ -1,0 +1,97 @@
+set_thread_count $::env(FLOW_THREADS)
+
+set platform $::env(PLATFORM_DIR)
+set top $::env(TOP)
+set build $::env(FLOW_BUILD)
+
+suppress_message STA 1212
+
+# SLOW AND FAST CORNERS
+# Setup is repaired at SS and hold at FF in one session. The fakerams have a
+# typical view only, which serves both corners under the SDC's macro derate.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+
+proc load_stage {stage} {
+  global build top
+  read_db $build/$stage/$top.odb
+}
+
+proc save_stage {stage} {
+  global build top
+  file mkdir $build/$stage
+  write_db $build/$stage/$top.odb
+}
+
+proc set_parasitic_estimates {} {
+  global platform
+  source $platform/setRC.tcl
+}
+
+# Worst setup is at SS and worst hold at FF, so the worst over both corners
+# is reported.
+proc report_corners {stage} {
+  global build
+  set reports $build/reports
+  file mkdir $reports
+  report_worst_slack -max > $reports/${stage}_setup_wns.rpt
+  report_tns -max > $reports/${stage}_setup_tns.rpt
+  report_worst_slack -min > $reports/${stage}_hold_wns.rpt
+  report_tns -min > $reports/${stage}_hold_tns.rpt
+  report_checks -path_delay max -scenes ss -group_path_count 20 -format end > $reports/${stage}_setup_endpoints.rpt
+  report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup_path.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -format end > $reports/${stage}_hold_endpoints.rpt
+  report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $reports/${stage}_hold_path.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+  tee -file $reports/${stage}_area.rpt -quiet {report_design_area}
+  report_cell_usage -file $reports/${stage}_cell_usage.rpt
+  foreach file [list ${stage}_setup_wns ${stage}_setup_tns ${stage}_hold_wns ${stage}_hold_tns ${stage}_area] {
+    puts "$file: [string trim [exec cat $reports/$file.rpt]]"
+  }
+}
+
+# CLOCK TRUNKS
+# A trunk net lies between a clock port and a clock gate: walking up from
+# every gate's CLK pin through the tree buffers finds them all.
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL" && ![dict exists $trunks [$net getName]]} {
+      dict set trunks [$net getName] $net
+      if {[llength [$net getBTerms]] > 0} {
+        break
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL"} {
+        error "trunk: [$net getName] has no driver"
+      }
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        set input [[$driver getInst] findITerm CLK]
+      }
+      set net [$input getNet]
+    }
+  }
+  return [dict values $trunks]
+}

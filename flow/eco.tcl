@@ -1,0 +1,73 @@
+source $::env(FLOW_DIR)/backend.tcl
+
+load_stage finish
+set block [ord::get_db_block]
+set reports $build/reports
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_parasitic_estimates
+source $build/dfm/padded_cells.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+
+# ROUTED PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners eco_before
+
+# REPAIR
+# Only new and resized cells may move: the rest is locked around the
+# legalization.
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 10
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+puts "eco: [dict size $changed] cells added or resized"
+
+# Nets on a new or resized cell lose their wires and are routed again.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      odb::dbWire_destroy [$net getWire]
+      break
+    }
+  }
+}
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M6-M7
+detailed_route \
+  -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL AND VIEWS
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+save_stage eco
+write_def $build/eco/$top.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/eco/$top.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_corners eco

@@ -1,0 +1,40 @@
+source $::env(FLOW_DIR)/backend.tcl
+
+load_stage route
+set block [ord::get_db_block]
+set reports $build/reports
+set final $build/finish
+file mkdir $final
+
+# FILL
+# Plain fillers only: decap cells added after routing can break spacing to
+# the wires.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# TRUNK NETS FOR THE LAYER CHECK ON THE GDS
+set out [open $final/trunk_nets.txt w]
+foreach net [trunk_nets] {
+  puts $out [$net getName]
+}
+close $out
+
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which drops the router's patches.
+write_db $final/$top.odb
+write_def $final/$top.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $final/$top.v
+
+# ROUTED TIMING
+# One RC deck for the kit; both corners read the same extraction.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/$top.spef
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+report_corners final
+foreach scene {ss ff} {
+  report_clock_skew -setup -scenes $scene > $reports/final_skew_$scene.rpt
+  report_clock_latency -scenes $scene > $reports/final_latency_$scene.rpt
+}
