@@ -39,19 +39,13 @@ proc port_budget {outside pattern budget} {
   }
 }
 
-# Command lanes, hit stream, stripe-buffer port, completions, descriptors
-port_budget $core_outside cmd_* 530
-port_budget $core_outside hit_* 470
-port_budget $core_outside sb_* 420
-port_budget $core_outside cpl_* 640
-port_budget $core_outside miss_* 590
-
-# AHB-Lite, its HRESETn included
-port_budget $fabric_outside ahb_* 1250
-
-# Scan data, half a core period on either side of the tester's edge
-port_budget $core_outside scan_in* 588
-port_budget $core_outside scan_out* 588
+# The mode's file gives the budgets in ps by interface and clock.
+foreach {pattern budget} $core_port_budgets {
+  port_budget $core_outside $pattern $budget
+}
+foreach {pattern budget} $fabric_port_budgets {
+  port_budget $fabric_outside $pattern $budget
+}
 
 # CORE RESET
 # core_rst_n is asynchronous and enters only zrr_reset_sync's first stage,
@@ -69,7 +63,7 @@ set_false_path -hold -from [get_ports core_rst_n] -to $reset_first_stage
 # period of its launching clock, which keeps the bits of a word within one
 # source cycle of each other. Hold has no meaning between the clocks.
 set sync_first_stages [get_pins -hierarchical */u_*_sync/first_stage*/D]
-set held_words [get_cells -hierarchical */held_*]
+set held_words [get_pins -of_objects [get_cells -hierarchical */held_*] -filter "direction == output"]
 # Core to fabric: core reset state, configuration acknowledge, status request
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
@@ -77,8 +71,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_first_stages
 set_max_delay 2500 -ignore_clock_latency -from [get_clocks fabric_clk] -to $sync_first_stages
 set_false_path -hold -from [get_clocks fabric_clk] -to $sync_first_stages
 # Held configuration word into the core shadow
-set_max_delay 2500 -ignore_clock_latency -from $held_words -to [get_clocks core_clk]
-set_false_path -hold -from $held_words -to [get_clocks core_clk]
+set_max_delay 2500 -ignore_clock_latency -from [get_clocks fabric_clk] -through $held_words -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -through $held_words -to [get_clocks core_clk]
 # Held counters and events into the fabric copies
-set_max_delay 1176 -ignore_clock_latency -from $held_words -to [get_clocks fabric_clk]
-set_false_path -hold -from $held_words -to [get_clocks fabric_clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -through $held_words -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks core_clk] -through $held_words -to [get_clocks fabric_clk]

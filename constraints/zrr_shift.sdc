@@ -17,4 +17,20 @@ set_case_analysis 1 [get_ports scan_en]
 # Scan mode is held at 1 throughout a scan test.
 set_case_analysis 1 [get_ports scan_mode]
 
+# PORT BUDGETS
+# Shift runs every port at the tester's 10 ns, so each gets 20% of the period
+# on either side, one figure for the sign-off limits to hold.
+set core_port_budgets {
+  cmd_*      2000
+  hit_*      2000
+  sb_*       2000
+  cpl_*      2000
+  miss_*     2000
+  scan_in*   2000
+  scan_out*  2000
+}
+set fabric_port_budgets {
+  ahb_*      2000
+}
+
 source constraints/zrr_ports.sdc

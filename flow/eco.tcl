@@ -67,7 +67,7 @@ global_connect
 check_placement -verbose
 save_stage eco
 write_def $build/eco/$top.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/eco/$top.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $build/eco/$top.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_corners eco

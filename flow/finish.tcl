@@ -13,6 +13,17 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 
+# ROUTER MARKERS AND CELLS
+set markers 0
+set drc [open $reports/route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $drc
+puts "finish: $markers router markers, [llength [$block getInsts]] instances with fill"
+
 # TRUNK NETS FOR THE LAYER CHECK ON THE GDS
 set out [open $final/trunk_nets.txt w]
 foreach net [trunk_nets] {
@@ -24,7 +35,7 @@ close $out
 # Written before extraction, which drops the router's patches.
 write_db $final/$top.odb
 write_def $final/$top.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $final/$top.v
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $final/$top.v
 
 # ROUTED TIMING
 # One RC deck for the kit; both corners read the same extraction.

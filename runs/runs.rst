@@ -1,0 +1,81 @@
+Runs
+====
+
+One row a run that decided something. Slacks are at SS (0.63 V, 100 C) in
+mode ``func`` with 5% OCV and the specification's uncertainty; hold is at FF.
+Placement rows use ideal clocks. Cell counts leave out taps and fill. Area is
+standard cells only, from OpenROAD's ``report_design_area``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - synth-1
+     - synthesis
+     - 82,888
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,337 with macros
+     - ``synth-1.rst``
+   * - place-1
+     - placement repair
+     - 83,577
+     - +22.75
+     - 0
+     - not timed
+     - not routed
+     - 
+     - 33,089
+     - ``place-1.rst``
+   * - synth-2
+     - synthesis
+     - 86,504
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 31,720 with macros
+     - ``synth-2.rst``
+   * - place-2
+     - placement repair
+     - about 87,000
+     - +16.10
+     - 0
+     - not timed
+     - not routed
+     - 
+     - 33,698
+     - ``place-2.rst``
+   * - cts-1
+     - clock tree and repair
+     - 
+     - -1,028
+     - -1,525
+     - -135
+     - 
+     - 
+     - 
+     - ``cts-1.rst``
+   * - grt-1
+     - global route
+     - 
+     - -1,021
+     - -185,771
+     - -466
+     - 0
+     - not routed
+     - 34,890
+     - ``cts-1.rst``

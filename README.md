@@ -17,8 +17,9 @@ write-buffer controller at the northeast corner.
 
 **Status: not signed off.** The RTL, testbench, models and the flow through
 placement have landed. Clock tree, routing, GDS and the full sign-off run are
-open (see below). Figures are from commit `FIGURES_COMMIT` unless a row names
-another run.
+open (see below). Every figure comes from the RTL of commit `970ba21`, which
+later commits leave unchanged, with the flow scripts of commit `05886f8`. The
+run named in each row is recorded under `runs/`.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ another run.
 | placed cells | about 50,000 | 86,504 at synthesis | synth-2 |
 | core skew | 80 ps | 250 ps at SS after the first tree (open) | cts-1 |
 | insertion delay | at most 350 ps | 574 ps at SS after the first tree (open) | cts-1 |
-| static IR drop | 3% per rail | not measured yet | |
+| static IR drop | 3% per rail | 2.05% VDD, 1.94% VSS, placement-stage estimate with default activity (not the sign-off figure) | place-2 |
 | DFM rules on the routed block | all three hold | not run yet (no routed block) | |
 | sign-off | SIGNOFF PASS | function groups pass (lock, design, bench, coverage, mutants); the rest not run | ci |
 
@@ -61,7 +62,8 @@ Open, each listed in `signoff/pending`:
 - The cell count is about 1.7 times the customer's estimate of 50,000. Two
   lookup pipelines are kept (see `runs/synth-2.rst` for the count by unit and
   the estimate for one pipeline).
-- CI takes longer than 20 minutes, mostly global placement.
+- CI took 21 minutes in a clean clone, 17 of them synthesis and global
+  placement.
 
 ## Layout of the repository
 
@@ -91,7 +93,7 @@ models.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants,goals`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
 | `make model` | both Murphi models with rumur |
 | `signoff run signoff/zrr.toml` | the whole sign-off |
