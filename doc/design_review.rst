@@ -75,8 +75,9 @@ value. Rows 1 to 12 are the first review, rows 13 to 18 the second.
      - serious
      - Gates only on groups of 32 bits or more, one gate size, free branches
        balanced with buffers.
-     - own skew and insertion script after clock tree synthesis (not run
-       yet: the flow stops at placement)
+     - own skew and insertion script after clock tree synthesis (not
+       written yet); the flow's first tree reports 250 ps of skew at SS
+       (run cts-1), so the finding is still open
    * - 8
      - About 1,200 nets of pipeline 1's outer bank columns crossed the inner
        pair on M6, against about 1,190 usable tracks.
@@ -126,14 +127,16 @@ value. Rows 1 to 12 are the first review, rows 13 to 18 the second.
      - Notices are read-modify-writes of two port cycles, from queues of
        eight per pipeline, and ``cmd_ready`` requires room in the queue for
        every append in flight.
-     - bench ``workload`` (append bursts on both lanes); bench ``release``
+     - bench ``release`` (``done_behind_notice``: 26 appends of other
+       stripes on both lanes around a done event); Murphi message model
    * - 15
      - After a core reset a partly written zone restarts at offset 0, and no
        command can restore its pointers, so appends reuse live LBAs.
      - serious
      - Zone set restores both pointers of an empty zone; the FTL must issue
        it after a core reset before other commands to a partly written zone.
-     - bench ``reset_core``
+     - bench ``reset_core`` (``restore_after_reset``,
+       ``reset_during_zone_set``)
    * - 16
      - A core reset during a buffer read lets the old burst's data arrive as
        the next read's data, and a stripe done before the reset is never
