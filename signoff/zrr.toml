@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/zrr.v"
-odb = "build/flow/final/zrr.odb"
-gds = "build/flow/final/zrr.gds"
+odb = "build/flow/finish/zrr.odb"
+gds = "build/flow/finish/zrr.gds"
 
 # MODES
 [[mode]]
