@@ -16,8 +16,10 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # GLOBAL PLACEMENT
 # Routability-driven, because the 256-bit buses cross the bank walls on M5
-# to M7 with a quarter of M7 reserved; timing-driven, because the root read
-# and separator search must stay beside their root.
+# to M7 with a quarter of M7 reserved. Timing-driven too: without it this
+# stage took 2 minutes in place of 11, but after placement repair the block
+# had 4% more cell area, an SLVT share of 21.8% in place of 18.1% and 2.6% of
+# static IR drop in place of 2.2%.
 global_placement -density $::env(PLACE_DENSITY) -routability_driven -timing_driven
 
 estimate_parasitics -placement

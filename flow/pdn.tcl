@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 straps lie centred over M6 straps at the same pitch and offset, so a
 # VDD/VSS pair on M6 is spaced like the wide pair on M8 above it (1.6 um
 # straps, 1.0 um apart). At a 10.8 um pitch the pointer files dropped 4.5%
-# in the static estimate after placement; at 5.4 um the worst was 2.0%.
+# in the static estimate after placement; at 5.4 um the worst was 2.2%.
 set strap_pitch 5.4
 set strap_offset 2.0
 set m6_width 0.288

@@ -23,7 +23,10 @@ detailed_placement
 estimate_parasitics -placement
 
 # SETUP REPAIR AT SS
+# A second electrical pass follows, because setup repair can leave slew
+# violations behind its new drivers.
 repair_timing -setup -repair_tns 100
+repair_design
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -59,6 +59,16 @@ standard cells only, from OpenROAD's ``report_design_area``.
      - 
      - 33,698
      - ``place-2.rst``
+   * - place-3
+     - placement repair
+     - 87,496
+     - +3.91
+     - 0
+     - not timed
+     - not routed
+     - 
+     - 33,698
+     - ``place-3.rst``
    * - cts-1
      - clock tree and repair
      - 

@@ -8,9 +8,9 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 two lookup pipelines, closed at 850 MHz at SS (0.63 V, 100 C).
 
-![Placed block](runs/place-2/layout.png)
+![Placed block](runs/place-3/layout.png)
 
-The picture is the placed block of run place-2: pipeline 0's leaf and payload
+The picture is the placed block of run place-3: pipeline 0's leaf and payload
 banks along the north edge, pipeline 1's along the east edge, the hub with the
 roots, pointer files and stripe table in between, and the notch for the
 write-buffer controller at the northeast corner.
@@ -18,15 +18,17 @@ write-buffer controller at the northeast corner.
 **Status: not signed off.** The RTL, testbench, models and the flow through
 placement have landed. Clock tree, routing, GDS and the full sign-off run are
 open (see below). Every figure comes from the RTL of commit `970ba21`, which
-later commits leave unchanged, with the flow scripts of commit `05886f8`. The
-run named in each row is recorded under `runs/`.
+later commits leave unchanged. Placement figures (place-3) come from the flow
+and constraints of the commit that adds `runs/place-3.rst`, and the clock tree
+figures (cts-1) from the flow of commit `05886f8`. Each run is recorded under
+`runs/`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | worst setup slack +16.1 ps, placed, ideal clocks, 5% OCV | place-2 |
-| fabric clock | 400 MHz | met in the same run | place-2 |
+| core clock at SS | 850 MHz (1.176 ns) | worst setup slack +3.9 ps, placed, ideal clocks, 5% OCV | place-3 |
+| fabric clock | 400 MHz | met in the same run | place-3 |
 | read lookup | at most 10 core cycles | 4 cycles | bench workload |
 | read rate per lane | at most 1000 cycles per 1000 reads | 1000 | bench workload |
 | mover rate | at most 128 cycles per 4 KiB block | 128 | bench workload |
@@ -35,7 +37,7 @@ run named in each row is recorded under `runs/`.
 | placed cells | about 50,000 | 86,504 at synthesis | synth-2 |
 | core skew | 80 ps | 250 ps at SS after the first tree (open) | cts-1 |
 | insertion delay | at most 350 ps | 574 ps at SS after the first tree (open) | cts-1 |
-| static IR drop | 3% per rail | 2.05% VDD, 1.94% VSS, placement-stage estimate with default activity (not the sign-off figure) | place-2 |
+| static IR drop | 3% per rail | 2.0% VDD, 2.2% VSS, placement-stage estimate with default activity (not the sign-off figure) | place-3 |
 | DFM rules on the routed block | all three hold | not run yet (no routed block) | |
 | sign-off | SIGNOFF PASS | function groups pass (lock, design, bench, coverage, mutants); the rest not run | ci |
 
