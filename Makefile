@@ -155,8 +155,10 @@ include model/murphi/Makefile
 # From a clean checkout: every stage to GDS and the hand-off views, the
 # sign-off command on the whole block, and the project's own checks with
 # their bad cases. Each step runs even after a failure, and the target fails
-# at the end if any step did.
+# at the end if any step did. The run's figures are written to the runs
+# table of sign-off figures, to be committed with the record of the run.
 SIGNOFF_OUT ?= build/signoff/zrr
+SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_check dfm_rules block_figures
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
@@ -166,7 +168,7 @@ OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_ba
 signoff:
 	@status=0; \
 	$(MAKE) gds views || status=1; \
-	signoff run signoff/zrr.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/zrr.toml -j $(FLOW_THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own_checks || status=1; \
 	$(MAKE) -k own_bad_cases || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some steps failed"; fi; \

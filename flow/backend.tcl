@@ -64,36 +64,34 @@ proc report_corners {stage} {
 }
 
 # CLOCK TRUNKS
-# A trunk net lies between a clock port and a clock gate: walking up from
-# every gate's CLK pin through the tree buffers finds them all.
+# The tree stage puts every trunk net under the clock_trunk rule, those of
+# the free register branches too, so the rule finds them all.
 proc trunk_nets {} {
-  set block [ord::get_db_block]
   set trunks {}
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL" && ![dict exists $trunks [$net getName]]} {
-      dict set trunks [$net getName] $net
-      if {[llength [$net getBTerms]] > 0} {
-        break
-      }
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "NULL"} {
-        error "trunk: [$net getName] has no driver"
-      }
-      set input [[$driver getInst] findITerm A]
-      if {$input eq "NULL"} {
-        set input [[$driver getInst] findITerm CLK]
-      }
-      set net [$input getNet]
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend trunks $net
     }
   }
-  return [dict values $trunks]
+  if {[llength $trunks] == 0} {
+    error "trunk: no net carries the clock_trunk rule"
+  }
+  return $trunks
+}
+
+# Markers in a detailed route's own report, which it writes even when empty.
+proc router_markers {report} {
+  if {![file exists $report]} {
+    error "no detailed-route report $report"
+  }
+  set markers 0
+  set drc [open $report]
+  foreach line [split [read $drc] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $drc
+  return $markers
 }

@@ -233,9 +233,16 @@ proc free_spot {x y width} {
   error "cts: no free spot within 150 um of [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
 }
 
+# The largest distance between a new cell's ideal point and its spot is
+# kept for the stage's report, because a long move unbalances the trunk.
+set spot_shift_dbu 0
 proc place_at {inst x y} {
+  global spot_shift_dbu
   set master [$inst getMaster]
-  lassign [free_spot $x $y [$master getWidth]] x y
+  lassign [free_spot $x $y [$master getWidth]] spot_x spot_y
+  set spot_shift_dbu [expr {max($spot_shift_dbu, abs($spot_x - $x) + abs($spot_y - $y))}]
+  set x $spot_x
+  set y $spot_y
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }

@@ -173,6 +173,9 @@ foreach clock [all_clocks] {
 }
 
 # LEGAL PLACEMENT
+set line [format "cts: new cells placed at most %.1f um from their ideal points" [ord::dbu_to_microns $spot_shift_dbu]]
+puts $line
+lappend summary $line
 detailed_placement
 check_placement -verbose
 set_propagated_clock [all_clocks]
@@ -240,11 +243,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 
 # TIMING REPAIR
-# The cloned gates share their enable nets, which electrical repair buffers.
-# Setup is repaired against SS and hold against FF. The HB delay cells,
-# barred with the other thin cells, are freed for hold: they take the scan
-# shift hops with far fewer cells than buffers.
-repair_design
+# The cloned gates share their enable and scan enable nets, which electrical
+# repair buffers. It keeps a 20% margin, because those nets reach hundreds
+# of clones and their routes run longer than the placement estimate. Setup
+# is repaired against SS and hold against FF. The HB delay cells, barred
+# with the other thin cells, are freed for hold: they take the scan shift
+# hops with far fewer cells than buffers.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 5
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 10

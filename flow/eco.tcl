@@ -19,17 +19,7 @@ proc step_time {step} {
   set stage_start $now
 }
 
-# Router markers as the detailed router left them in the database.
-proc router_markers {} {
-  set block [ord::get_db_block]
-  foreach category [$block getMarkerCategories] {
-    if {[$category getName] eq "DRC"} {
-      return [$category getMarkerCount]
-    }
-  }
-  error "eco: the database holds no detailed-route markers"
-}
-set route_markers [router_markers]
+set route_markers [router_markers $reports/route_drc.rpt]
 
 # TIMING ON THE ROUTED WIRES
 # The SPEF of the routed block comes from the extraction session before
@@ -157,7 +147,7 @@ step_time detailed_route
 # A diverging route (route-1's incremental attempt reported 3.35 million
 # markers) stops the stage. A few markers more than the routed block had
 # are left to the sign-off's routing check, which lists every one.
-set eco_markers [router_markers]
+set eco_markers [router_markers $reports/eco_drc.rpt]
 puts "eco: $eco_markers router markers after the ECO, $route_markers after the detailed route"
 if {$eco_markers > 2 * $route_markers + 10} {
   error "eco: the ECO's detailed route left $eco_markers markers against the routed block's $route_markers"

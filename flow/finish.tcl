@@ -19,14 +19,7 @@ global_connect
 check_placement -verbose
 
 # ROUTER MARKERS AND CELLS
-set markers 0
-set drc [open $reports/route_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $drc
+set markers [router_markers $reports/eco_drc.rpt]
 puts "finish: $markers router markers, [llength [$block getInsts]] instances with fill"
 
 # TRUNK NETS FOR THE LAYER CHECK ON THE GDS
