@@ -57,9 +57,9 @@ reset_four_state: $(NETLIST)
 	$(call sim_models_run,$(NETLIST),$(SIM_BUILD)/reset/models)
 	$(call reset_four_state_run,$(NETLIST),$(SIM_BUILD)/reset)
 
-# The bad case is a small netlist whose miss_valid[1] comes from a flop that
-# no reset reaches. It alone must fail.
-RESET_BAD_OUTPUTS = miss_valid[1]
+# The bad case is a small netlist whose miss_valid comes from a flop that no
+# reset reaches. It alone must fail.
+RESET_BAD_OUTPUTS = miss_valid
 
 reset_four_state_bad_case:
 	@mkdir -p $(SIM_BUILD)/reset_bad

@@ -8,7 +8,7 @@ module reset_four_state_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 4;
   localparam int CYCLES_AFTER = 48;
-  localparam int CORE_CONTROLS = 11;
+  localparam int CORE_CONTROLS = 8;
   localparam int FABRIC_CONTROLS = 3;
 
   // CLOCKS
@@ -28,9 +28,9 @@ module reset_four_state_tb;
   logic ahb_hresetn = 1'b1;
 
   // OUTPUTS UNDER CHECK
-  wire [1:0] cmd_ready;
-  wire [1:0] cpl_valid;
-  wire [1:0] miss_valid;
+  wire       cmd_ready;
+  wire       cpl_valid;
+  wire       miss_valid;
   wire       hit_tvalid;
   wire       sb_arvalid;
   wire       sb_rready;
@@ -55,22 +55,22 @@ module reset_four_state_tb;
     .scan_mode      (1'b0),
     .scan_in        (16'b0),
     .scan_out       (),
-    .cmd_valid      (2'b0),
+    .cmd_valid      (1'b0),
     .cmd_ready      (cmd_ready),
-    .cmd_op         (4'b0),
-    .cmd_zone       (14'b0),
-    .cmd_offset     (32'b0),
-    .cmd_count      (16'b0),
-    .cmd_buffer     (48'b0),
-    .cmd_stripe     (16'b0),
-    .cmd_tag        (16'b0),
+    .cmd_op         (2'b0),
+    .cmd_zone       (7'b0),
+    .cmd_offset     (16'b0),
+    .cmd_count      (8'b0),
+    .cmd_buffer     (24'b0),
+    .cmd_stripe     (8'b0),
+    .cmd_tag        (8'b0),
     .cpl_valid      (cpl_valid),
-    .cpl_ready      (2'b11),
+    .cpl_ready      (1'b1),
     .cpl_tag        (),
     .cpl_status     (),
     .cpl_offset     (),
     .miss_valid     (miss_valid),
-    .miss_ready     (2'b11),
+    .miss_ready     (1'b1),
     .miss_tag       (),
     .miss_hit_first (),
     .miss_hit_end   (),
@@ -117,12 +117,9 @@ module reset_four_state_tb;
   // NAMES
   function automatic string core_name(int bit_index);
     case (bit_index)
-      10: return "cmd_ready[1]";
-      9: return "cmd_ready[0]";
-      8: return "cpl_valid[1]";
-      7: return "cpl_valid[0]";
-      6: return "miss_valid[1]";
-      5: return "miss_valid[0]";
+      7: return "cmd_ready";
+      6: return "cpl_valid";
+      5: return "miss_valid";
       4: return "hit_tvalid";
       3: return "sb_arvalid";
       2: return "sb_rready";
@@ -265,7 +262,7 @@ module reset_four_state_tb;
   string first_unknown;
 
   initial begin
-    $display("reset_four_state: core is {cmd_ready[1:0], cpl_valid[1:0], miss_valid[1:0], hit_tvalid,");
+    $display("reset_four_state: core is {cmd_ready, cpl_valid, miss_valid, hit_tvalid,");
     $display("reset_four_state:   sb_arvalid, sb_rready, sb_done_ready, sb_free_valid}, fabric is");
     $display("reset_four_state:   {ahb_hreadyout, ahb_hresp, ahb_irq}, sampled at each core_clk rise");
     wait (finished);
