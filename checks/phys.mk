@@ -44,7 +44,25 @@ clock_tree_check_bad_case:
 	      END {exit !found}' $$table || { echo "$$case $$corner: no $$case failure in the table"; exit 1; }; \
 	  done; \
 	done
-	@echo "clock tree check bad case: PASS (each case failed on its own figure at SS and FF)"
+	@spef=$(PHYS_BUILD)/clock_bad/skew/extracted.spef; \
+	  id=$$(awk '$$2 == "delay_net_4" {print $$1}' $$spef); \
+	  [ -n "$$id" ] || { echo "missing clock net case: delay_net_4 is not in the SPEF name map"; exit 1; }; \
+	  awk -v id=$$id '$$1 == "*D_NET" && $$2 == id {skip = 1} !skip {print} skip && /^\*END/ {skip = 0}' $$spef \
+	    > $(PHYS_BUILD)/clock_bad/missing_clock_net.spef; \
+	  count='$$1 == "*D_NET" && $$2 == id {n++} END {print n + 0}'; \
+	  if [ $$(awk -v id=$$id "$$count" $$spef) != 1 ] \
+	    || [ $$(awk -v id=$$id "$$count" $(PHYS_BUILD)/clock_bad/missing_clock_net.spef) != 0 ]; then \
+	    echo "missing clock net case: delay_net_4 was not cut from the extracted SPEF"; exit 1; fi
+	@echo "case missing clock net"
+	@if CLOCK_SPEF=$(PHYS_BUILD)/clock_bad/missing_clock_net.spef CLOCK_PARASITICS=spef checks/clock_tree_check.sh \
+	  $(PHYS_BUILD)/clock_bad/skew.odb $(CLOCK_BAD)/clock_bad.sdc $(PHYS_BUILD)/clock_bad/missing; then \
+	  echo "missing clock net: the clock tree check passed a SPEF without a clock net"; exit 1; fi
+	@for corner in ss ff; do \
+	  grep -q "not checked: .*clock drivers without full parasitics, e.g. delay_4/Y" \
+	    $(PHYS_BUILD)/clock_bad/missing/clock_tree_$$corner.txt \
+	    || { echo "missing clock net $$corner: delay_4/Y not named"; exit 1; }; \
+	done
+	@echo "clock tree check bad case: PASS (each case failed on its own figure at SS and FF, and on the missing clock net)"
 
 # DFM RULES
 # The report is written beside the finished layout for the hand-off.
@@ -73,7 +91,12 @@ dfm_rules_bad_case:
 	    $(PHYS_BUILD)/dfm_bad.rpt || { echo "rule $$1: expected $$2 violations"; exit 1; }; \
 	done
 	@if grep -q "not checked:" $(PHYS_BUILD)/dfm_bad.rpt; then echo "a rule failed for another reason"; exit 1; fi
-	@echo "DFM rule bad case: PASS (4, 5 and 1 violations found as placed)"
+	@if $(call dfm_rules_run,tests/cases/dfm_bad/unclassified_clock.def,$(PHYS_BUILD)/dfm_unclassified.rpt,); then \
+	  echo "the DFM rule check passed two unclassified clock nets"; exit 1; fi
+	@awk '$$1 == 1 && $$2 == 2 && $$3 == 0 && $$4 == "FAIL" && /2 unclassified/ {rule1 = 1} \
+	  $$1 == 2 && $$4 == "PASS" {rule2 = 1} $$1 == 3 && $$4 == "PASS" {rule3 = 1} END {exit !(rule1 && rule2 && rule3)}' \
+	  $(PHYS_BUILD)/dfm_unclassified.rpt || { echo "unclassified clock case: expected rule 1 alone to fail, on 2 nets"; exit 1; }
+	@echo "DFM rule bad case: PASS (4, 5 and 1 violations found as placed, 2 unclassified clock nets)"
 
 # UTILIZATION AND SLVT SHARE
 FIGURES_START ?= $(FLOW_BUILD)/floorplan/$(TOP).odb
