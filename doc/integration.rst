@@ -38,7 +38,9 @@ Clocks and resets
 Rules for the neighbours
 ------------------------
 
-- The FTL sends each zone's commands on lane ``zone mod 2``.
+- The delivered block has one command lane, which takes the commands of
+  every zone. A build with ``LOOKUP_PIPES`` of 2 to 4 takes zone ``z`` on
+  lane ``z mod LOOKUP_PIPES`` only.
 - After a core reset, the FTL restores every partly written zone with a zone
   set to its write pointer before any other command to it, once the zone's
   buffered data is in NAND.
