@@ -21,6 +21,88 @@ proc step_time {step} {
 
 set route_markers [router_markers $reports/route_drc.rpt]
 
+# ROUTED SLEW
+# repair_design judges a buffer by the net's Steiner estimate, so it leaves
+# a net whose routed wires are far longer than that estimate. On eco-2 the
+# scan enable net of 42 cloned gates (wire 41.6 fF over 60 um) reached
+# 374 ps at its far pins, and repair_design added nothing. Such nets get
+# their loads split here by location, each half behind a buffer placed at
+# its centre, or one buffer halfway to the loads when they are few.
+set slew_buffers 0
+proc routed_slew_nets {} {
+  sta::with_output_to_variable report {report_check_types -max_slew -violators}
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      continue
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      puts "eco: slew at port $name is left to the port's driver"
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      error "eco: slew violator $name is not in the database"
+    }
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    dict set nets [$net getName] $net
+  }
+  return [dict values $nets]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_loads {net buffer_cell} {
+  global slew_buffers
+  set loads {}
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [concat [list $iterm] [centre [$iterm getInst]]]
+    }
+  }
+  if {$driver eq "NULL" || [llength $loads] == 0} {
+    return
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  if {[llength $loads] < 4} {
+    set groups [list $sorted]
+  } else {
+    set half [expr {[llength $sorted] / 2}]
+    set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {[llength $groups] == 1} {
+      lassign [centre [$driver getInst]] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
+    set pins {}
+    foreach load $group {
+      set iterm [lindex $load 0]
+      lappend pins [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+    }
+    # insert_buffer crashes when it has to make up the names itself.
+    incr slew_buffers
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew$slew_buffers -net_name eco_slew_net$slew_buffers
+  }
+}
+
 # TIMING ON THE ROUTED WIRES
 # The SPEF of the routed block comes from the extraction session before
 # this one. Nets that the repair changes are estimated from placement.
@@ -43,6 +125,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 repair_design
+foreach round {1 2} {
+  set nets [routed_slew_nets]
+  foreach net $nets {
+    split_loads $net BUFx6f_ASAP7_75t_R
+  }
+  puts "eco: slew round $round split [llength $nets] nets, $slew_buffers buffers in all"
+}
 repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 200 -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 # Hold repair visits every violating endpoint, so it is bounded by its
@@ -50,10 +139,55 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing -hold -hold_margin 10 -max_buffer_percent 0.5 -verbose
 step_time repair
 
+# CELLS BESIDE A MARKER
+# Route-2 and route-3 each left one M4 spacing marker where a register at
+# the notch's west edge, with its pins within 0.5 um of the die edge, was
+# reached by a wire that ended on the edge. Rerouting alone brought it back
+# one track away, so the marker nets' cells within 4 um of a marker move
+# 1.5 um away from it and are legalized with the new cells.
+set moved {}
+set drc [open $reports/route_drc.rpt]
+set names {}
+foreach line [split [read $drc] \n] {
+  foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    lappend names $name
+  }
+  if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+    continue
+  }
+  set marker_x [ord::microns_to_dbu [expr {($x1 + $x2) / 2}]]
+  set marker_y [ord::microns_to_dbu [expr {($y1 + $y2) / 2}]]
+  set reach [ord::microns_to_dbu 4.0]
+  set shift [ord::microns_to_dbu 1.5]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: marker net $name is not in the database"
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [centre $inst] x y
+      if {[$inst getPlacementStatus] ne "PLACED" || abs($x - $marker_x) > $reach || abs($y - $marker_y) > $reach} {
+        continue
+      }
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$x < $marker_x ? $left - $shift : $left + $shift}] $bottom
+      dict set moved [$inst getName] 1
+    }
+  }
+  set names {}
+}
+close $drc
+puts "eco: [dict size $moved] cells beside router markers moved"
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+      || [dict exists $moved $name]} {
     dict set changed $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
