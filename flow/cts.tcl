@@ -258,10 +258,13 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # TRUNK RULE
-# Double width and spacing on M6 and M7 for every net from the port to the
-# gates and leaf buffers. The global router keeps them on the clock layers
-# because none of them has a register or macro clock pin.
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# Triple width and double spacing on M6 and M7 for every net from the port
+# to the gates and leaf buffers. The kit's rule deck forbids a wire width
+# that is an even multiple of the minimum (M6.W.3, M7.W.3), which double
+# width broke at every trunk line end (522 in route-3's sign-off). The
+# global router keeps them on the clock layers because none of them has a
+# register or macro clock pin.
+create_ndr -name clock_trunk -width {M6:M7 0.096} -spacing {M6:M7 0.064}
 foreach net $clock_trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
