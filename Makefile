@@ -133,7 +133,7 @@ $(PLACE)/$(TOP).odb: $(PLACE)/inputs.md5
 FLOORPLAN_CHECK_DB ?= $(GPL)/$(TOP).odb
 floorplan_check: $(FLOORPLAN_CHECK_DB)
 	$(OPENROAD) -python -no_splash -exit checks/floorplan_check.py --db $(FLOORPLAN_CHECK_DB) \
-	  --settings flow/floorplan_targets.json
+	  --settings flow/floorplan_targets.json $(FLOORPLAN_CHECK_FLAGS)
 
 # The check must fail on each of these deliberately broken floorplans.
 floorplan_check_bad_case:
@@ -178,5 +178,5 @@ own_checks: $(OWN_CHECKS)
 
 # The floorplan and scan targets again, on the finished block.
 floorplan_check_final:
-	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(FINISH)/$(TOP).odb
+	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(FINISH)/$(TOP).odb FLOORPLAN_CHECK_FLAGS=--finished
 own_bad_cases: $(OWN_BAD_CASES)

@@ -515,12 +515,19 @@ def main():
     source.add_argument("--db")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--finished", action="store_true")
     args = parser.parse_args()
     targets = json.loads(Path(args.settings).read_text())
     report = Report()
     try:
         block = load_block(args)
-        check_utilization(block, targets, report)
+        # The specification's utilization is the starting one. Tree, repair
+        # and ECO cells raise it afterwards, so on a finished block it is
+        # reported here and judged from the floorplan by block_figures.
+        if args.finished:
+            print("NOT JUDGED utilization: a starting target, judged at global placement and by block_figures")
+        else:
+            check_utilization(block, targets, report)
         check_macros(block, targets, report)
         check_pins(block, targets, report)
         check_layers(block, targets, report)
