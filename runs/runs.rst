@@ -212,3 +212,33 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 1 router marker
      - 30,532
      - ``route-2.rst``
+   * - eco-2
+     - ECO of ``26ab3d6`` on route-2
+     - 64,768
+     - +5.78
+     - 0
+     - +8.58
+     - 0
+     - 0 router markers; 1 M7 spacing in the sign-off's routing check
+     - 30,532
+     - ``route-3.rst``
+   * - route-3
+     - clean-checkout rebuild, detailed route and ECO
+     - 64,805
+     - +6.62
+     - 0
+     - +8.64
+     - 0
+     - 1 router marker; 522 trunk line ends against M6.W.3 and M7.W.3
+     - 30,529
+     - ``route-3.rst``
+   * - signoff-3
+     - whole sign-off on route-3
+     - 64,805
+     - +6.62
+     - 0
+     - +8.64
+     - 0
+     - 1 routing marker; M6.W.3 498, M7.W.3 24
+     - 30,529
+     - ``signoff-3.rst``
