@@ -125,6 +125,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
 }
 repair_design
+# The split works to 90% of the cells' 320 ps slew limit, because moved
+# and rerouted nets come back slower: on eco-3 a 56 um net of an INVx2 that
+# met the limit before the ECO left it at 329 ps.
+set_max_transition 288 [current_design]
 foreach round {1 2} {
   set nets [routed_slew_nets]
   foreach net $nets {
@@ -132,6 +136,7 @@ foreach round {1 2} {
   }
   puts "eco: slew round $round split [llength $nets] nets, $slew_buffers buffers in all"
 }
+set_max_transition 320 [current_design]
 repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 200 -skip_pin_swap -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 # Hold repair visits every violating endpoint, so it is bounded by its
