@@ -172,3 +172,31 @@ which is well under the limit. The ECO now splits the loads of each net
 whose routed slew is over the limit by location, each half behind a
 buffer at its centre (on eco-2's database: three buffers, no violation
 left on the estimates).
+
+ECO trial on route-3's database (eco-3)
+---------------------------------------
+
+The ECO of ``c124be2`` (routed-slew split and the move of cells beside a
+marker) ran on route-3's routed database, five threads, beside signoff-3:
+
+.. code-block:: text
+
+   eco: slew round 1 split 4 nets, 6 buffers in all
+   eco: slew round 2 split 0 nets, 6 buffers in all
+   eco: 2 cells beside router markers moved
+   eco: 344 cells added or resized
+   eco: 348 nets on edited cells lost their wires here, 692 nets in all are left to route in detail
+   eco: detailed_route  2011 s
+   eco: 0 router markers after the ECO, 1 after the detailed route
+   eco_setup_wns: worst slack max 6.60
+   eco_hold_wns: worst slack min 8.63
+   finish: 0 router markers, 859079 instances with fill
+
+The two mover registers moved 1.5 um west and the marker did not come
+back. One slew violation was left in the flow's report, on a net that met
+the limit before the ECO and was rerouted after its neighbours moved
+(``net870``: an INVx2 driving three loads 51 and 56 um away, 329 ps). The
+split now works to 90% of the limit (288 ps); on eco-3's finished block
+that takes 31 nets and 47 buffers, and no pin is left over 320 ps on the
+estimates. Route-4 is the first run with it. eco-3's block was not signed
+off.

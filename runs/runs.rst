@@ -242,3 +242,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 1 routing marker; M6.W.3 498, M7.W.3 24
      - 30,529
      - ``signoff-3.rst``
+   * - eco-3
+     - ECO of ``c124be2`` on route-3
+     - about 64,810
+     - +6.60
+     - 0
+     - +8.63
+     - 0
+     - 0 router markers
+     - not recorded
+     - ``route-3.rst``
