@@ -244,11 +244,11 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - ``signoff-3.rst``
    * - eco-3
      - ECO of ``c124be2`` on route-3
-     - about 64,810
+     - 64,811
      - +6.60
      - 0
      - +8.63
      - 0
      - 0 router markers
-     - not recorded
+     - 30,529
      - ``route-3.rst``
