@@ -8,94 +8,93 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/route-2/layout.png)
+![Routed block](runs/route-3/layout.png)
 
-The picture is the routed block of run route-2 (M1 to M7): half 0's leaf and
+The picture is the routed block of run route-3 (M1 to M7): half 0's leaf and
 payload banks along the north edge, half 1's in the east arm, the two roots
 and pointer files facing each other in the hub, the stripe table under the
 notch, and the notch for the write-buffer controller at the northeast
-corner. The box is 285.12 x 237.60 um with a notch of 114.05 x 95.04 um.
+corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
+114.05 x 95.04 um, so the L covers 56,906 um2.
 
-**Status: not signed off.** The one-pipeline block has been taken through
-synthesis, scan, placement, the designed clock tree, global route and
-repair, detailed route, the ECO stage, fill and GDS. No whole `signoff run`
-has been made on it yet; the last one (signoff-1, SIGNOFF FAIL) was on the
-two-pipeline block. The RTL is frozen again at commit `3bc8ae3` (see
-`doc/plan.rst`, RTL freeze). Flow figures come from the commits named in
-each run record under `runs/`; the function figures from commit `1af3b0f`.
+**Status: not signed off.** `make signoff` ran from a clean checkout
+(commit `26ab3d6`, run route-3) and the whole `signoff run` on that block
+(signoff-3) gave SIGNOFF FAIL with 24 checks passed. Timing, clocks, IR
+drop, LVS and every function check pass. What fails is listed under Open.
+The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
+The flow figures below come from route-3 and signoff-3 (commit `26ab3d6`
+for the flow, `57bbcf4` for the checks); the function figures from the
+bench runs of signoff-3.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +5.78 ps at SS, routed and extracted; met in both modes at SS, TT and FF by the sign-off's slack check | eco-1 (`runs/route-2.rst`), signoff-2 |
-| hold at FF | no negative slack | -3.06 ps at one macro write data pin | eco-1 (`runs/route-2.rst`), signoff-2 |
-| slew, capacitance, fanout | no violation | 27 slew violations, each at the scan enable pin of a cloned clock gate | eco-1 (`runs/route-2.rst`), signoff-2 |
-| placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 |
-| global-route timing before repair | within 59 ps | -32.0 ps at SS, hold -1.3 ps at FF, no overflow | cts-3 |
-| read lookup | at most 10 core cycles | 4 cycles | bench workload (`1af3b0f`) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | bench workload (`1af3b0f`) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | bench workload (`1af3b0f`) |
-| starting utilization of the L | 52% | 51.6% by the floorplan (52.1% of the core after taps) | place-4 |
-| SLVT share | at most 25% of cells | 18.6% (12,018 of 64,768 cells) | `make block_figures` on eco-1 |
-| cells | about 50,000 | 56,527 at synthesis, 64,465 after repair | synth-3, cts-3 |
-| core skew | 80 ps | 61 ps at SS (placement parasitics); 76.0 ps at SS and 57.5 ps at FF, extracted | cts-3; `make clock_tree_check` on eco-1 |
-| insertion delay | at most 350 ps | 331 ps at SS (placement parasitics); 330.2 ps at SS and 237.1 ps at FF, extracted | cts-3; `make clock_tree_check` on eco-1 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | pass, every item of the sign-off's clocks check | signoff-2 (partial) |
-| hold buffers at the tree | far fewer than 9,275 | 3,040 (and 334 at repair, 198 in the ECO) | cts-3, route-2 |
-| DFM rule 1, trunks on M6 and M7 | holds | 1,475 trunk wires or vias below M6 outside pin access (346 trunk nets traced, none unclassified) | `make dfm_rules` on eco-1 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on eco-1 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on eco-1 |
-| routing | no opens, no markers | 159 open signal nets and 1 marker (sign-off routing check); 1 marker from the router | signoff-2 (partial), route-2 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched | `make scan_shift_sim`, `make reset_four_state` on eco-1 |
-| control outputs after reset | known | every control output known after reset | `make scan_shift_sim`, `make reset_four_state` on eco-1 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | 100% and 100%; 30 of 30 mutants caught | function run (`1af3b0f`) |
-| sign-off | SIGNOFF PASS | whole run not made; of four checks run, clocks passes, slack fails on one hold path (-3.06 ps) and electrical on 23 scan enable pins | signoff-2 (partial) |
+| core clock at SS | 850 MHz (1.176 ns) | +6.62 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-3, signoff-3 |
+| hold at FF | no negative slack | +8.64 ps | route-3, signoff-3 |
+| slew, capacitance, fanout | no violation | 1 slew pin at SS, 334.5 ps against 320 | signoff-3 |
+| placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
+| global-route timing before repair | within 59 ps | -57.4 ps at SS, hold -4.2 ps at FF, no overflow | route-3 |
+| read lookup | at most 10 core cycles | 4 cycles | signoff-3 (bench workload) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-3 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-3 (bench workload) |
+| starting utilization of the L | 52% | 51.6% (53.8% after the tree, repair and ECO) | `make block_figures` in signoff-3 |
+| SLVT share | at most 25% of cells | 18.7% (12,094 of 64,784 cells) | `make block_figures` in signoff-3 |
+| cells | about 50,000 | 56,527 at synthesis, 64,805 after the ECO | synth-3, route-3 |
+| core skew | 80 ps | 78.4 ps at SS, 59.7 ps at FF, extracted | `make clock_tree_check` in signoff-3 |
+| insertion delay | at most 350 ps | 331.7 ps at SS, 239.7 ps at FF, extracted | `make clock_tree_check` in signoff-3 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 56.7 ps, 29.3 ps | signoff-3 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS | signoff-3 (ir) |
+| hold buffers at the tree | far fewer than 9,275 | 3,042 (and 357 at repair, 158 in the ECO) | route-3 |
+| DFM rule 1, trunks on M6 and M7 | holds | 1,523 trunk wires or vias below M6 outside pin access (346 trunk nets traced, none unclassified) | `make dfm_rules` in signoff-3 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-3 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` in signoff-3 |
+| routing | no opens, no markers | 0 open nets, 1 M4 spacing marker at the notch's west edge | signoff-3 |
+| DRC | no class beyond a stock block's | M6.W.3 (498) and M7.W.3 (24) at trunk line ends | signoff-3 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched | `make scan_shift_sim` in signoff-3 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-3 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | pass (coverage and mutants checks) | signoff-3 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; drc and slack failed, routing and electrical open | signoff-3 |
 
 ## What is closed and what is open
 
 Closed:
 - Specification (`doc/plan.rst`, `doc/interface.rst`), review record with
   the third round (`doc/design_review.rst`), integration notes
-  (`doc/integration.rst`, written for the two-pipeline block).
+  (`doc/integration.rst`).
 - One lookup pipeline on the 21 macros, split by zone bit 6, with port
   stages that keep each ready input to a few flip-flops (`hit_tready`: 9
-  endpoints, +450 ps placed). Twelve bench runs pass, among them `forward`
-  (a commit and a zone set followed one to four slots later by a read and
-  an append) and `ready` (ready inputs toggling every cycle and in bursts);
-  coverage 100% of lines and branches, 30 of 30 mutants caught.
+  endpoints, +450 ps placed). The bench, coverage, mutant, equivalence,
+  gate-level and crossing checks of the sign-off pass.
 - Two Murphi models (`make model`, outside CI): five configurations pass,
   each under five minutes, and twelve fault switches each give a trace.
 - Floorplan for one pipeline from the data flow, with an even spread of
-  logic and no global-route overflow (`runs/place-4.rst`); the six M4
-  markers of route-1 at stacked macros are gone.
+  logic and no global-route overflow (`runs/place-4.rst`).
 - Designed clock tree: 53 gates cloned into 888 leaf gates, a balanced
   six-level trunk on M6 and M7 under the trunk rule, leaf buffers for free
-  registers and macros (`runs/cts-3.rst`).
-- Repair stage with global-route parasitics (+5.5 ps setup, +9.8 ps hold,
-  no electrical violation before detailed routing) and an ECO stage whose
-  route converges (`runs/route-2.rst`; its open nets are listed under Open).
+  registers and macros; skew and insertion within target on extracted
+  parasitics (`runs/cts-3.rst`, `runs/signoff-3.rst`).
+- Repair stage with global-route parasitics and an ECO stage on the routed
+  database that leaves no open net and meets setup and hold
+  (`runs/route-3.rst`).
+- `make signoff` from a clean checkout, with the hand-off views (`make
+  views`) and their abstract check.
 
 Open, each listed in `signoff/pending`:
-- No whole `signoff run` on the one-pipeline block yet, and `make signoff`
-  not yet run as one command from a clean checkout.
-- Routing: 159 open signal nets found by the sign-off's routing check, the
-  nets of the ECO's repair buffers, made before the ECO opened its
-  incremental global route (fixed in `flow/eco.tcl`, not yet rerun), and 1
-  Metal Spacing marker on M4 at the notch's west edge (`runs/signoff-2.rst`).
-- 64,465 cells against the estimate of about 50,000, with one pipeline, the
+- DRC: the trunk rule's double width is an even multiple of the minimum
+  width, which the kit's deck bars on M6 and M7 (522 line ends). The rule
+  is now at triple width; run route-4 rebuilds from the tree with it.
+- Routing: 1 M4 spacing marker at the notch's west edge, where the core
+  reaches the die edge. The ECO now moves the cells beside a marker before
+  its reroute, which cleared it on eco-3.
+- Slew: 1 pin at 334.5 ps. The ECO now splits the loads of nets whose
+  routed slew is over 90% of the limit.
+- DFM rule 1: 1,523 shapes of the 346 trunk nets below M6 outside pin
+  access: short jogs at trunk buffer pins, detours to M3 to M5, and long
+  M5 runs where the power grid's V6/V7 stacks leave no M7 passage for a
+  wire under the trunk rule (`runs/route-2.rst`, `runs/route-3.rst`).
+- 64,805 cells against the estimate of about 50,000, with one pipeline, the
   nearest setting.
-- Hold -3.06 ps at FF on one payload macro write data pin, and 27 slew
-  violations on the scan enable pins of the cloned clock gates
-  (`runs/route-2.rst`).
-- DFM rule 1: 1,475 shapes of the 346 trunk nets below M6 outside pin
-  access, mostly short jogs at trunk buffer pins; the long ones are M5 runs
-  where the power grid's V6/V7 stacks leave no M7 passage for a wire under
-  the trunk rule (`runs/route-2.rst`).
-- `doc/integration.rst` and the hand-off views (`make views`) were not
-  redone for this block.
-- CI was not run in a clean clone of this state; it now runs the function
-  checks beside the flow to stay near 20 minutes.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
