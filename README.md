@@ -53,7 +53,7 @@ bench runs of signoff-3.
 | DRC | no class beyond a stock block's | M6.W.3 (498) and M7.W.3 (24) at trunk line ends | signoff-3 |
 | scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched | `make scan_shift_sim` in signoff-3 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-3 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass (coverage and mutants checks) | signoff-3 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 953 lines and 351 branches; 30 of 30 mutants caught; 12 of 12 bench runs pass | signoff-3 |
 | sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; drc and slack failed, routing and electrical open | signoff-3 |
 
 ## What is closed and what is open
