@@ -252,3 +252,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 router markers
      - 30,529
      - ``route-3.rst``
+   * - route-4
+     - tree to ECO with the triple-width trunk rule
+     - 64,997
+     - +9.66
+     - 0
+     - +1.00
+     - 0
+     - 0 router markers after the ECO
+     - 30,559
+     - ``route-4.rst``
