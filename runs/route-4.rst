@@ -96,3 +96,8 @@ slew, capacitance or fanout violation.
      - not recorded
      - 18.7%
      - 18.5%
+
+The clock tree check on the finished block failed at SS: skew 93.8 ps and
+insertion 375.0 ps, against 78.4 and 331.7 ps on route-3 with the same
+tree. DFM rule 1 rose from 1,523 to 3,097 shapes. Both come from the wider
+trunk (runs/signoff-4.rst).

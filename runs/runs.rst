@@ -262,3 +262,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 router markers after the ECO
      - 30,559
      - ``route-4.rst``
+   * - signoff-4
+     - whole sign-off on route-4
+     - 64,997
+     - +9.66
+     - 0
+     - +1.00
+     - 0
+     - 35 M6 trunk-to-signal spacings; DRC clean
+     - 30,559
+     - ``signoff-4.rst``
