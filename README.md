@@ -8,53 +8,55 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/route-3/layout.png)
+![Routed block](runs/route-4/layout.png)
 
-The picture is the routed block of run route-3 (M1 to M7): half 0's leaf and
+The picture is the routed block of run route-4 (M1 to M7): half 0's leaf and
 payload banks along the north edge, half 1's in the east arm, the two roots
 and pointer files facing each other in the hub, the stripe table under the
 notch, and the notch for the write-buffer controller at the northeast
 corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 114.05 x 95.04 um, so the L covers 56,906 um2.
 
-**Status: not signed off.** `make signoff` ran from a clean checkout
-(commit `26ab3d6`, run route-3) and the whole `signoff run` on that block
-(signoff-3) gave SIGNOFF FAIL with 24 checks passed. Timing, clocks, IR
-drop, LVS and every function check pass. What fails is listed under Open.
-The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
-The flow figures below come from route-3 and signoff-3 (commit `26ab3d6`
-for the flow, `57bbcf4` for the checks); the function figures from the
-bench runs of signoff-3.
+**Status: not signed off.** `make signoff` rebuilt the block from the
+clock tree in a fresh clone (route-4: commit `9fdf70a` with the ECO script
+of `eba16e5`; synthesis to stitch are the same as route-3's, which was
+built from an empty folder at `26ab3d6`). The whole `signoff run` on it
+(signoff-4) gave SIGNOFF FAIL with 27 checks passed and one failed. The
+failed check is routing, with 35 M6 spacings between trunk and signal nets.
+Of the project's own checks, the clock tree check and DFM rule 1 fail. The
+RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze). The
+figures below come from route-4 and signoff-4 unless a row names another
+run. The scripts at the head of the repository rebuild route-4.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +6.62 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-3, signoff-3 |
-| hold at FF | no negative slack | +8.64 ps | route-3, signoff-3 |
-| slew, capacitance, fanout | no violation | 1 slew pin at SS, 334.5 ps against 320 | signoff-3 |
+| core clock at SS | 850 MHz (1.176 ns) | +9.66 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-4, signoff-4 |
+| hold at FF | no negative slack | +1.00 ps | route-4, signoff-4 |
+| slew, capacitance, fanout | no violation | none; worst slew 292.7 ps against 320 | signoff-4 |
 | placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
-| global-route timing before repair | within 59 ps | -57.4 ps at SS, hold -4.2 ps at FF, no overflow | route-3 |
-| read lookup | at most 10 core cycles | 4 cycles | signoff-3 (bench workload) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-3 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-3 (bench workload) |
-| starting utilization of the L | 52% | 51.6% (53.8% after the tree, repair and ECO) | `make block_figures` in signoff-3 |
-| SLVT share | at most 25% of cells | 18.7% (12,094 of 64,784 cells) | `make block_figures` in signoff-3 |
-| cells | about 50,000 | 56,527 at synthesis, 64,805 after the ECO | synth-3, route-3 |
-| core skew | 80 ps | 78.4 ps at SS, 59.7 ps at FF, extracted | `make clock_tree_check` in signoff-3 |
-| insertion delay | at most 350 ps | 331.7 ps at SS, 239.7 ps at FF, extracted | `make clock_tree_check` in signoff-3 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 56.7 ps, 29.3 ps | signoff-3 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS | signoff-3 (ir) |
-| hold buffers at the tree | far fewer than 9,275 | 3,042 (and 357 at repair, 158 in the ECO) | route-3 |
-| DFM rule 1, trunks on M6 and M7 | holds | 1,523 trunk wires or vias below M6 outside pin access (346 trunk nets traced, none unclassified) | `make dfm_rules` in signoff-3 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-3 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` in signoff-3 |
-| routing | no opens, no markers | 0 open nets, 1 M4 spacing marker at the notch's west edge | signoff-3 |
-| DRC | no class beyond a stock block's | M6.W.3 (498) and M7.W.3 (24) at trunk line ends | signoff-3 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched | `make scan_shift_sim` in signoff-3 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-3 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 953 lines and 351 branches; 30 of 30 mutants caught; 12 of 12 bench runs pass | signoff-3 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 24 passed; drc and slack failed, routing and electrical open | signoff-3 |
+| global-route timing before repair | within 59 ps | -52.7 ps at SS, hold -2.1 ps at FF, no overflow | route-4 |
+| read lookup | at most 10 core cycles | 4 cycles | signoff-4 (bench workload) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-4 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-4 (bench workload) |
+| starting utilization of the L | 52% | 51.6% (53.8% after the tree, repair and ECO) | `make block_figures` in signoff-4 |
+| SLVT share | at most 25% of cells | 18.5% (12,049 of 64,976 cells) | `make block_figures` in signoff-4 |
+| cells | about 50,000 | 56,527 at synthesis, 64,997 after the ECO | synth-3, route-4 |
+| core skew | 80 ps | 93.8 ps at SS, 75.4 ps at FF, extracted (route-3: 78.4 and 59.7 ps) | `make clock_tree_check` in signoff-4 |
+| insertion delay | at most 350 ps | 375.0 ps at SS, 279.7 ps at FF, extracted (route-3: 331.7 and 239.7 ps) | `make clock_tree_check` in signoff-4 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 59.1 ps, 27.3 ps | signoff-4 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS | signoff-4 (ir) |
+| hold buffers at the tree | far fewer than 9,275 | 3,042 (and 261 at repair, 98 in the ECO) | route-4 |
+| DFM rule 1, trunks on M6 and M7 | holds | 3,097 trunk wires or vias below M6 outside pin access (route-3: 1,523); 346 trunk nets traced, none unclassified | `make dfm_rules` in signoff-4 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-4 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` in signoff-4 |
+| routing | no opens, no markers | 0 open nets, 0 router markers; 35 M6 trunk-to-signal spacings in the sign-off's check | route-4, signoff-4 |
+| DRC | no class beyond a stock block's | none | signoff-4 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched | `make scan_shift_sim` in signoff-4 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-4 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 953 lines and 351 branches; 30 of 30 mutants caught; 12 of 12 bench runs pass | signoff-3 and signoff-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; routing failed | signoff-4 |
 
 ## What is closed and what is open
 
@@ -72,28 +74,28 @@ Closed:
   logic and no global-route overflow (`runs/place-4.rst`).
 - Designed clock tree: 53 gates cloned into 888 leaf gates, a balanced
   six-level trunk on M6 and M7 under the trunk rule, leaf buffers for free
-  registers and macros; skew and insertion within target on extracted
-  parasitics (`runs/cts-3.rst`, `runs/signoff-3.rst`).
-- Repair stage with global-route parasitics and an ECO stage on the routed
-  database that leaves no open net and meets setup and hold
-  (`runs/route-3.rst`).
+  registers and macros (`runs/cts-3.rst`).
+- Timing, electrical rules, clocks, IR drop, DRC and LVS pass in the
+  sign-off. The repair stage works with global-route parasitics, and the
+  ECO stage on the routed database leaves no open net and no marker. It
+  also splits nets whose routed slew is near the limit (`runs/route-3.rst`,
+  `runs/route-4.rst`).
 - `make signoff` from a clean checkout, with the hand-off views (`make
   views`) and their abstract check.
 
 Open, each listed in `signoff/pending`:
-- DRC: the trunk rule's double width is an even multiple of the minimum
-  width, which the kit's deck bars on M6 and M7 (522 line ends). The rule
-  is now at triple width; run route-4 rebuilds from the tree with it.
-- Routing: 1 M4 spacing marker at the notch's west edge, where the core
-  reaches the die edge. The ECO now moves the cells beside a marker before
-  its reroute, which cleared it on eco-3.
-- Slew: 1 pin at 334.5 ps. The ECO now splits the loads of nets whose
-  routed slew is over 90% of the limit.
-- DFM rule 1: 1,523 shapes of the 346 trunk nets below M6 outside pin
-  access: short jogs at trunk buffer pins, detours to M3 to M5, and long
-  M5 runs where the power grid's V6/V7 stacks leave no M7 passage for a
-  wire under the trunk rule (`runs/route-2.rst`, `runs/route-3.rst`).
-- 64,805 cells against the estimate of about 50,000, with one pipeline, the
+- Routing: 35 M6 spacings between trunk nets and signal nets. The kit's
+  LEF asks 0.072 um beside a wire wider than 0.033 um, and the router held
+  the trunk rule's nets to the rule's 0.064 um (`runs/signoff-4.rst`).
+- Clock targets at SS: skew 93.8 ps and insertion 375.0 ps. The trunk rule
+  went from double to triple width, because the deck bars even multiples
+  of the minimum width. The wider wire slowed the tree, which route-3 had
+  within target (78.4 and 331.7 ps).
+- DFM rule 1: 3,097 shapes of the 346 trunk nets below M6 outside pin
+  access. These are jogs at trunk buffer pins, detours off the M6/M7 guides,
+  and M5 runs where the power grid's V6/V7 stacks leave no M7 passage
+  (`runs/route-2.rst`, `runs/signoff-4.rst`).
+- 64,997 cells against the estimate of about 50,000, with one pipeline, the
   nearest setting.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
