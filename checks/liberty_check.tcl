@@ -4,10 +4,10 @@ set database $::env(VIEWS_DB)
 set figures_file $::env(LIBERTY_FIGURES)
 
 # BLOCK AS THE MODEL SEES IT
-# write_timing_model sets the port delays, loads and derates aside and the
-# model carries no clock uncertainty, so those are held back here too, with
-# the drivers as in the model's own session. Each arc's figure then follows
-# from the block's slack at its port.
+# write_timing_model sets the port delays and derates aside, the model is
+# written without the SDC's drivers and output loads, and it carries no clock
+# uncertainty, so all of these are held back here too. Each arc's figure then
+# follows from the block's slack at its port.
 set held_commands {set_driving_cell set_input_delay set_output_delay set_load set_timing_derate set_clock_uncertainty}
 source $::env(FLOW_DIR)/views_session.tcl
 file mkdir [file dirname $figures_file]

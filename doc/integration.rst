@@ -275,12 +275,14 @@ Timing models
 Each model is written in a session that has only that corner's cell
 libraries, because with several corners loaded the fast model would take
 the slow clock-to-output. The session reads the finished database, the SPEF
-and the functional constraints (``zrr_func.sdc``), with three changes while
+and the functional constraints (``zrr_func.sdc``), with four changes while
 the model is written:
 
 - The boundary driving cells are held back. ``write_timing_model`` would
   otherwise count the driving cell of every input, the clock ports too, into
   every arc, and the top puts its own driver there.
+- The 5 fF output loads are held back. The model's clock-to-output tables
+  add the top's load to whatever load the SDC left on the port.
 - ``scan_en`` is left free, so that the scan paths are timed and the model
   has their arcs.
 - The timing of ``core_rst_n`` is disabled, so the pin has no arc. The reset
@@ -289,8 +291,8 @@ the model is written:
   met inside the block. A setup arc to ``core_clk`` would count that latency
   in, so the top must treat the pin as asynchronous.
 
-``write_timing_model`` sets the port delays, loads and derates aside, so the
-arcs carry no derate and no clock uncertainty. The top applies its own. The
+``write_timing_model`` sets the port delays and derates aside, so the arcs
+carry no derate and no clock uncertainty. The top applies its own. The
 supply ports are rewritten as ``pg_pin`` groups at the corner's voltage.
 
 .. list-table::
@@ -424,15 +426,13 @@ What is checked
   with one ``hit_tdata`` clock-to-output arc left out and with the supply
   pins left out, and names a model that is not there. Each must fail on its
   own fault and on nothing else.
-- On route-5's views the check fails. Setup, hold and clock tree arcs
-  agree exactly at every corner, but every clock-to-output arc of the
-  models is later than the block's own figure at the same load, by up to
-  14.75 ps at SS, 9.79 ps at TT and 7.10 ps at FF, nearly the same amount
-  at all three loads of one output. The cause is not found yet, so the
-  models' output arcs are pessimistic by up to that much for setup at the
-  top and optimistic by as much for hold, and the bad case cannot tell its
-  planted faults from these. Until it is mended, time the block's outputs
-  flat with ``zrr.v`` and ``zrr.spef``.
+- On route-5's views the check passes at every corner, 4,178 figures each,
+  with the largest clock-to-output difference 1.02 ps at SS, 0.70 ps at TT
+  and 0.52 ps at FF (``runs/views-1.rst``). The models are written with
+  the SDC's drivers and output loads held back, because
+  ``write_timing_model`` adds the top's load on an output to the load that
+  the SDC already put there. Written with the loads in place, every
+  clock-to-output arc came out up to 14.75 ps late.
 - ``make scan_shift_sim`` reads its chains from ``zrr.scandef``. It shifts
   every chain end to end and, in each of the last 48 shift cycles, probes
   the ``QN`` of every flop in the order of the file, so every flop is seen to

@@ -1,7 +1,7 @@
 Siaya-ZRR release 1.0
 =====================
 
-Release 1.0 is the commit that adds these notes, with the block of run
+Release 1.0 is the commit titled "Release 1.0", with the block of run
 route-5: one L-shaped ASAP7 block with 21 SRAM macros and one
 lookup pipeline, closed at 850 MHz at SS. Its closing sign-off run is
 signoff-5 (``runs/signoff-5.rst``), whose figures are committed in
@@ -12,11 +12,13 @@ Verdict
 
 - ``signoff run signoff/zrr.toml --record`` on the closing block:
   ``SIGNOFF PASS zrr: 29 passed; not applicable: frozen, antenna, levels, faults, record``
-- Own checks: the floorplan check, the scan shift simulation of the 16
-  chains, the four-state reset simulation, the clock tree check and the
-  block figures pass; DFM rules 2 and 3 hold. DFM rule 1 and the timing-model
-  check fail (below). Every bad case fails as it should, except the
-  timing-model check's.
+- Own checks in signoff-5: the floorplan check, the scan shift simulation
+  of the 16 chains, the four-state reset simulation, the clock tree check
+  and the block figures pass; DFM rules 2 and 3 hold; DFM rule 1 fails
+  (below). The timing-model check failed there on every clock-to-output arc;
+  the models were then written again without the SDC's output loads, and
+  the check and its bad case pass on route-5's views (run views-1,
+  ``runs/views-1.rst``).
 - The requirements count the block done when the sign-off passes with all
   three DFM rules holding. Rule 1 does not hold, so release 1.0 is not the
   finished block.
@@ -85,11 +87,11 @@ of the closing block:
    * - ``zrr.lef``
      - ``3f5f8bb4cf0eddd008b700e3789813185d5caa911a02971bed78e3d7753916d2``
    * - ``zrr_ss.lib``
-     - ``4355967c6efdd1a001bafc1382acd6bed62136fe852c0f851c45326e546372e1``
+     - ``1fa8622450f11adffec450b56ae715b1a9e5f6caef5f3779c31b5064f4d749d7``
    * - ``zrr_tt.lib``
-     - ``cbdc36061a7adc7abe172f67494f4083b57afabc6be8c075880e049b4a42ba33``
+     - ``e5b8121b1a6ca6c2769bdc034e177ea752b19931cdb7d12bff6f12bec6a843ae``
    * - ``zrr_ff.lib``
-     - ``357ec2b81bfc31dd7e274d5b2493e9fd65684bc073c3fedbb1e9c201618c3c0d``
+     - ``a625f8788fedbe1b90c556770a9e2557f9acb0e17ec3f5179ea109731c6f7657``
    * - ``zrr.sdc``
      - ``7780348bee479b622e50e6eb55944032c494f7c2c2cbcf933a7f95bc184b750e``
    * - ``zrr.scandef``
@@ -100,13 +102,13 @@ of the closing block:
 Reproduction and release run
 ----------------------------
 
-Neither has been run yet. The closing block was built in one build folder
-over two sessions: synthesis to detailed route at the scripts of
-``8d6b00a``, and the ECO and everything after it at ``d5893b7``. Make's
-content stamps redid every stage whose inputs changed in between, so the
-block is the one that the release commit's scripts give, but that is shown
-only by a rebuild. The release is reproduced when, in a clean clone at the
-release commit with an empty build folder::
+The closing block was built in one build folder over two sessions:
+synthesis to detailed route at the scripts of ``8d6b00a``, and the ECO and
+everything after it at ``d5893b7``. Make's content stamps redid every stage
+whose inputs changed in between, so the block is the one that the release
+commit's scripts give, but that is shown only by a rebuild. The release is
+reproduced when, in a clean clone at the release commit with an empty build
+folder::
 
    make signoff FLOW_THREADS=10
 
@@ -124,10 +126,6 @@ Rows in ``signoff/pending``:
 - ``dfm_rules``: rule 1 at 783 shapes (557 pin jogs, 63 off-guide runs,
   108 M5 jumpers beside the supply grid's stack groups, 55 other), after
   two attempts of three (``runs/route-5.rst``, ``runs/dfm-2.rst``).
-- ``liberty_check``: the models' clock-to-output arcs are later than the
-  block's figures by up to 14.75 ps at SS, 9.79 ps at TT and 7.10 ps at FF.
-  Time the block's outputs flat with ``zrr.v`` and ``zrr.spef`` until this
-  is mended.
 
 Other weaknesses:
 

@@ -56,12 +56,13 @@ if {[info exists ::env(VIEWS_SPEF)] && $::env(VIEWS_SPEF) ne ""} {
 
 # CONSTRAINTS
 # write_timing_model counts a port's driving cell into every arc of the
-# model, and the top puts its own driver there. The drivers are therefore
-# held back until the model is written. Scan enable stays free for the model,
+# model, and adds the top's load on an output to the load that the SDC puts
+# there. The top gives both its own values, so the drivers and the output
+# loads are held back until the model is written. Scan enable stays free for the model,
 # so that the scan arcs are in it and the top's case analysis picks the mode.
 # A caller may hold back more commands by setting held_commands first.
 if {![info exists held_commands]} {
-  set held_commands {set_driving_cell}
+  set held_commands {set_driving_cell set_load}
 }
 set held {}
 foreach command $held_commands {
@@ -75,8 +76,10 @@ foreach command $held_commands {
   rename $command {}
   rename ${command}_now $command
 }
-if {[lsearch -index 0 $held set_driving_cell] < 0} {
-  error "views: $::env(SDC_FUNC) set no driving cell, so none was held back"
+foreach command {set_driving_cell set_load} {
+  if {[lsearch -index 0 $held $command] < 0} {
+    error "views: $::env(SDC_FUNC) has no $command, so none was held back"
+  }
 }
 
 # ASYNCHRONOUS RESET

@@ -302,3 +302,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - DRT-0255 in 203 route boxes of the first iteration; no route
      - 
      - ``dfm-2.rst``
+   * - views-1
+     - views of route-5 again, timing models written without the SDC's output loads
+     - 64,904
+     - 
+     - 
+     - 
+     - 
+     - timing-model check passes at SS, TT and FF (worst 1.02 ps)
+     - 30,526
+     - ``views-1.rst``

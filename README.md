@@ -17,11 +17,10 @@ the notch, and the notch for the write-buffer controller at the northeast
 corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 114.05 x 95.04 um, so the L covers 56,906 um2.
 
-**Status: signed off by the sign-off command; DFM rule 1 and the timing-model
-check still open.** Route-5 was rebuilt from an empty build folder with
+**Status: signed off by the sign-off command; DFM rule 1 still open.** Route-5 was rebuilt from an empty build folder with
 `FLOW_THREADS=10`, and its ECO ran at commit `d5893b7`. The figures below
-are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 is commit `657a2fc`
-(`doc/release.rst`), not yet reproduced from a clean clone. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
+are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 (`doc/release.rst`) is the
+commit titled "Release 1.0", not yet reproduced from a clean clone. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
 RTL freeze).
 
 ## Targets and results
@@ -51,7 +50,7 @@ RTL freeze).
 | DRC | no class beyond a stock block's | none | signoff-5 |
 | scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-5 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-5 |
-| timing models | within 2 ps or 0.5% of the block | **fails** on clock-to-output arcs: up to 14.75 ps at SS, 9.79 at TT, 7.10 at FF; setup, hold and clock tree arcs equal | `make liberty_check` in signoff-5 |
+| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF: 4,178 figures each, worst 1.02 ps (SS clock-to-output); 14.75 ps in signoff-5, before the output loads were held back | `make liberty_check` in views-1 |
 | coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-5 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed, none failed | signoff-5 |
 
@@ -84,18 +83,17 @@ Closed:
 Closed since route-4: the routing check (the minimum-width trunk rule with
 0.072 um spacing, `runs/route-5.rst`), the clock targets at SS (skew 51.6 ps,
 insertion 309.5 ps), the M4 marker at the notch's west edge (rows end 1.5 um
-short of it), and the placed-cells row.
+short of it), and the placed-cells row. Closed since signoff-5: the
+timing-model check, whose models had counted the 5 fF output load twice
+(`runs/views-1.rst`).
 
-Open (the first two listed in `signoff/pending`):
+Open (the first listed in `signoff/pending`):
 - DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access.
   Two attempts of three were made: the minimum-width trunk (route-5) and a
   routing floor at M6 for the trunk nets, which the router cannot route
   because the kit's M3/M5 and M4/M6 track grids never align, so every climb
   from a pin needs short M4 and M5 steps (`runs/dfm-2.rst`). Trunk stacks and
   wires drawn by the flow and held apart from the signal route are not tried.
-- Timing models: every clock-to-output arc is later than the block's own
-  figure, by up to 14.75 ps at SS; the cause is not found. Time the outputs
-  flat until then (`doc/integration.rst`, timing models).
 - Release 1.0 is not reproduced from a clean clone yet, and the release run
   (`signoff run --release`) has not been made (`doc/release.rst`).
 
