@@ -19,8 +19,8 @@ corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 
 **Status: signed off by the sign-off command; DFM rule 1 still open.** Route-5 was rebuilt from an empty build folder with
 `FLOW_THREADS=10`, and its ECO ran at commit `d5893b7`. The figures below
-are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 (`doc/release.rst`) is the
-commit titled "Release 1.0", not yet reproduced from a clean clone. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
+are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 (`doc/release.rst`) is commit
+`321e49c`, not yet reproduced from a clean clone. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
 RTL freeze).
 
 ## Targets and results
