@@ -80,7 +80,8 @@ on the clock-to-output arcs only, by a nearly constant amount for each
 output across the three loads. Setup, hold and clock tree arcs agree
 exactly. The cause was not found in this run; it stands in
 ``signoff/pending`` as ``liberty_check``, and its bad case, which needs the
-good arcs to pass, fails with it.
+good arcs to pass, fails with it. The cause, the SDC's output load counted
+twice in the models, was found and mended afterwards (``views-1.rst``).
 
 .. list-table::
    :header-rows: 1
