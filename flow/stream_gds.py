@@ -128,7 +128,11 @@ def main():
     for net, level, box in low[:20]:
         print(f"stream:   {net} layer {level} {box}")
     merged, empty, orphans = merge_cells(layout, args.top, args.gds, args.allow_empty)
-    merged.write(args.out)
+    # Dates are left out of the library and cell records, so that a rebuild
+    # of the same layout gives the same file and checksum.
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    merged.write(args.out, save_options)
     print(f"stream: {args.out} written, {len(list(merged.each_cell()))} cells")
 
     hits, shapes = reserved_track_hits(merged, args.top, json.loads(Path(args.reserved).read_text()))
