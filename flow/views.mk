@@ -41,7 +41,8 @@ $(VIEWS)/$(TOP).scandef: $(VIEWS)/scan_chains.md5
 	VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb SCAN_CHAIN_FILE=$@ $(OPENROAD_RUN) -log $(VIEWS)/scan_chains.log flow/scan_chains.tcl
 
 # LAYOUT, NETLIST AND PARASITICS
-# The kit has one extraction deck, so one SPEF serves every corner.
+# The kit has one extraction deck, so one SPEF serves every corner. The
+# hand-off copy has an empty *DATE, so that a rebuild gives the same file.
 $(VIEWS)/$(TOP).gds: $(VIEW_SOURCE)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -52,7 +53,7 @@ $(VIEWS)/$(TOP).v: $(VIEW_SOURCE)/$(TOP).v
 
 $(VIEWS)/$(TOP).spef: $(VIEW_SOURCE)/$(TOP).odb
 	@mkdir -p $(VIEWS)
-	cp $(VIEW_SOURCE)/$(TOP).spef $@
+	sed '1,20s/^\*DATE .*/*DATE ""/' $(VIEW_SOURCE)/$(TOP).spef > $@
 
 # The abstract check must fail on the stock abstract, whose obstructions
 # cover the notch and the reserved M7 tracks.
