@@ -102,21 +102,36 @@ of the closing block:
 Reproduction and release run
 ----------------------------
 
-The closing block was built in one build folder over two sessions:
-synthesis to detailed route at the scripts of ``8d6b00a``, and the ECO and
-everything after it at ``d5893b7``. Make's content stamps redid every stage
-whose inputs changed in between, so the block is the one that the release
-commit's scripts give, but that is shown only by a rebuild. The release is
-reproduced when, in a clean clone at the release commit with an empty build
-folder::
+The closing block was built in one build folder over two sessions. We
+rebuilt it from a clean clone with an empty build folder and ten threads
+(run release-1, ``runs/release-1.rst``): ``make gds`` in 239 minutes at
+``48d9402``, whose stage scripts are the release commit's, then ``make
+signoff`` at the release commit in 94 minutes, with the release run beside
+it.
 
-   make signoff FLOW_THREADS=10
+- The block is route-5's: the same netlist and finished DEF, the same
+  recorded sign-off figures byte for byte, the same clock tree, DFM and
+  timing-model results.
+- The GDS checksum above is not reproduced (the rebuild's is
+  ``f044b960942e47019b6d7661a97b044dd1b58bf5f4c2908f4489c035d5d63db7``).
+  The two files differ only in the dates of their library and cell
+  records. The SPEF likewise differs only in its ``*DATE`` line.
+- ``make signoff``: ``SIGNOFF FAIL zrr (not signed off): 27 passed; failed:
+  rebuilt``, DFM rule 1 failing among the own checks, every bad case
+  failing as it should.
+- ``signoff run signoff/zrr.toml --release``: ``SIGNOFF FAIL zrr (not signed
+  off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna,
+  levels, faults``. The rebuilt ``zrr.sdc`` has its macro derate lines in
+  another order than the committed one.
 
-gives the figures above and the GDS checksum above. The release run is
-then ``signoff run signoff/zrr.toml --release`` on that block. While any
-row stands in ``signoff/pending`` it fails. The whole rebuild takes about
-five hours on this machine with ten threads (detailed route and the ECO's
-route about 90 minutes each).
+After the release, the stream writes no dates, the hand-off SPEF has an
+empty date and the SDC's derate lines are sorted, so these three views
+rebuild to the same bytes. Their checksums on route-5's block are
+``9c0453e8bfbb46ba008a9abbdffd7deef63f1e7d46e0071dcdb9563cf93a74b9`` (GDS),
+``495901991b2c889c04830430aa9c90e05cb5baa997f662a515fb64d5ae630d03`` (SPEF)
+and ``27b40221ada9db32d4e4f8c6745a3c6c1decc51e471ca7bf9e9515a21897c59f``
+(SDC). They are not part of release 1.0, and no clean rebuild was run at
+that commit.
 
 Known weaknesses and open rows
 ------------------------------

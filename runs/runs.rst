@@ -312,3 +312,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - timing-model check passes at SS, TT and FF (worst 1.02 ps)
      - 30,526
      - ``views-1.rst``
+   * - release-1
+     - clean-clone rebuild of release 1.0 with make signoff and the release run
+     - 64,904
+     - +8.12
+     - 0
+     - +8.88
+     - 0
+     - 0 routing rule violations; DRC clean; rebuilt views check fails on the SDC's derate order
+     - 30,526
+     - ``release-1.rst``

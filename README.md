@@ -20,7 +20,11 @@ corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 **Status: signed off by the sign-off command; DFM rule 1 still open.** Route-5 was rebuilt from an empty build folder with
 `FLOW_THREADS=10`, and its ECO ran at commit `d5893b7`. The figures below
 are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 (`doc/release.rst`) is commit
-`321e49c`, not yet reproduced from a clean clone. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
+`321e49c`. Its clean-clone rebuild (run release-1, `runs/release-1.rst`)
+gave route-5's block and figures exactly, but its release run failed on one
+view (the SDC's derate lines came out in another order), and the GDS
+checksum differed in the stream's dates alone; both are mended after the
+release. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
 RTL freeze).
 
 ## Targets and results
@@ -94,8 +98,9 @@ Open (the first listed in `signoff/pending`):
   because the kit's M3/M5 and M4/M6 track grids never align, so every climb
   from a pin needs short M4 and M5 steps (`runs/dfm-2.rst`). Trunk stacks and
   wires drawn by the flow and held apart from the signal route are not tried.
-- Release 1.0 is not reproduced from a clean clone yet, and the release run
-  (`signoff run --release`) has not been made (`doc/release.rst`).
+- Release 1.0's release run: `SIGNOFF FAIL` on the rebuilt-views check
+  alone (`runs/release-1.rst`). Mended after the release; a release with
+  the fixes needs its own clean rebuild, which was not run.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
