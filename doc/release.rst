@@ -139,8 +139,9 @@ Known weaknesses and open rows
 Rows in ``signoff/pending``:
 
 - ``dfm_rules``: rule 1 at 783 shapes (557 pin jogs, 63 off-guide runs,
-  108 M5 jumpers beside the supply grid's stack groups, 55 other), after
-  two attempts of three (``runs/route-5.rst``, ``runs/dfm-2.rst``).
+  108 M5 jumpers beside the supply grid's stack groups, 55 other). A third
+  attempt after the release, on the trunk nets alone, is recorded in
+  ``runs/dfm-3.rst``.
 
 Other weaknesses:
 

@@ -322,3 +322,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC clean; rebuilt views check fails on the SDC's derate order
      - 30,526
      - ``release-1.rst``
+   * - dfm-3
+     - trial on route-5's repaired database: trunk nets alone, M2 to M5 blocked outside the pin-access windows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 62 router markers (M7 beside the supply stack groups); rule 1 at 203 on the trunks
+     - 
+     - ``dfm-3.rst``

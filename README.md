@@ -92,12 +92,14 @@ timing-model check, whose models had counted the 5 fF output load twice
 (`runs/views-1.rst`).
 
 Open (the first listed in `signoff/pending`):
-- DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access.
-  Two attempts of three were made: the minimum-width trunk (route-5) and a
-  routing floor at M6 for the trunk nets, which the router cannot route
-  because the kit's M3/M5 and M4/M6 track grids never align, so every climb
-  from a pin needs short M4 and M5 steps (`runs/dfm-2.rst`). Trunk stacks and
-  wires drawn by the flow and held apart from the signal route are not tried.
+- DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access
+  on the closing block. Three attempts were made: the minimum-width trunk
+  (route-5), a routing floor at M6 for the trunk nets, which the router
+  cannot route because the kit's M3/M5 and M4/M6 track grids never align
+  (`runs/dfm-2.rst`), and, on the trunk nets alone, M2 to M5 blocked
+  outside the pin-access windows, which left 203 shapes and 62 router
+  markers beside the supply stack groups and was not carried into a full
+  route (`runs/dfm-3.rst`).
 - Release 1.0's release run: `SIGNOFF FAIL` on the rebuilt-views check
   alone (`runs/release-1.rst`). Mended after the release; a release with
   the fixes needs its own clean rebuild, which was not run.
