@@ -102,7 +102,7 @@ of the closing block:
 Reproduction and release run
 ----------------------------
 
-The closing block was built in one build folder over two sessions. We
+The closing block was built in one build folder in two parts. We
 rebuilt it from a clean clone with an empty build folder and ten threads
 (run release-1, ``runs/release-1.rst``): ``make gds`` in 239 minutes at
 ``48d9402``, whose stage scripts are the release commit's, then ``make
