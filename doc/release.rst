@@ -1,5 +1,40 @@
-Siaya-ZRR release 1.0
-=====================
+Siaya-ZRR releases
+==================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the commit titled "Release 1.0.1". It carries the block of
+release 1.0 (run route-5) unchanged and mends the three views that did not
+rebuild to the same bytes in release 1.0's clean rebuild:
+
+- the GDS stream writes no dates in its library and cell records;
+- the hand-off SPEF has an empty ``*DATE`` line;
+- the integration SDC lists the macros' ``set_timing_derate`` lines sorted.
+
+No stage script before the stream changed, so the netlist, the finished DEF,
+the sign-off figures and every other view are release 1.0's. The checksums
+of the three mended views on route-5's block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``zrr.gds``
+     - ``9c0453e8bfbb46ba008a9abbdffd7deef63f1e7d46e0071dcdb9563cf93a74b9``
+   * - ``zrr.spef``
+     - ``495901991b2c889c04830430aa9c90e05cb5baa997f662a515fb64d5ae630d03``
+   * - ``zrr.sdc``
+     - ``27b40221ada9db32d4e4f8c6745a3c6c1decc51e471ca7bf9e9515a21897c59f``
+
+The open row and the known weaknesses are release 1.0's (below). DFM rule 1
+still fails, so release 1.0.1 is not the finished block either. Its
+clean-clone rebuild and release run are recorded in run release-2
+(``runs/release-2.rst``).
+
+Release 1.0
+-----------
 
 Release 1.0 is the commit titled "Release 1.0", with the block of run
 route-5: one L-shaped ASAP7 block with 21 SRAM macros and one
@@ -8,7 +43,7 @@ signoff-5 (``runs/signoff-5.rst``), whose figures are committed in
 ``runs/signoff.csv``.
 
 Verdict
--------
+~~~~~~~
 
 - ``signoff run signoff/zrr.toml --record`` on the closing block:
   ``SIGNOFF PASS zrr: 29 passed; not applicable: frozen, antenna, levels, faults, record``
@@ -24,7 +59,7 @@ Verdict
   finished block.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +102,7 @@ Figures
      - 783 shapes; holds; holds
 
 Views
------
+~~~~~
 
 ``make views`` writes every view into ``build/flow/views/``. The text
 views are also committed under ``views/``. SHA-256 checksums of the views
@@ -100,7 +135,7 @@ of the closing block:
      - ``daa0933bb5e52abbc39efb93aedd9ab159d2f252cbe7393555d6e2e542d4e5e6``
 
 Reproduction and release run
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The closing block was built in one build folder in two parts. We
 rebuilt it from a clean clone with an empty build folder and ten threads
@@ -134,7 +169,7 @@ and ``27b40221ada9db32d4e4f8c6745a3c6c1decc51e471ca7bf9e9515a21897c59f``
 that commit.
 
 Known weaknesses and open rows
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Rows in ``signoff/pending``:
 
