@@ -332,3 +332,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 62 router markers (M7 beside the supply stack groups); rule 1 at 203 on the trunks
      - 
      - ``dfm-3.rst``
+   * - dfm-4
+     - trial on route-5's repaired database: trunk cells moved off the supply straps, trunk nets alone in windows cut apart, M7 kept out at the stack groups; trunk hold tested on one region
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 82 router markers: 80 against the trial's blockages, 2 M2 shorts between trunk nets, none with the supply; rule 1 at 54 on the trunks
+     - 
+     - ``dfm-4.rst``

@@ -93,13 +93,18 @@ timing-model check, whose models had counted the 5 fF output load twice
 
 Open (the first listed in `signoff/pending`):
 - DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access
-  on the closing block. Three attempts were made: the minimum-width trunk
+  on the closing block. Four attempts were made: the minimum-width trunk
   (route-5), a routing floor at M6 for the trunk nets, which the router
   cannot route because the kit's M3/M5 and M4/M6 track grids never align
-  (`runs/dfm-2.rst`), and, on the trunk nets alone, M2 to M5 blocked
-  outside the pin-access windows, which left 203 shapes and 62 router
-  markers beside the supply stack groups and was not carried into a full
-  route (`runs/dfm-3.rst`).
+  (`runs/dfm-2.rst`), and two trials on the trunk nets alone. With M2 to
+  M5 blocked outside the pin-access windows, 203 shapes and 62 router
+  markers beside the supply stack groups were left (`runs/dfm-3.rst`).
+  With the windows also cut apart, M7 kept out at the stack groups and the
+  trunk cells moved off the supply straps, 54 shapes were left and no
+  marker with the supply (`runs/dfm-4.rst`), and holding the trunk wiring
+  as special wiring during the signal route worked on one region. Neither
+  trial was carried into a full route, which needs these steps in the
+  clock tree, route and ECO stages.
 - Release 1.0's release run: `SIGNOFF FAIL` on the rebuilt-views check
   alone (`runs/release-1.rst`). Mended after the release; a release with
   the fixes needs its own clean rebuild, which was not run.
