@@ -28,10 +28,23 @@ of the three mended views on route-5's block:
    * - ``zrr.sdc``
      - ``27b40221ada9db32d4e4f8c6745a3c6c1decc51e471ca7bf9e9515a21897c59f``
 
-The open row and the known weaknesses are release 1.0's (below). DFM rule 1
-still fails, so release 1.0.1 is not the finished block either. Its
-clean-clone rebuild and release run are recorded in run release-2
-(``runs/release-2.rst``).
+We rebuilt release 1.0.1 from a clean clone with an empty build folder
+and ten threads (run release-2, ``runs/release-2.rst``). ``make signoff``
+took 303 minutes, 222 of them to the streamed GDS. Every view, the three
+above included, came out with the checksums given here and under release
+1.0, and the recorded sign-off figures came out byte for byte as
+committed. The verdicts, as they came out:
+
+- ``make signoff``: ``SIGNOFF PASS zrr: 28 passed; not applicable: lock,
+  frozen, antenna, levels, faults, record``, with DFM rule 1 failing among
+  the own checks (783 shapes) and every other own check and bad case
+  passing;
+- ``signoff run signoff/zrr.toml --release``: ``SIGNOFF PASS zrr: 29
+  passed; not applicable: lock, frozen, antenna, levels, faults``.
+
+The release run does not judge the project's own ``dfm_rules`` row. The
+open row and the known weaknesses are release 1.0's (below). DFM rule 1
+still fails, so release 1.0.1 is not the finished block either.
 
 Release 1.0
 -----------

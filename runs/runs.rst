@@ -342,3 +342,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 82 router markers: 80 against the trial's blockages, 2 M2 shorts between trunk nets, none with the supply; rule 1 at 54 on the trunks
      - 
      - ``dfm-4.rst``
+   * - release-2
+     - clean-clone rebuild of release 1.0.1 with make signoff and the release run
+     - 64,904
+     - +8.12
+     - 0
+     - +8.88
+     - 0
+     - 0 routing rule violations; DRC clean; every view as in the release notes, GDS included; release run SIGNOFF PASS
+     - 30,526
+     - ``release-2.rst``

@@ -19,12 +19,13 @@ corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 
 **Status: signed off by the sign-off command; DFM rule 1 still open.** Route-5 was rebuilt from an empty build folder with
 `FLOW_THREADS=10`, and its ECO ran at commit `d5893b7`. The figures below
-are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). Release 1.0 (`doc/release.rst`) is commit
-`321e49c`. Its clean-clone rebuild (run release-1, `runs/release-1.rst`)
-gave route-5's block and figures exactly, but its release run failed on one
-view (the SDC's derate lines came out in another order), and the GDS
-checksum differed in the stream's dates alone; both are mended after the
-release. The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
+are those of route-5 and its closing sign-off run signoff-5 (`runs/signoff-5.rst`; recorded at commit `657a2fc`). The current release is
+1.0.1 (`doc/release.rst`), commit `571070c`: route-5's block with views
+that rebuild to the same bytes. Its clean-clone rebuild (run release-2,
+`runs/release-2.rst`) gave the block, the figures and every view checksum
+exactly, the GDS included, and its release run gave `SIGNOFF PASS`. CI
+passed in a clean clone at that commit (5 of 5, four threads, 17 minutes).
+The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
 RTL freeze).
 
 ## Targets and results
@@ -89,7 +90,10 @@ Closed since route-4: the routing check (the minimum-width trunk rule with
 insertion 309.5 ps), the M4 marker at the notch's west edge (rows end 1.5 um
 short of it), and the placed-cells row. Closed since signoff-5: the
 timing-model check, whose models had counted the 5 fF output load twice
-(`runs/views-1.rst`).
+(`runs/views-1.rst`), and the reproduction of the release: release 1.0's
+rebuild differed in the GDS and SPEF dates and the SDC's line order
+(`runs/release-1.rst`), and release 1.0.1's rebuilt every view to the
+same bytes (`runs/release-2.rst`).
 
 Open (the first listed in `signoff/pending`):
 - DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access
@@ -105,9 +109,6 @@ Open (the first listed in `signoff/pending`):
   as special wiring during the signal route worked on one region. Neither
   trial was carried into a full route, which needs these steps in the
   clock tree, route and ECO stages.
-- Release 1.0's release run: `SIGNOFF FAIL` on the rebuilt-views check
-  alone (`runs/release-1.rst`). Mended after the release; a release with
-  the fixes needs its own clean rebuild, which was not run.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
