@@ -3,14 +3,16 @@ STITCH  = $(FLOW_BUILD)/stitch
 CTS     = $(FLOW_BUILD)/cts
 GRT     = $(FLOW_BUILD)/grt
 REPAIR  = $(FLOW_BUILD)/repair
+TRUNKS  = $(FLOW_BUILD)/trunks
 ROUTE   = $(FLOW_BUILD)/route
 FINISH  = $(FLOW_BUILD)/finish
 ECO     = $(FLOW_BUILD)/eco
 BACKEND = flow/backend.tcl
+TRUNK_HOLD = $(OPENROAD) -python -no_splash -exit flow/trunk_hold.py
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts grt repair route finish eco gds stream_check_bad_case
+.PHONY: stitch cts grt repair trunks route finish eco gds stream_check_bad_case
 
 # SCAN STITCHING
 stitch: $(STITCH)/$(TOP).odb
@@ -23,7 +25,7 @@ $(STITCH)/$(TOP).odb: $(STITCH)/inputs.md5
 # CLOCK TREE AND TIMING REPAIR
 cts: $(CTS)/$(TOP).odb
 $(CTS)/inputs.md5: $(STITCH)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/cts.tcl flow/clock_tree.tcl $(BACKEND),)
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/cts.tcl flow/clock_tree.tcl flow/trunk_cells.tcl $(BACKEND),)
 $(CTS)/$(TOP).odb: $(CTS)/inputs.md5
 	@mkdir -p $(CTS) $(REPORTS)
 	$(OPENROAD_RUN) -log $(CTS)/cts.log flow/cts.tcl
@@ -44,22 +46,41 @@ $(REPAIR)/$(TOP).odb: $(REPAIR)/inputs.md5
 	@mkdir -p $(REPAIR) $(REPORTS)
 	$(OPENROAD_RUN) -log $(REPAIR)/repair.log flow/repair.tcl
 
-# DETAILED ROUTE
+# CLOCK TRUNKS ROUTED ALONE
+trunks: $(TRUNKS)/$(TOP).odb
+$(TRUNKS)/inputs.md5: $(REPAIR)/$(TOP).odb FORCE
+	$(call stamp,$@,$< flow/trunks.tcl $(BACKEND),)
+$(TRUNKS)/$(TOP).odb: $(TRUNKS)/inputs.md5
+	@mkdir -p $(TRUNKS) $(REPORTS)
+	$(OPENROAD_RUN) -log $(TRUNKS)/trunks.log flow/trunks.tcl
+
+# DETAILED ROUTE AROUND THE HELD TRUNKS
 route: $(ROUTE)/$(TOP).odb
-$(ROUTE)/inputs.md5: $(REPAIR)/$(TOP).odb FORCE
-	$(call stamp,$@,$< flow/drt.tcl $(BACKEND),)
+$(ROUTE)/inputs.md5: $(REPAIR)/$(TOP).odb $(TRUNKS)/$(TOP).odb FORCE
+	$(call stamp,$@,$(REPAIR)/$(TOP).odb $(TRUNKS)/$(TOP).odb flow/trunk_hold.py flow/drt.tcl $(BACKEND),)
 $(ROUTE)/$(TOP).odb: $(ROUTE)/inputs.md5
 	@mkdir -p $(ROUTE) $(REPORTS)
+	$(TRUNK_HOLD) hold --source $(TRUNKS)/$(TOP).odb --target $(REPAIR)/$(TOP).odb \
+	  --markers $(REPORTS)/trunk_drc.rpt --out $(ROUTE)/held.odb | tee $(ROUTE)/hold.log
 	$(OPENROAD_RUN) -log $(ROUTE)/drt.log flow/drt.tcl
+	$(TRUNK_HOLD) release --source $(TRUNKS)/$(TOP).odb --target $(ROUTE)/routed.odb \
+	  --out $@ | tee $(ROUTE)/release.log
 
 # ECO ON THE ROUTED DATABASE
 eco: $(ECO)/$(TOP).odb
 $(ECO)/inputs.md5: $(ROUTE)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_extract.tcl flow/eco.tcl $(BACKEND),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/trunk_hold.py \
+	  flow/eco_route.tcl flow/eco_timing.tcl $(BACKEND),$(DONT_USE_CELLS))
 $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	@mkdir -p $(ECO) $(REPORTS)
 	$(OPENROAD_RUN) -log $(ECO)/eco_extract.log flow/eco_extract.tcl
 	$(OPENROAD_RUN) -log $(ECO)/eco.log flow/eco.tcl
+	$(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO)/edit.odb --out $(ECO)/held.odb | tee $(ECO)/hold.log
+	$(OPENROAD_RUN) -log $(ECO)/eco_route.log flow/eco_route.tcl
+	$(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO)/routed.odb --out $(ECO)/released.odb \
+	  | tee $(ECO)/release.log
+	$(OPENROAD_RUN) -log $(ECO)/eco_timing.log flow/eco_timing.tcl
+	mv $(ECO)/released.odb $@
 
 # FILL, VIEWS AND ROUTED TIMING
 finish: $(FINISH)/$(TOP).odb

@@ -219,6 +219,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
 }
 detailed_placement
+source $::env(FLOW_DIR)/trunk_cells.tcl
 estimate_parasitics -placement
 
 # TREE FIGURES

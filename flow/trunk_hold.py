@@ -1,0 +1,228 @@
+import argparse
+import re
+import sys
+
+import odb
+
+# The detailed router reads a special net's wiring as fixed shapes and does
+# not route the net, so a trunk net is held by making it special and giving
+# it its routed wire as special wiring. The router deletes a special net's
+# regular wire when it writes its result, so after the route the wire is
+# copied back from the database that routed it, opcode by opcode, and
+# compared shape by shape with its source.
+
+parser = argparse.ArgumentParser()
+parser.add_argument("mode", choices=["hold", "release"])
+parser.add_argument("--source", required=True, help="database with the trunk wires")
+parser.add_argument("--target", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--markers", help="trunk route markers; nets with a marker between nets are not held")
+args = parser.parse_args()
+
+source_db = odb.dbDatabase.create()
+odb.read_db(source_db, args.source)
+target_db = odb.dbDatabase.create()
+odb.read_db(target_db, args.target)
+source = source_db.getChip().getBlock()
+target = target_db.getChip().getBlock()
+tech = target_db.getTech()
+Decoder = odb.dbWireDecoder
+
+
+def trunk_nets(block):
+    nets = {}
+    for net in block.getNets():
+        rule = net.getNonDefaultRule()
+        if rule is not None and rule.getName() == "clock_trunk":
+            nets[net.getName()] = net
+    if not nets:
+        sys.exit("trunk hold: no net carries the clock_trunk rule")
+    return nets
+
+
+# Pins by name with their cell's master, location and orientation, so that
+# a wire is held only where every pin it reaches is where it was.
+def pins(net):
+    items = set()
+    for iterm in net.getITerms():
+        inst = iterm.getInst()
+        items.add((f"{inst.getName()}/{iterm.getMTerm().getName()}", inst.getMaster().getName(),
+                   tuple(inst.getLocation()), inst.getOrient()))
+    return items | {(bterm.getName(),) for bterm in net.getBTerms()}
+
+
+def wire_shapes(wire):
+    items = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                items.append(("via", via.getName(), item.point.getX(), item.point.getY()))
+            else:
+                items.append(("wire", shape.getTechLayer().getName(),
+                              shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return sorted(items)
+
+
+def copy_wire(source_net, target_net):
+    wire = source_net.getWire()
+    if target_net.getWire() is not None:
+        odb.dbWire_destroy(target_net.getWire())
+    copy = odb.dbWire_create(target_net)
+    decoder = Decoder()
+    decoder.begin(wire)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(copy)
+    junctions = {}
+    pending = None
+    last_point = None
+
+    def target_rule(rule):
+        ndr = target.findNonDefaultRule(rule.getNonDefaultRule().getName())
+        return ndr.getLayerRule(tech.findLayer(rule.getLayer().getName()))
+
+    # A path opcode is followed by its rule, if any, so it is written once
+    # the next opcode is known.
+    def flush(rule=None):
+        nonlocal pending
+        if pending is None:
+            return
+        kind, layer, wire_type, junction = pending
+        extra = [wire_type] + ([target_rule(rule)] if rule is not None else [])
+        if kind == Decoder.PATH:
+            encoder.newPath(layer, *extra)
+        elif kind == Decoder.JUNCTION:
+            encoder.newPath(junctions[junction], *extra)
+        elif kind == Decoder.SHORT:
+            encoder.newPathShort(junctions[junction], layer, *extra)
+        else:
+            encoder.newPathVirtualWire(junctions[junction], layer, *extra)
+        pending = None
+
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.RULE:
+            flush(decoder.getRule())
+            continue
+        flush()
+        if opcode == Decoder.END_DECODE:
+            break
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            layer = tech.findLayer(decoder.getLayer().getName())
+            junction = decoder.getJunctionValue() if opcode != Decoder.PATH else None
+            pending = (opcode, layer, decoder.getWireType(), junction)
+        elif opcode == Decoder.POINT:
+            x, y = decoder.getPoint()[:2]
+            last_point = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == Decoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            last_point = (x, y)
+            junctions[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == Decoder.TECH_VIA:
+            junctions[decoder.getJunctionId()] = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == Decoder.VIA:
+            junctions[decoder.getJunctionId()] = encoder.addVia(target.findVia(decoder.getVia().getName()))
+        elif opcode == Decoder.RECT:
+            # The decoder gives a patch only as a shape of the wire, and the
+            # encoder takes it relative to the last point.
+            shape = odb.dbShape()
+            wire.getShape(decoder.getJunctionId(), shape)
+            x, y = last_point
+            encoder.addRect(shape.xMin() - x, shape.yMin() - y, shape.xMax() - x, shape.yMax() - y)
+        elif opcode == Decoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(target.findITerm(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
+        elif opcode == Decoder.BTERM:
+            encoder.addBTerm(target.findBTerm(decoder.getBTerm().getName()))
+        else:
+            sys.exit(f"trunk hold: unknown wire opcode {opcode} on {source_net.getName()}")
+    encoder.end()
+    return copy
+
+
+def marker_nets(path):
+    # Nets of markers between two nets, or between a net and the supply.
+    # A marker between one trunk net and obstructions only is against the
+    # trunk route's own blockages.
+    names = set()
+    with open(path) as report:
+        for line in report:
+            if not line.strip().startswith("srcs:"):
+                continue
+            nets = set(re.findall(r"net:(\S+)", line))
+            if len(nets) >= 2 or nets & {"VDD", "VSS"}:
+                names |= nets
+    return names
+
+
+source_trunks = trunk_nets(source)
+target_trunks = trunk_nets(target)
+if set(source_trunks) != set(target_trunks):
+    sys.exit("trunk hold: the two databases have different trunk nets")
+
+# HOLD
+if args.mode == "hold":
+    left = marker_nets(args.markers) if args.markers else set()
+    held = 0
+    shapes = 0
+    released = []
+    for name, net in sorted(target_trunks.items()):
+        source_net = source_trunks[name]
+        if name in left or source_net.getWire() is None or pins(source_net) != pins(net):
+            released.append(name)
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        swire = odb.dbSWire_create(net, "ROUTED")
+        for item in wire_shapes(source_net.getWire()):
+            if item[0] == "via":
+                via = tech.findVia(item[1]) or target.findVia(item[1])
+                odb.dbSBox_create(swire, via, item[2], item[3], "COREWIRE")
+            else:
+                _, layer_name, x1, y1, x2, y2 = item
+                direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
+                odb.dbSBox_create(swire, tech.findLayer(layer_name), x1, y1, x2, y2, "COREWIRE", direction)
+            shapes += 1
+        net.clearGuides()
+        net.setSpecial()
+        held += 1
+    print(f"trunk hold: {held} trunk nets held as {shapes} special shapes, "
+          f"{len(released)} routed with the signal nets {released[:5]}")
+    if held == 0:
+        sys.exit("trunk hold: no trunk net held")
+
+# RELEASE
+else:
+    copied = 0
+    differ = []
+    for name, net in sorted(target_trunks.items()):
+        if not net.isSpecial():
+            continue
+        source_net = source_trunks[name]
+        for swire in list(net.getSWires()):
+            odb.dbSWire_destroy(swire)
+        net.clearSpecial()
+        copy = copy_wire(source_net, net)
+        if wire_shapes(copy) != wire_shapes(source_net.getWire()):
+            differ.append(name)
+        for guide in source_net.getGuides():
+            via_layer = guide.getViaLayer()
+            odb.dbGuide_create(net, tech.findLayer(guide.getLayer().getName()),
+                               tech.findLayer(via_layer.getName()) if via_layer is not None else None,
+                               guide.getBox(), guide.isCongested())
+        copied += 1
+    print(f"trunk hold: {copied} trunk wires copied back, {len(differ)} differ from their source {differ[:5]}")
+    if differ:
+        sys.exit(1)
+    special = [net.getName() for net in target.getNets()
+               if net.isSpecial() and net.getSigType() not in ("POWER", "GROUND")]
+    if special:
+        sys.exit(f"trunk hold: signal nets left special {special[:5]}")
+
+odb.write_db(target_db, args.out)
