@@ -7,12 +7,13 @@ TRUNKS  = $(FLOW_BUILD)/trunks
 ROUTE   = $(FLOW_BUILD)/route
 FINISH  = $(FLOW_BUILD)/finish
 ECO     = $(FLOW_BUILD)/eco
+MARKERS = $(FLOW_BUILD)/markers
 BACKEND = flow/backend.tcl
 TRUNK_HOLD = $(OPENROAD) -python -no_splash -exit flow/trunk_hold.py
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts grt repair trunks route finish eco gds stream_check_bad_case
+.PHONY: stitch cts grt repair trunks route eco markers finish gds stream_check_bad_case
 
 # SCAN STITCHING
 stitch: $(STITCH)/$(TOP).odb
@@ -82,9 +83,22 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	$(OPENROAD_RUN) -log $(ECO)/eco_timing.log flow/eco_timing.tcl
 	mv $(ECO)/released.odb $@
 
+# MARKERS LEFT BY THE ECO, ROUTED AGAIN
+markers: $(MARKERS)/$(TOP).odb
+$(MARKERS)/inputs.md5: $(ECO)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl $(BACKEND),)
+$(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
+	@mkdir -p $(MARKERS) $(REPORTS)
+	$(TRUNK_HOLD) hold --source $(ECO)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
+	  | tee $(MARKERS)/hold.log
+	$(OPENROAD) -python -no_splash -exit flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
+	  --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 | tee -a $(MARKERS)/hold.log
+	$(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl
+	$(TRUNK_HOLD) release --source $(ECO)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
+
 # FILL, VIEWS AND ROUTED TIMING
 finish: $(FINISH)/$(TOP).odb
-$(FINISH)/inputs.md5: $(ECO)/$(TOP).odb FORCE
+$(FINISH)/inputs.md5: $(MARKERS)/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(SDC_FILES) flow/finish.tcl $(BACKEND),)
 $(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v $(FINISH)/$(TOP).spef &: $(FINISH)/inputs.md5
 	@mkdir -p $(FINISH) $(REPORTS)

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/backend.tcl
 
-load_stage eco
+load_stage markers
 set block [ord::get_db_block]
 set reports $build/reports
 set final $build/finish
@@ -19,7 +19,7 @@ global_connect
 check_placement -verbose
 
 # ROUTER MARKERS AND CELLS
-set markers [router_markers $reports/eco_drc.rpt]
+set markers [router_markers $reports/markers_drc.rpt]
 puts "finish: $markers router markers, [llength [$block getInsts]] instances with fill"
 
 # TRUNK NETS FOR THE LAYER CHECK ON THE GDS

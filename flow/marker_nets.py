@@ -1,0 +1,71 @@
+import argparse
+import re
+import sys
+
+import odb
+
+# Signal nets with a wire or via near a marker of the last route lose their
+# wires, keeping their guides, so that the router routes them again around
+# the marker. Special nets (the supply and the held trunks) keep theirs.
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--db", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--markers", required=True, help="detailed-route marker report")
+parser.add_argument("--reach", type=float, default=2.0, help="um around each marker")
+parser.add_argument("--notch-strip", type=float, default=0.0,
+                    help="um inside the notch's west edge in which nets lose their wires too")
+args = parser.parse_args()
+
+db = odb.dbDatabase.create()
+odb.read_db(db, args.db)
+block = db.getChip().getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+boxes = []
+grow = round(args.reach * dbu)
+with open(args.markers) as report:
+    for line in report:
+        found = re.search(r"bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)", line)
+        if found:
+            x1, y1, x2, y2 = (round(float(value) * dbu) for value in found.groups())
+            boxes.append((x1 - grow, y1 - grow, x2 + grow, y2 + grow))
+markers = len(boxes)
+
+if markers and args.notch_strip > 0:
+    die = block.getDieArea()
+    corners = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()
+               if die.xMin() < point.getX() < die.xMax() and die.yMin() < point.getY() < die.yMax()]
+    if len(corners) != 1:
+        sys.exit("marker nets: the die is not an L with one notch")
+    notch_x, notch_y = corners[0]
+    boxes.append((notch_x - round(args.notch_strip * dbu), notch_y, notch_x, die.yMax()))
+
+
+def near_any(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            shape = item.shape
+            for x1, y1, x2, y2 in boxes:
+                if shape.xMin() <= x2 and shape.xMax() >= x1 and shape.yMin() <= y2 and shape.yMax() >= y1:
+                    return True
+    return False
+
+
+cleared = []
+for net in block.getNets():
+    if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+        continue
+    if not near_any(net.getWire()):
+        continue
+    if not net.getGuides():
+        sys.exit(f"marker nets: {net.getName()} beside a marker has no guides")
+    odb.dbWire_destroy(net.getWire())
+    cleared.append(net.getName())
+print(f"marker nets: {markers} markers in {args.markers}, {len(cleared)} signal nets within {args.reach} um "
+      f"of one{' or the notch strip' if args.notch_strip > 0 and markers else ''} lost their wires {cleared[:3]}")
+odb.write_db(db, args.out)
