@@ -86,15 +86,16 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 # MARKERS LEFT BY THE ECO, ROUTED AGAIN
 markers: $(MARKERS)/$(TOP).odb
 $(MARKERS)/inputs.md5: $(ECO)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl $(BACKEND),)
+	$(call stamp,$@,$< $(TRUNKS)/$(TOP).odb $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl \
+	  $(BACKEND),)
 $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	@mkdir -p $(MARKERS) $(REPORTS)
-	$(TRUNK_HOLD) hold --source $(ECO)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
+	$(TRUNK_HOLD) hold --source $(TRUNKS)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
 	  | tee $(MARKERS)/hold.log
 	$(OPENROAD) -python -no_splash -exit flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
 	  --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 | tee -a $(MARKERS)/hold.log
 	$(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl
-	$(TRUNK_HOLD) release --source $(ECO)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
+	$(TRUNK_HOLD) release --source $(TRUNKS)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
 
 # FILL, VIEWS AND ROUTED TIMING
 finish: $(FINISH)/$(TOP).odb

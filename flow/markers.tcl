@@ -3,7 +3,9 @@ source $::env(FLOW_DIR)/backend.tcl
 # MARKERS LEFT BY THE ECO
 # The nets with a shape within 2 um of each marker the ECO's route left come
 # in without wires, and are routed again around the held trunks and the
-# kept wires.
+# kept wires. The trunk wires are held, and put back afterwards, from the
+# trunk stage, whose patches the route and ECO stages of route-6 lost in
+# their copies.
 read_db $build/markers/held.odb
 set block [ord::get_db_block]
 set reports $build/reports

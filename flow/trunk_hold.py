@@ -12,7 +12,7 @@ import odb
 # compared shape by shape with its source.
 
 parser = argparse.ArgumentParser()
-parser.add_argument("mode", choices=["hold", "release"])
+parser.add_argument("mode", choices=["hold", "release", "compare"])
 parser.add_argument("--source", required=True, help="database with the trunk wires")
 parser.add_argument("--target", required=True)
 parser.add_argument("--out", required=True)
@@ -67,6 +67,47 @@ def wire_shapes(wire):
                 items.append(("wire", shape.getTechLayer().getName(),
                               shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return sorted(items)
+
+
+# The wire opcode by opcode, with names for layers, vias and pins, and the
+# patch rectangles, which the path iterator leaves out.
+def wire_ops(wire):
+    ops = []
+    decoder = Decoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return ops
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            ops.append((opcode, decoder.getLayer().getName(), decoder.getWireType(),
+                        decoder.getJunctionValue() if opcode != Decoder.PATH else None))
+        elif opcode == Decoder.POINT:
+            ops.append((opcode, *decoder.getPoint()[:2]))
+        elif opcode == Decoder.POINT_EXT:
+            ops.append((opcode, *decoder.getPoint_ext()))
+        elif opcode == Decoder.TECH_VIA:
+            ops.append((opcode, decoder.getTechVia().getName()))
+        elif opcode == Decoder.VIA:
+            ops.append((opcode, decoder.getVia().getName()))
+        elif opcode == Decoder.RECT:
+            ops.append((opcode, *rect_deltas(wire, decoder.getJunctionId())))
+        elif opcode == Decoder.RULE:
+            ops.append((opcode, decoder.getRule().getLayer().getName()))
+        elif opcode == Decoder.ITERM:
+            iterm = decoder.getITerm()
+            ops.append((opcode, iterm.getInst().getName(), iterm.getMTerm().getName()))
+        elif opcode == Decoder.BTERM:
+            ops.append((opcode, decoder.getBTerm().getName()))
+        else:
+            ops.append((opcode,))
+
+
+# A patch is stored as its opcode and three operands, the four offsets from
+# the last point. The decoder returns them only through references, which
+# the Python binding cannot pass, so they are read from the wire's data.
+def rect_deltas(wire, junction):
+    return tuple(wire.getData(junction + index) for index in range(4))
 
 
 def copy_wire(source_net, target_net):
@@ -129,12 +170,7 @@ def copy_wire(source_net, target_net):
         elif opcode == Decoder.VIA:
             junctions[decoder.getJunctionId()] = encoder.addVia(target.findVia(decoder.getVia().getName()))
         elif opcode == Decoder.RECT:
-            # The decoder gives a patch only as a shape of the wire, and the
-            # encoder takes it relative to the last point.
-            shape = odb.dbShape()
-            wire.getShape(decoder.getJunctionId(), shape)
-            x, y = last_point
-            encoder.addRect(shape.xMin() - x, shape.yMin() - y, shape.xMax() - x, shape.yMax() - y)
+            encoder.addRect(*rect_deltas(wire, decoder.getJunctionId()))
         elif opcode == Decoder.ITERM:
             iterm = decoder.getITerm()
             encoder.addITerm(target.findITerm(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"))
@@ -144,6 +180,33 @@ def copy_wire(source_net, target_net):
             sys.exit(f"trunk hold: unknown wire opcode {opcode} on {source_net.getName()}")
     encoder.end()
     return copy
+
+
+# Patches as wire items, placed from the last point and on the layer of
+# the path they belong to.
+def patches(wire):
+    items = []
+    decoder = Decoder()
+    decoder.begin(wire)
+    layer = None
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == Decoder.END_DECODE:
+            return items
+        if opcode in (Decoder.PATH, Decoder.JUNCTION, Decoder.SHORT, Decoder.VWIRE):
+            layer = decoder.getLayer().getName()
+        elif opcode == Decoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == Decoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == Decoder.TECH_VIA:
+            layer = decoder.getTechVia().getTopLayer().getName()
+        elif opcode == Decoder.VIA:
+            layer = decoder.getVia().getTopLayer().getName()
+        elif opcode == Decoder.RECT:
+            x1, y1, x2, y2 = rect_deltas(wire, decoder.getJunctionId())
+            items.append(("wire", layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
 
 
 def marker_nets(path):
@@ -180,7 +243,7 @@ if args.mode == "hold":
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         swire = odb.dbSWire_create(net, "ROUTED")
-        for item in wire_shapes(source_net.getWire()):
+        for item in wire_shapes(source_net.getWire()) + patches(source_net.getWire()):
             if item[0] == "via":
                 via = tech.findVia(item[1]) or target.findVia(item[1])
                 odb.dbSBox_create(swire, via, item[2], item[3], "COREWIRE")
@@ -197,6 +260,15 @@ if args.mode == "hold":
     if held == 0:
         sys.exit("trunk hold: no trunk net held")
 
+# COMPARE
+elif args.mode == "compare":
+    differ = [name for name, net in sorted(target_trunks.items())
+              if net.getWire() is None or wire_ops(net.getWire()) != wire_ops(source_trunks[name].getWire())]
+    print(f"trunk hold: {len(target_trunks)} trunk wires compared, {len(differ)} differ from their source {differ[:5]}")
+    if differ:
+        sys.exit(1)
+    sys.exit(0)
+
 # RELEASE
 else:
     copied = 0
@@ -209,7 +281,7 @@ else:
             odb.dbSWire_destroy(swire)
         net.clearSpecial()
         copy = copy_wire(source_net, net)
-        if wire_shapes(copy) != wire_shapes(source_net.getWire()):
+        if wire_ops(copy) != wire_ops(source_net.getWire()):
             differ.append(name)
         for guide in source_net.getGuides():
             via_layer = guide.getViaLayer()
