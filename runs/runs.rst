@@ -352,3 +352,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC clean; every view as in the release notes, GDS included; release run SIGNOFF PASS
      - 30,526
      - ``release-2.rst``
+   * - route-6
+     - tree stage to finish on route-5's placement: trunk cells off the straps, trunks routed first and held, markers stage
+     - 64,672
+     - +5.23 (the finish stage's extraction)
+     - 0
+     - +7.76
+     - 0
+     - 0 router markers after the markers stage (1 after the route and the ECO); rule 1 at 69
+     - 30,444
+     - ``route-6.rst``

@@ -26,7 +26,9 @@ that rebuild to the same bytes. Its clean-clone rebuild (run release-2,
 exactly, the GDS included, and its release run gave `SIGNOFF PASS`. CI
 passed in a clean clone at that commit (5 of 5, four threads, 17 minutes).
 The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`,
-RTL freeze).
+RTL freeze). Since then the flow routes the clock trunks first and holds
+them (route-6, `runs/route-6.rst`): DFM rule 1 falls from 783 to 69
+shapes, and that block's sign-off is listed under Open.
 
 ## Targets and results
 
@@ -96,19 +98,22 @@ rebuild differed in the GDS and SPEF dates and the SDC's line order
 same bytes (`runs/release-2.rst`).
 
 Open (the first listed in `signoff/pending`):
-- DFM rule 1: 783 shapes of the 350 trunk nets below M6 outside pin access
-  on the closing block. Four attempts were made: the minimum-width trunk
-  (route-5), a routing floor at M6 for the trunk nets, which the router
-  cannot route because the kit's M3/M5 and M4/M6 track grids never align
-  (`runs/dfm-2.rst`), and two trials on the trunk nets alone. With M2 to
-  M5 blocked outside the pin-access windows, 203 shapes and 62 router
-  markers beside the supply stack groups were left (`runs/dfm-3.rst`).
-  With the windows also cut apart, M7 kept out at the stack groups and the
-  trunk cells moved off the supply straps, 54 shapes were left and no
-  marker with the supply (`runs/dfm-4.rst`), and holding the trunk wiring
-  as special wiring during the signal route worked on one region. Neither
-  trial was carried into a full route, which needs these steps in the
-  clock tree, route and ECO stages.
+- DFM rule 1. The flow now routes the clock trunks first and alone and
+  holds them while the signal nets are routed (`flow/clock_trunks.rst`).
+  Its block, route-6 (`runs/route-6.rst`), has 69 trunk shapes below M6
+  outside pin access (36 pin jogs, 2 off-guide, 11 by stack groups, 20
+  other), against 783 on route-5, nearly all short M5 jumpers where an M6
+  trunk wire changes track. Every M7 trunk wire lies on the one M7 track in
+  four that the trunk rule's 0.072 um spacing leaves between the reserved
+  tracks, and where that track is taken the router steps on M5. Earlier
+  attempts: a routing floor at M6 (`runs/dfm-2.rst`, no route) and the
+  trunk trials of `runs/dfm-3.rst` and `runs/dfm-4.rst`.
+- Route-6 is not yet the closing block. Its route and ECO stages ran with a
+  trunk copy that lost the wires' patches, which the first sign-off of the
+  block found (4,310 shapes missing from the GDS, 299 V1 enclosures); the
+  markers stage now takes the trunk wires from the trunk stage, and a
+  rebuild with the corrected copy throughout was not run. The figures in
+  the table above stay those of route-5 until route-6's sign-off passes.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
