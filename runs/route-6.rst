@@ -220,7 +220,20 @@ trunk wires different; on the trunk stage's against itself, none.
 The held trunks of the route and ECO stages therefore lacked their
 patches, and the signal nets were routed without them in the way. The
 markers stage now holds the trunk stage's wires, patches included, and
-puts them back from there. (The stopped first start of that stage also
+puts them back from there. Run again so, it found and cleared the signal
+wires that crowded the patches:
+
+.. code-block:: text
+
+   trunk hold: 350 trunk nets held as 23774 special shapes, 0 routed with the signal nets []
+   marker nets: 1 markers in build/flow/reports/eco_drc.rpt, 107 signal nets within 2.0 um of one or the notch strip lost their wires
+   [INFO DRT-0199]   Number of violations = 338.  (then 189 2 0)
+   markers: 1 router markers after the ECO, 107 nets routed again, 0 markers left
+   trunk hold: 350 trunk wires copied back, 0 differ from their source []
+   final_setup_wns: worst slack max 5.23
+   final_hold_wns: worst slack min 7.78
+
+Its block passed the whole sign-off (``signoff-6.rst``). (The stopped first start of that stage also
 began the route stage again, because ``make -o`` does not pass to the
 sub-make of ``make signoff``; it was stopped before it wrote anything but
 its hold database and logs, and the route database stayed as it was.)

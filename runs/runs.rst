@@ -357,8 +357,18 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 64,672
      - +5.23 (the finish stage's extraction)
      - 0
-     - +7.76
+     - +7.78
      - 0
      - 0 router markers after the markers stage (1 after the route and the ECO); rule 1 at 69
      - 30,444
      - ``route-6.rst``
+   * - signoff-6
+     - whole sign-off on route-6, the closing run
+     - 64,672
+     - +5.23
+     - 0
+     - +7.78
+     - 0
+     - 0 routing rule violations; DRC and LVS clean; SIGNOFF PASS
+     - 30,444
+     - ``signoff-6.rst``
