@@ -92,9 +92,18 @@ $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	@mkdir -p $(MARKERS) $(REPORTS)
 	$(TRUNK_HOLD) hold --source $(TRUNKS)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
 	  | tee $(MARKERS)/hold.log
-	$(OPENROAD) -python -no_splash -exit flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
-	  --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 | tee -a $(MARKERS)/hold.log
-	$(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl
+	: > $(MARKERS)/no_access_pins.txt
+	for round in 1 2 3; do \
+	  $(OPENROAD) -python -no_splash -exit flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
+	    --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 --pins $(MARKERS)/no_access_pins.txt \
+	    | tee -a $(MARKERS)/hold.log; \
+	  if $(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl; then break; fi; \
+	  cp $(MARKERS)/markers.log $(MARKERS)/markers_$$round.log; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(MARKERS)/markers.log); \
+	  if [ -z "$$pins" ] || [ $$round -eq 3 ]; then exit 1; fi; \
+	  echo "markers: round $$round stopped on DRT-1231 at $$pins, its nets are routed again"; \
+	  echo "$$pins" >> $(MARKERS)/no_access_pins.txt; \
+	done
 	$(TRUNK_HOLD) release --source $(TRUNKS)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
 
 # FILL, VIEWS AND ROUTED TIMING
@@ -106,11 +115,15 @@ $(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v $(FINISH)/$(TOP).sp
 	$(OPENROAD_RUN) -log $(FINISH)/finish.log flow/finish.tcl
 
 # GDS
-gds: $(FINISH)/$(TOP).gds
+gds: $(FINISH)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
 $(FINISH)/$(TOP).gds: $(FINISH)/$(TOP).def flow/stream_gds.py
 	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
 	  --lef $(PLACE_LEFS) --gds $(CELL_GDS) --reserved $(DFM)/reserved_m7.json --trunks $(FINISH)/trunk_nets.txt \
 	  --out $@ --picture $(REPORTS)/route_layout.png
+
+# Signal wires nearer the trunks than the clock_trunk rule's spacing
+$(REPORTS)/trunk_neighbours.rpt: $(FINISH)/$(TOP).odb flow/trunk_neighbours.py
+	$(OPENROAD) -python -no_splash -exit flow/trunk_neighbours.py --db $< | tee $@
 
 # The stream checks must fail on this layout: a trunk wire on M3 and a
 # signal wire on a reserved M7 track.

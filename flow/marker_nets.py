@@ -15,6 +15,7 @@ parser.add_argument("--markers", required=True, help="detailed-route marker repo
 parser.add_argument("--reach", type=float, default=2.0, help="um around each marker")
 parser.add_argument("--notch-strip", type=float, default=0.0,
                     help="um inside the notch's west edge in which nets lose their wires too")
+parser.add_argument("--pins", help="file of instance pins whose nets lose their wires too, one a line")
 args = parser.parse_args()
 
 db = odb.dbDatabase.create()
@@ -56,16 +57,34 @@ def near_any(wire):
     return False
 
 
+# A routed net that the router takes up again can stop it with DRT-1231, a
+# pin without an access point, although nothing near the pin changed. Such
+# a net is routed again from its guides, which the router then accepts.
+pin_nets = set()
+if args.pins:
+    with open(args.pins) as listing:
+        for line in listing:
+            name = line.strip()
+            if not name:
+                continue
+            inst_name, _, pin_name = name.rpartition("/")
+            inst = block.findInst(inst_name)
+            iterm = inst.findITerm(pin_name) if inst is not None else None
+            if iterm is None or iterm.getNet() is None:
+                sys.exit(f"marker nets: no net on pin {name}")
+            pin_nets.add(iterm.getNet().getName())
+
 cleared = []
 for net in block.getNets():
     if net.isSpecial() or net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
         continue
-    if not near_any(net.getWire()):
+    if net.getName() not in pin_nets and not near_any(net.getWire()):
         continue
     if not net.getGuides():
         sys.exit(f"marker nets: {net.getName()} beside a marker has no guides")
     odb.dbWire_destroy(net.getWire())
     cleared.append(net.getName())
 print(f"marker nets: {markers} markers in {args.markers}, {len(cleared)} signal nets within {args.reach} um "
-      f"of one{' or the notch strip' if args.notch_strip > 0 and markers else ''} lost their wires {cleared[:3]}")
+      f"of one{' or the notch strip' if args.notch_strip > 0 and markers else ''}"
+      f"{f' or on {len(pin_nets)} listed pin nets' if pin_nets else ''} lost their wires {cleared[:3]}")
 odb.write_db(db, args.out)

@@ -209,6 +209,57 @@ def patches(wire):
             items.append(("wire", layer, point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
 
 
+# The clock_trunk rule asks 0.072 um from every other wire, but the router
+# holds a special wire only to the LEF's 0.032 um, so signal wires would sit
+# on the next track and add coupling that the tree was not balanced for.
+# Every trunk shape on M6 and M7 therefore gets a ring of minimum-width
+# blockages 0.032 um away, which keeps signal wires 0.096 um off its edges
+# (the track after the next one). A minimum-width blockage asks only the
+# LEF's minimum spacing itself, so it costs no further track.
+SPACING_TAG = "trunk_spacing_blockage"
+
+
+def spacing_blockages(block, shapes):
+    inner = round(0.032 * block.getDbUnitsPerMicron())
+    outer = 2 * inner
+    strips = {}
+    for layer_name, x1, y1, x2, y2 in shapes:
+        if layer_name not in ("M6", "M7"):
+            continue
+        ring = [("v", x1 - outer, x1 - inner, y1 - outer, y2 + outer),
+                ("v", x2 + inner, x2 + outer, y1 - outer, y2 + outer),
+                ("h", y1 - outer, y1 - inner, x1 - outer, x2 + outer),
+                ("h", y2 + inner, y2 + outer, x1 - outer, x2 + outer)]
+        for side, low, high, start, end in ring:
+            strips.setdefault((layer_name, side, low, high), []).append((start, end))
+
+    # one blockage per run of touching strips on a track
+    count = 0
+    for (layer_name, side, low, high), spans in sorted(strips.items()):
+        layer = block.getTech().findLayer(layer_name)
+        spans.sort()
+        runs = [list(spans[0])]
+        for start, end in spans[1:]:
+            if start <= runs[-1][1]:
+                runs[-1][1] = max(runs[-1][1], end)
+            else:
+                runs.append([start, end])
+        for start, end in runs:
+            box = (low, start, high, end) if side == "v" else (start, low, end, high)
+            obstruction = odb.dbObstruction_create(block, layer, *box)
+            odb.dbBoolProperty_create(obstruction, SPACING_TAG, True)
+            count += 1
+    return count
+
+
+def remove_spacing_blockages(block):
+    tagged = [obstruction for obstruction in block.getObstructions()
+              if odb.dbBoolProperty_find(obstruction, SPACING_TAG) is not None]
+    for obstruction in tagged:
+        odb.dbObstruction_destroy(obstruction)
+    return len(tagged)
+
+
 def marker_nets(path):
     # Nets of markers between two nets, or between a net and the supply.
     # A marker between one trunk net and obstructions only is against the
@@ -235,6 +286,7 @@ if args.mode == "hold":
     held = 0
     shapes = 0
     released = []
+    held_shapes = []
     for name, net in sorted(target_trunks.items()):
         source_net = source_trunks[name]
         if name in left or source_net.getWire() is None or pins(source_net) != pins(net):
@@ -247,16 +299,22 @@ if args.mode == "hold":
             if item[0] == "via":
                 via = tech.findVia(item[1]) or target.findVia(item[1])
                 odb.dbSBox_create(swire, via, item[2], item[3], "COREWIRE")
+                for box in via.getBoxes():
+                    held_shapes.append((box.getTechLayer().getName(), item[2] + box.xMin(), item[3] + box.yMin(),
+                                        item[2] + box.xMax(), item[3] + box.yMax()))
             else:
                 _, layer_name, x1, y1, x2, y2 = item
+                held_shapes.append((layer_name, x1, y1, x2, y2))
                 direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
                 odb.dbSBox_create(swire, tech.findLayer(layer_name), x1, y1, x2, y2, "COREWIRE", direction)
             shapes += 1
         net.clearGuides()
         net.setSpecial()
         held += 1
+    blockages = spacing_blockages(target, held_shapes)
     print(f"trunk hold: {held} trunk nets held as {shapes} special shapes, "
-          f"{len(released)} routed with the signal nets {released[:5]}")
+          f"{len(released)} routed with the signal nets {released[:5]}, "
+          f"{blockages} spacing blockages on M6 and M7")
     if held == 0:
         sys.exit("trunk hold: no trunk net held")
 
@@ -289,7 +347,9 @@ else:
                                tech.findLayer(via_layer.getName()) if via_layer is not None else None,
                                guide.getBox(), guide.isCongested())
         copied += 1
-    print(f"trunk hold: {copied} trunk wires copied back, {len(differ)} differ from their source {differ[:5]}")
+    removed = remove_spacing_blockages(target)
+    print(f"trunk hold: {copied} trunk wires copied back, {len(differ)} differ from their source {differ[:5]}, "
+          f"{removed} spacing blockages removed")
     if differ:
         sys.exit(1)
     special = [net.getName() for net in target.getNets()
