@@ -372,3 +372,33 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC and LVS clean; SIGNOFF PASS
      - 30,444
      - ``signoff-6.rst``
+   * - route-7
+     - route stage to the markers stage on route-6's repaired database; stopped there on DRT-1231, build folder lost
+     - 
+     - +2.71 (the ECO's extraction)
+     - 
+     - +4.53
+     - 0
+     - 1 router marker after the ECO; 465 signal wires within 0.072 um of a trunk on the routed database
+     - 
+     - ``route-7.rst``
+   * - route-8
+     - synthesis to finish in one empty build folder: spacing blockages beside the held trunks
+     - 64,559
+     - +7.26 (the finish stage's extraction)
+     - 0
+     - +9.20
+     - 0
+     - 0 router markers after the markers stage (1 after the route and the ECO); 0 signal wires within 0.072 um of a trunk; rule 1 at 69
+     - 30,433
+     - ``route-8.rst``
+   * - signoff-8
+     - whole sign-off on route-8, the closing run
+     - 64,559
+     - +7.26
+     - 0
+     - +9.20
+     - 0
+     - 0 routing rule violations; DRC and LVS clean; SIGNOFF PASS
+     - 30,433
+     - ``signoff-8.rst``
