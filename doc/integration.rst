@@ -68,8 +68,9 @@ Clocks and resets
   each other. Both must run during either reset.
 - The core clock's insertion delay inside the block is at most 350 ps, so
   that the neighbours can balance against it. The table gives the
-  register clock pins' arrivals in route-5's finished block, from the clock
-  tree check on its extracted parasitics (``make clock_tree_check``).
+  register clock pins' arrivals in route-8's finished block (release 1.1),
+  from the clock tree check on its extracted parasitics (``make
+  clock_tree_check``).
 
   .. list-table::
      :header-rows: 1
@@ -80,22 +81,25 @@ Clocks and resets
        - skew
        - ``fabric_clk`` latest
      * - SS, 0.63 V, 100 C
-       - 257.8 ps
-       - 309.5 ps
-       - 51.6 ps
-       - 121.6 ps
+       - 256.9 ps
+       - 311.8 ps
+       - 54.9 ps
+       - 121.4 ps
      * - TT, 0.70 V, 25 C
-       - 207.3 ps
-       - 251.4 ps
-       - 44.1 ps
+       - 206.8 ps
+       - 253.5 ps
+       - 46.6 ps
        - 90.5 ps
      * - FF, 0.77 V, 0 C
-       - 181.0 ps
-       - 221.1 ps
-       - 40.2 ps
-       - 74.3 ps
+       - 180.8 ps
+       - 223.1 ps
+       - 42.4 ps
+       - 74.6 ps
 
-  The timing models carry the same figures as their clock tree arcs.
+  The clock tree arcs of the timing models come from the model writer's
+  own timing, not from this check, and differ from the table: at SS the
+  ``core_clk`` arcs of ``zrr_ss.lib`` give 226.1 ps (rise) and 248.0 ps
+  (fall) at least and 287.2 ps and 308.8 ps at most.
 - ``core_rst_n`` is asynchronous and must stay low for at least 16
   ``core_clk`` cycles. It must also reset the write-buffer controller's end
   of the stripe-buffer port.

@@ -1,6 +1,139 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit titled "Release 1.1", with the block of run
+route-8 (``runs/route-8.rst``): the trunk-first clock flow of route-6 with
+spacing blockages beside the held trunks, built by the flow of commit
+``a378925`` from synthesis to the streamed GDS in one empty build folder.
+Against release 1.0.1 it has DFM rule 1 at 69 shapes instead of 783, more
+timing margin and a smaller skew.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` on the closing block (run
+  signoff-8, ``runs/signoff-8.rst``): ``SIGNOFF PASS zrr: 29 passed; not
+  applicable: frozen, antenna, levels, faults, record``.
+- ``signoff run signoff/zrr.toml --release`` on the same block:
+  ``SIGNOFF PASS zrr: 30 passed; not applicable: frozen, antenna, levels,
+  faults``, with the recorded figures compared to ``runs/signoff.csv`` (18
+  of 18 the same). It took 30 minutes. As in release
+  1.0.1, the release run does not judge the project's own ``dfm_rules``
+  row.
+- Own checks in signoff-8: the floorplan check, the scan shift simulation
+  of the 16 chains, the four-state reset simulation, the clock tree check,
+  the block figures and the timing-model check pass, and every bad case
+  fails as it should. DFM rules 2 and 3 hold, and DFM rule 1 fails with 69
+  shapes, so release 1.1 is not the finished block either.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.1
+     - release 1.0 and 1.0.1
+   * - setup at SS (0.63 V, 100 C)
+     - 1.176 ns, 35 ps uncertainty
+     - +7.26 ps
+     - +8.12 ps
+   * - hold at FF
+     - 8 ps uncertainty
+     - +9.20 ps
+     - +8.88 ps
+   * - core skew at SS, TT, FF
+     - 80 ps
+     - 54.9, 46.6, 42.4 ps
+     - 51.6, 44.1, 40.2 ps
+   * - core insertion delay at SS, TT, FF
+     - at most 350 ps
+     - 311.8, 253.5, 223.1 ps
+     - 309.5, 251.4, 221.1 ps
+   * - starting utilization of the L
+     - 52%
+     - 51.8%
+     - 51.8%
+   * - SLVT share of cells
+     - at most 25%
+     - 18.6%
+     - 18.6%
+   * - cells without taps and macros
+     - about 50,000
+     - 64,559
+     - 64,883
+   * - power at the workload (SS)
+     - 
+     - 148.1 mW
+     - 148.3 mW
+   * - static IR drop, VDD and VSS
+     - 3% per rail
+     - 1.09%, 1.04%
+     - 1.09%, 1.04%
+   * - DFM rule 1, 2, 3
+     - all hold
+     - 69 shapes; holds; holds
+     - 783 shapes; holds; holds
+
+Views
+~~~~~
+
+SHA-256 checksums of the views of route-8, as ``make views`` wrote them
+into ``build/flow/views/``. The text views are committed under ``views/``
+(commit ``0743b96``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``zrr.gds``
+     - ``df29677bddf56bc15fd2898954348f7d1ea3ab98851033dffe5bbd9df24154fd``
+   * - ``zrr.v``
+     - ``9b6f02f60f75bb174d6db00c75a7c64f72bf5594b3a5dbdba4303178c39b805a``
+   * - ``zrr.spef``
+     - ``bdd4986a383a93d4503184b82b5435e975a0352c94b77b1e598cca5ae5da9f8e``
+   * - ``zrr.lef``
+     - ``3f5f8bb4cf0eddd008b700e3789813185d5caa911a02971bed78e3d7753916d2``
+   * - ``zrr_ss.lib``
+     - ``cf6644cdeac62df65cdd57ae56734bfbfb3566894ba1279e5bcfc696b73acab5``
+   * - ``zrr_tt.lib``
+     - ``75ed063153fe6704def851295ce9c4c34527e492e13394f4cb484782c02d64f3``
+   * - ``zrr_ff.lib``
+     - ``cf29fd5aa5fb9e270e392892344211ee8e1cb19b213489270264032f2b1da997``
+   * - ``zrr.sdc``
+     - ``b80c21ee6b438153abc5dd29d9916c92b14c0d0e40a1d152596e1dcd1433a7b1``
+   * - ``zrr.scandef``
+     - ``8b0a2ead8b8a392aee152c3165204400bdd68f23e31e1cd7c19dff98e764b4a2``
+   * - ``dfm_rules.rpt``
+     - ``d55ad7c53d70f88ded79ed3f33768ad46100060af53d61a8f6f9609755cae89e``
+
+The abstract and the scan order are release 1.0's, byte for byte.
+
+Reproduction
+~~~~~~~~~~~~
+
+Route-8 was built in the project's own checkout, with an empty build
+folder and the flow committed, but not in a clean clone, and it has not
+been rebuilt. Within the build, the ECO stage ran twice on the same routed
+database and wrote the same database both times (``runs/route-8.rst``).
+Release 1.0.1's clean-clone rebuild gave every view to the same bytes
+(``runs/release-2.rst``). The same has not been shown for release 1.1.
+
+Open rows and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``dfm_rules`` in ``signoff/pending``: rule 1 at 69 shapes (36 pin jogs, 2
+  off-guide runs, 11 beside the supply grid's stack groups, 20 other),
+  nearly all short M5 jumpers where an M6 trunk wire changes track
+  (``runs/route-6.rst``).
+- The other weaknesses of release 1.0 (below) still apply.
+
 Release 1.0.1
 -------------
 

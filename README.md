@@ -8,9 +8,9 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/route-6/layout.png)
+![Routed block](runs/route-8/layout.png)
 
-The picture is the finished block of run route-6 (M1 to M7): half 0's leaf
+The picture is the finished block of run route-8 (M1 to M7): half 0's leaf
 and payload banks along the north edge, half 1's in the east arm, the two
 roots and pointer files facing each other in the hub, the stripe table under
 the notch, and the notch for the write-buffer controller at the northeast
@@ -18,54 +18,54 @@ corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
 114.05 x 95.04 um, so the L covers 56,906 um2.
 
 **Status: signed off by the sign-off command; DFM rule 1 still open.** The
-closing block is route-6 (`runs/route-6.rst`), whose flow routes the clock
-trunks first and holds them while the signal nets are routed. It was built
-from the tree stage on route-5's placement with `FLOW_THREADS=14`, the
-flow at commits `843c7a6` to `e0dbcee`, and its whole sign-off, signoff-6
-(`runs/signoff-6.rst`, commit `f532afb`), gave `SIGNOFF PASS`. The figures
-below are those of route-6 and signoff-6. Its route and ECO stages ran
-before the trunk-copy fix of `e0dbcee`, so a rebuild from the committed
-flow routes them again and was not run. CI passed in a clean clone at
-`2fbe638` (5 of 5, four threads, 24 minutes beside the flow run); the
-later commits change the trunk copy, the markers stage, views and
-documents, and CI was not run again.
+closing block is route-8 (`runs/route-8.rst`), the first that the committed
+flow built in one pass, from synthesis to the finished layout in an empty
+build folder with `FLOW_THREADS=14` (flow at commit `a378925`). Its flow
+routes the clock trunks first and holds them, with spacing blockages
+beside them, while the signal nets are routed. Its whole sign-off,
+signoff-8 (`runs/signoff-8.rst`, views committed at `0743b96`), gave
+`SIGNOFF PASS`, and every own check passes except DFM rule 1. The figures
+below are those of route-8 and signoff-8 (commit `f1d8e22`).
 
-The current release is still 1.0.1 (`doc/release.rst`), commit `571070c`:
-route-5's block (DFM rule 1 at 783), whose clean-clone rebuild (run
-release-2, `runs/release-2.rst`) gave every view checksum exactly and a
-`SIGNOFF PASS` release run. The RTL is frozen at commit `3bc8ae3` (see
-`doc/plan.rst`, RTL freeze).
+The current release is 1.1 (`doc/release.rst`), the commit titled
+"Release 1.1": route-8's block, whose release run
+(`signoff run signoff/zrr.toml --release`) gave `SIGNOFF PASS` with the
+recorded figures unchanged. Release 1.1 has not been rebuilt from a clean
+clone; release 1.0.1 (route-5's block, DFM rule 1 at 783) was, and every
+view came out to the same bytes (`runs/release-2.rst`). The RTL is frozen
+at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +5.23 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-6, signoff-6 |
-| hold at FF | no negative slack | +7.78 ps | route-6, signoff-6 |
-| slew, capacitance, fanout | no violation | none | signoff-6 (electrical) |
+| core clock at SS | 850 MHz (1.176 ns) | +7.26 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-8, signoff-8 |
+| hold at FF | no negative slack | +9.20 ps | route-8, signoff-8 |
+| slew, capacitance, fanout | no violation | none | signoff-8 (electrical) |
 | placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
-| global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-6 |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-6 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-6 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-6 (bench workload) |
-| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on route-6 |
-| SLVT share | at most 25% of cells | 18.6% (12,045 of 64,672 cells) | `make block_figures` on route-6 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-6 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,672 after the ECO without taps and macros | synth-3, route-6 |
-| core skew | 80 ps | 67.4 ps at SS, 57.0 ps at TT, 51.5 ps at FF, extracted | `make clock_tree_check` on route-6 |
-| insertion delay | at most 350 ps | 328.7 ps at SS, 267.6 ps at TT, 235.5 ps at FF, extracted | `make clock_tree_check` on route-6 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | pass | signoff-6 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power | signoff-6 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | **fails**: 69 trunk wires or vias below M6 outside pin access (36 pin jogs, 2 off-guide, 11 by stack groups, 20 other); route-5: 783, route-4: 3,097 | `make dfm_rules` on route-6 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on route-6 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on route-6 |
-| routing | no opens, no markers | 0 open nets, 0 router markers after the markers stage, 0 rule violations in the sign-off | route-6, signoff-6 |
-| DRC | no class beyond a stock block's | none; LVS clean | signoff-6 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on route-6 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` on route-6 |
-| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF: 4,178 figures each | `make liberty_check` on route-6 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-6 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed, none failed | signoff-6 |
+| global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-8 (as route-6) |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-8 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-8 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-8 (bench workload) |
+| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on route-8 |
+| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on route-8 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-8 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros | synth-3, route-8 |
+| core skew | 80 ps | 54.9 ps at SS, 46.6 ps at TT, 42.4 ps at FF, extracted | `make clock_tree_check` on route-8 |
+| insertion delay | at most 350 ps | 311.8 ps at SS, 253.5 ps at TT, 223.1 ps at FF, extracted | `make clock_tree_check` on route-8 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | pass | signoff-8 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power | signoff-8 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | **fails**: 69 trunk wires or vias below M6 outside pin access (36 pin jogs, 2 off-guide, 11 by stack groups, 20 other), as on route-6; route-5: 783, route-4: 3,097 | `make dfm_rules` on route-8 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on route-8 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on route-8 |
+| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on route-8 |
+| routing | no opens, no markers | 0 open nets, 0 router markers after the markers stage, 0 rule violations in the sign-off | route-8, signoff-8 |
+| DRC | no class beyond a stock block's | none; LVS clean | signoff-8 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on route-8 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` on route-8 |
+| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF: 4,178 figures each | `make liberty_check` on route-8 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-8 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed, none failed | signoff-8 |
 
 ## What is closed and what is open
 
@@ -94,6 +94,12 @@ Closed:
   views`) and their abstract check. The text views are committed under
   `views/` and the sign-off compares them with the rebuilt ones.
 
+Closed since route-6: spacing blockages beside the held trunks, which
+keep signal wires to the trunk rule's 0.072 um (465 signal wires sat on the
+trunks' next tracks on route-6 and 0 on route-8) and took the skew at SS
+from 67.4 to 54.9 ps, and a rebuild of the whole block by the committed
+flow in one empty build folder (route-8), which the sign-off passes.
+
 Closed since route-5: the trunk-first flow (trunk cells off the supply
 straps, the trunks routed alone and held as special wiring during the
 signal routes of the route, ECO and markers stages, `flow/clock_trunks.rst`),
@@ -112,7 +118,8 @@ rebuild differed in the GDS and SPEF dates and the SDC's line order
 same bytes (`runs/release-2.rst`).
 
 Open (the first listed in `signoff/pending`):
-- DFM rule 1: 69 trunk shapes below M6 outside pin access on route-6 (36
+- DFM rule 1: 69 trunk shapes below M6 outside pin access on route-8, as
+  on route-6 (36
   pin jogs, 2 off-guide, 11 by stack groups, 20 other), against 783 on
   route-5 and 3,097 on route-4. Nearly all are short M5 jumpers where an M6
   trunk wire changes track. Every M7 trunk wire lies on the one M7 track in
@@ -121,12 +128,14 @@ Open (the first listed in `signoff/pending`):
   against its blockages. Attempts: the minimum-width trunk (route-5), a
   routing floor at M6 (`runs/dfm-2.rst`, no route), the trunk trials of
   `runs/dfm-3.rst` and `runs/dfm-4.rst`, and route-6.
-- Route-6 is not rebuilt from the committed flow. Its route and ECO stages
-  ran with a trunk copy that lost the wires' patches (found by the first
-  sign-off start, mended in `e0dbcee`); the markers stage put the trunk
-  stage's wires back, patches included, before the finished block. A
-  clean rebuild, and a release of this block with its view checksums,
-  were not run.
+- Route-8 was built in this checkout's build folder, not in a clean clone,
+  and no release of it with its view checksums has been rebuilt from a
+  clean clone.
+- The markers stage's guard against a DRT-1231 stop (the router finding
+  no access point on an untouched pin, which ended route-7) routes the
+  named pin's net again. Route-8's markers stage did not stop, so the guard
+  has not run on a real stop; its pin lookup was tried on the pin that
+  stopped route-7.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
