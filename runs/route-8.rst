@@ -56,7 +56,8 @@ Detailed route and ECO
 
 The blockages cost the router nothing visible: the first iteration found
 3.7% more violations than route-7 and the route converged in the same way
-to the one M4 marker at the notch's west edge, four minutes sooner. The
+to the one M4 marker at the notch's west edge. Its elapsed time says
+little, because a second copy of the route ran beside it (below). The
 neighbour report confirms the blockages' effect. Run on the same routed
 database with a limit of 0.1 um, it finds 842 M6 signal shapes beside 116
 trunk nets, all on the track after the next one (0.096 um), so the report
@@ -69,15 +70,16 @@ before the ECO went from -12.66 ps with a TNS of -158.51 ps (route-7) to
 the ECO's setup repair resized. After the ECO the block has more margin
 than any earlier run on this flow.
 
-Two copies of the chain that starts the route after the trunk stage were
-launched by mistake and ran the route stage at the same time, writing the
-same files. Both routes printed the same violations and the same release
+Two copies of the command chain that starts the route after the trunk
+stage were running, so the route stage ran twice at the same time, writing
+the same files. Both routes printed the same violations and the same release
 lines. The second copy then failed on the ECO stamp that the first had
 just written, and its ``.DELETE_ON_ERROR`` removed that stamp, so the next
 ``make`` ran the ECO stage again on its own. That second ECO wrote a
 database with the same checksum as the first (the markers stage's stamp,
-which hashes it, was unchanged), so the route and ECO are repeatable at 14
-threads and the block below is the one that the flow builds.
+which hashes it, was unchanged), so the ECO repeats exactly at 14 threads.
+Whether the two routes wrote the same bytes is not known, because they
+wrote one file, but every figure they printed was the same.
 
 Finished block
 --------------
