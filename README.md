@@ -25,7 +25,9 @@ routes the clock trunks first and holds them, with spacing blockages
 beside them, while the signal nets are routed. Its whole sign-off,
 signoff-8 (`runs/signoff-8.rst`, views committed at `0743b96`), gave
 `SIGNOFF PASS`, and every own check passes except DFM rule 1. The figures
-below are those of route-8 and signoff-8 (commit `f1d8e22`).
+below are those of route-8 and signoff-8 (commit `f1d8e22`). CI (`bash .ci/run`)
+passed in a clean clone at `2970067` with an empty `HOME`, 5 of 5 steps in
+16 minutes at eight threads.
 
 The current release is 1.1 (`doc/release.rst`), the commit titled
 "Release 1.1": route-8's block, whose release run
