@@ -48,6 +48,7 @@ Detailed route and ECO
    eco_before_hold_tns: tns min -18.02
    eco: slew round 1 split 41 nets, 66 buffers in all
    [INFO RSZ-0032] Inserted 159 hold buffers.
+   eco: 0 cells beside router markers moved
    eco: 1 router markers after the ECO, 1 after the detailed route
    eco_setup_wns: worst slack max 7.26
    eco_hold_wns: worst slack min 9.12
@@ -56,7 +57,8 @@ Detailed route and ECO
 
 The blockages cost the router nothing visible: the first iteration found
 3.7% more violations than route-7 and the route converged in the same way
-to the one M4 marker at the notch's west edge. Its elapsed time says
+to the one M4 marker at the notch's west edge. The ECO moved no cell for it; the
+markers stage cleared it by routing 92 nets again. Its elapsed time says
 little, because a second copy of the route ran beside it (below). The
 neighbour report confirms the blockages' effect. Run on the same routed
 database with a limit of 0.1 um, it finds 842 M6 signal shapes beside 116
