@@ -58,7 +58,7 @@ Detailed route and ECO
 The blockages cost the router nothing visible: the first iteration found
 3.7% more violations than route-7 and the route converged in the same way
 to the one M4 marker at the notch's west edge. The ECO moved no cell for it; the
-markers stage cleared it by routing 92 nets again. Its elapsed time says
+markers stage cleared it by routing 92 nets again. The route's elapsed time says
 little, because a second copy of the route ran beside it (below). The
 neighbour report confirms the blockages' effect. Run on the same routed
 database with a limit of 0.1 um, it finds 842 M6 signal shapes beside 116
