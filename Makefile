@@ -2,6 +2,26 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# ONE MAKE A BUILD FOLDER
+# Two makes on one build folder run the same stages side by side, and the
+# one that fails deletes the other's stamps. Each make therefore runs under
+# a lock on the folder, held for the whole run, and a second make stops at
+# once. The make inside the lock gets FLOW_LOCK_HELD, and so do its own.
+FLOW_BUILD ?= build/flow
+FLOW_LOCK  ?= $(dir $(FLOW_BUILD)).make.lock
+ifndef FLOW_LOCK_HELD
+LOCKED_GOALS := $(or $(MAKECMDGOALS),all)
+.PHONY: $(LOCKED_GOALS)
+$(firstword $(LOCKED_GOALS)):
+	@mkdir -p $(dir $(FLOW_LOCK))
+	@status=0; flock -n -E 75 $(FLOW_LOCK) $(MAKE) --no-print-directory FLOW_LOCK_HELD=1 $(MAKECMDGOALS) || status=$$?; \
+	  if [ $$status -eq 75 ]; then \
+	    echo "make: another make holds $(FLOW_LOCK) on this build folder; it must end first"; exit 2; fi; \
+	  exit $$status
+$(wordlist 2,$(words $(LOCKED_GOALS)),$(LOCKED_GOALS)):
+	@:
+else
+
 # DESIGN
 TOP          ?= zrr
 LOOKUP_PIPES ?= 1
@@ -16,7 +36,6 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 FLOW_THREADS ?= 10
 
 # FLOW SETTINGS
-FLOW_BUILD          ?= build/flow
 VT_LIST             ?= LVT RVT SLVT
 MACROS              ?= fakeram7_64x256 fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 CLOCK_PERIOD_PS     ?= 1176
@@ -38,6 +57,7 @@ export FLOW_DIR := $(CURDIR)/flow
 export TMPDIR ?= /tmp
 
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit
+OPENROAD_PYTHON = $(OPENROAD) -python -no_init -no_splash -exit
 
 DFM       = $(FLOW_BUILD)/dfm
 SYNTH     = $(FLOW_BUILD)/synth
@@ -132,13 +152,13 @@ $(PLACE)/$(TOP).odb: $(PLACE)/inputs.md5
 # FLOORPLAN AND SCAN CHECK
 FLOORPLAN_CHECK_DB ?= $(GPL)/$(TOP).odb
 floorplan_check: $(FLOORPLAN_CHECK_DB)
-	$(OPENROAD) -python -no_splash -exit checks/floorplan_check.py --db $(FLOORPLAN_CHECK_DB) \
+	$(OPENROAD_PYTHON) checks/floorplan_check.py --db $(FLOORPLAN_CHECK_DB) \
 	  --settings flow/floorplan_targets.json $(FLOORPLAN_CHECK_FLAGS)
 
 # The check must fail on each of these deliberately broken floorplans.
 floorplan_check_bad_case:
 	@for case in tests/cases/floorplan_bad/*.def; do \
-	  if $(OPENROAD) -python -no_splash -exit checks/floorplan_check.py --def $$case \
+	  if $(OPENROAD_PYTHON) checks/floorplan_check.py --def $$case \
 	    --settings flow/floorplan_targets.json; then echo "$$case passed the check"; exit 1; fi; \
 	done
 
@@ -160,10 +180,10 @@ include model/murphi/Makefile
 SIGNOFF_OUT ?= build/signoff/zrr
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_check dfm_rules block_figures \
-  liberty_check
+  liberty_check base_layers_check
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case scan_order_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
-  views_lef_check_bad_case liberty_check_bad_case
+  views_lef_check_bad_case liberty_check_bad_case base_layers_check_bad_case
 
 .PHONY: signoff own_checks own_bad_cases floorplan_check_final
 signoff:
@@ -179,7 +199,9 @@ signoff:
 
 own_checks: $(OWN_CHECKS)
 
-# The floorplan and scan targets again, on the finished block.
+# The floorplan and scan targets again, on the repaired block.
 floorplan_check_final:
-	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(FINISH)/$(TOP).odb FLOORPLAN_CHECK_FLAGS=--finished
+	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(TRUNK_ECO)/$(TOP).odb FLOORPLAN_CHECK_FLAGS=--finished
 own_bad_cases: $(OWN_BAD_CASES)
+
+endif

@@ -1,16 +1,17 @@
 # PHYSICAL CHECKS ON THE FINISHED BLOCK
 PHYS_BUILD   ?= build/checks_phys
 PHYS_THREADS ?= 2
-PHYS_FINAL   ?= $(FLOW_BUILD)/finish
+PHYS_FINAL   ?= $(FLOW_BUILD)/trunk_eco
 PHYS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 PHYS_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(PHYS_THREADS) -exit
-PHYS_ODB_PYTHON = $(OPENROAD) -python -no_splash -exit
+PHYS_ODB_PYTHON = $(OPENROAD_PYTHON)
 PHYS_QUIET = { grep -v '^\[INFO ODB\|ORD-0039' || true; }
 export OPENROAD PHYS_THREADS
 
-.PHONY: clock_tree_check clock_tree_check_bad_case dfm_rules dfm_rules_bad_case block_figures block_figures_bad_case
+.PHONY: clock_tree_check clock_tree_check_bad_case dfm_rules dfm_rules_bad_case block_figures block_figures_bad_case \
+  base_layers_check base_layers_check_bad_case
 
 # CLOCK TREE
 # One OpenROAD session per corner. CLOCK_SPEF replaces extraction when given.
@@ -166,3 +167,32 @@ block_figures_bad_case:
 	  && ! grep -q "not checked:" $(PHYS_BUILD)/figures_bad.out \
 	  || { echo "a figure failed for another reason"; exit 1; }
 	@echo "block figures bad case: PASS (utilization and SLVT share both failed)"
+
+# BASE LAYERS OF THE METAL-ONLY ECO
+# The repaired block's stream against release 1.1's, on every layer that is
+# not a metal or a via. Release 1.1's stream is named by its checksum.
+BASE_BEFORE ?= $(FLOW_BUILD)/finish/$(TOP).gds
+BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
+RELEASE_1_1_GDS_SHA256 = df29677bddf56bc15fd2898954348f7d1ea3ab98851033dffe5bbd9df24154fd
+
+# $(call base_layers_run,BEFORE,AFTER,REPORT)
+base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \
+  --before-sha256 $(RELEASE_1_1_GDS_SHA256) --report $(3)
+
+base_layers_check:
+	@mkdir -p $(PHYS_BUILD)
+	@$(call base_layers_run,$(BASE_BEFORE),$(BASE_AFTER),$(PHYS_BUILD)/base_layers.rpt)
+
+# The repaired block with one register moved east by one site: the check
+# must fail and name that register.
+BASE_BAD = $(PHYS_BUILD)/base_layers_bad
+base_layers_check_bad_case:
+	@mkdir -p $(BASE_BAD)
+	$(KLAYOUT_PYTHON) tests/cases/base_layers_bad/move_cell.py --gds $(BASE_AFTER) --out $(BASE_BAD)/moved.gds \
+	  > $(BASE_BAD)/moved.txt
+	@if $(call base_layers_run,$(BASE_BEFORE),$(BASE_BAD)/moved.gds,$(BASE_BAD)/base_layers.rpt) > /dev/null; then \
+	  echo "the base layer check passed a moved cell"; exit 1; fi
+	@grep -qF "only before: $$(cat $(BASE_BAD)/moved.txt)" $(BASE_BAD)/base_layers.rpt \
+	  || { cat $(BASE_BAD)/base_layers.rpt; echo "the moved register $$(cat $(BASE_BAD)/moved.txt) is not named"; exit 1; }
+	@if grep -q "not checked:" $(BASE_BAD)/base_layers.rpt; then echo "the check failed for another reason"; exit 1; fi
+	@echo "base layer check bad case: PASS (failed on $$(grep -c DIFFERENT $(BASE_BAD)/base_layers.rpt) layers, the moved $$(cat $(BASE_BAD)/moved.txt) named)"

@@ -8,12 +8,14 @@ ROUTE   = $(FLOW_BUILD)/route
 FINISH  = $(FLOW_BUILD)/finish
 ECO     = $(FLOW_BUILD)/eco
 MARKERS = $(FLOW_BUILD)/markers
+TRUNK_ECO = $(FLOW_BUILD)/trunk_eco
 BACKEND = flow/backend.tcl
-TRUNK_HOLD = $(OPENROAD) -python -no_splash -exit flow/trunk_hold.py
+TRUNK_HOLD = $(OPENROAD_PYTHON) flow/trunk_hold.py
+TRUNK_JOGS = $(OPENROAD_PYTHON) flow/trunk_jogs.py
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts grt repair trunks route eco markers finish gds stream_check_bad_case
+.PHONY: stitch cts grt repair trunks route eco markers finish trunk_eco gds stream_check_bad_case
 
 # SCAN STITCHING
 stitch: $(STITCH)/$(TOP).odb
@@ -94,7 +96,7 @@ $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	  | tee $(MARKERS)/hold.log
 	: > $(MARKERS)/no_access_pins.txt
 	for round in 1 2 3; do \
-	  $(OPENROAD) -python -no_splash -exit flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
+	  $(OPENROAD_PYTHON) flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
 	    --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 --pins $(MARKERS)/no_access_pins.txt \
 	    | tee -a $(MARKERS)/hold.log; \
 	  if $(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl; then break; fi; \
@@ -114,16 +116,52 @@ $(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v $(FINISH)/$(TOP).sp
 	@mkdir -p $(FINISH) $(REPORTS)
 	$(OPENROAD_RUN) -log $(FINISH)/finish.log flow/finish.tcl
 
+# METAL-ONLY ECO OF THE TRUNK JOGS
+# On the finished block of release 1.1: every trunk wire that the trunk
+# route took below M6 is drawn again on M6 and M7, signal nets in the way
+# are routed again around the held trunks, and the cells stay as they are.
+trunk_eco: $(TRUNK_ECO)/$(TOP).odb
+$(TRUNK_ECO)/inputs.md5: $(FINISH)/$(TOP).odb $(REPORTS)/finish_check_drc.rpt FORCE
+	$(call stamp,$@,$< $(REPORTS)/finish_check_drc.rpt $(DFM)/reserved_m7.json $(REPORTS)/trunk_drc.rpt $(SDC_FILES) \
+	  flow/trunk_jogs.py checks/dfm_rules.py flow/trunk_hold.py flow/trunk_eco_route.tcl flow/trunk_eco.tcl $(BACKEND),)
+$(TRUNK_ECO)/$(TOP).odb $(TRUNK_ECO)/$(TOP).def $(TRUNK_ECO)/$(TOP).v $(TRUNK_ECO)/$(TOP).spef &: $(TRUNK_ECO)/inputs.md5
+	@mkdir -p $(TRUNK_ECO) $(REPORTS)
+	$(TRUNK_JOGS) diagnose --db $(FINISH)/$(TOP).odb --reserved $(DFM)/reserved_m7.json \
+	  --markers $(REPORTS)/trunk_drc.rpt --report $(REPORTS)/trunk_jogs_before.rpt --json $(TRUNK_ECO)/places.json \
+	  > $(TRUNK_ECO)/diagnose.log
+	$(TRUNK_JOGS) repair --db $(FINISH)/$(TOP).odb --reserved $(DFM)/reserved_m7.json \
+	  --report $(REPORTS)/trunk_jogs_repair.rpt --out $(TRUNK_ECO)/repaired.odb | tee $(TRUNK_ECO)/repair.log
+	$(TRUNK_HOLD) hold --source $(TRUNK_ECO)/repaired.odb --target $(TRUNK_ECO)/repaired.odb \
+	  --out $(TRUNK_ECO)/held.odb | tee $(TRUNK_ECO)/hold.log
+	$(OPENROAD_RUN) -log $(TRUNK_ECO)/route.log flow/trunk_eco_route.tcl
+	$(TRUNK_HOLD) release --source $(TRUNK_ECO)/repaired.odb --target $(TRUNK_ECO)/routed.odb \
+	  --out $(TRUNK_ECO)/released.odb | tee $(TRUNK_ECO)/release.log
+	$(OPENROAD_RUN) -log $(TRUNK_ECO)/trunk_eco.log flow/trunk_eco.tcl
+
+# The router's checker on the released block, the ECO's reference.
+$(REPORTS)/finish_check_drc.rpt: $(FINISH)/$(TOP).odb flow/check_drc.tcl
+	@mkdir -p $(REPORTS)
+	CHECK_DRC_DB=$< CHECK_DRC_REPORT=$@ $(OPENROAD_RUN) -log $(FINISH)/check_drc.log flow/check_drc.tcl
+
 # GDS
-gds: $(FINISH)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
+# Release 1.1's stream of the finished block, the start of the ECO's base
+# layer check, and the stream of the repaired block.
+gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
+
+# $(call stream_gds,DEF,GDS,PICTURE)
+stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --top $(TOP) --tech $(KLAYOUT_TECH) \
+  --lef $(PLACE_LEFS) --gds $(CELL_GDS) --reserved $(DFM)/reserved_m7.json --trunks $(dir $(1))trunk_nets.txt \
+  --out $(2) --picture $(3)
+
 $(FINISH)/$(TOP).gds: $(FINISH)/$(TOP).def flow/stream_gds.py
-	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $< --top $(TOP) --tech $(KLAYOUT_TECH) \
-	  --lef $(PLACE_LEFS) --gds $(CELL_GDS) --reserved $(DFM)/reserved_m7.json --trunks $(FINISH)/trunk_nets.txt \
-	  --out $@ --picture $(REPORTS)/route_layout.png
+	$(call stream_gds,$<,$@,$(REPORTS)/finish_layout.png)
+
+$(TRUNK_ECO)/$(TOP).gds: $(TRUNK_ECO)/$(TOP).def flow/stream_gds.py
+	$(call stream_gds,$<,$@,$(REPORTS)/route_layout.png)
 
 # Signal wires nearer the trunks than the clock_trunk rule's spacing
-$(REPORTS)/trunk_neighbours.rpt: $(FINISH)/$(TOP).odb flow/trunk_neighbours.py
-	$(OPENROAD) -python -no_splash -exit flow/trunk_neighbours.py --db $< | tee $@
+$(REPORTS)/trunk_neighbours.rpt: $(TRUNK_ECO)/$(TOP).odb flow/trunk_neighbours.py
+	$(OPENROAD_PYTHON) flow/trunk_neighbours.py --db $< | tee $@
 
 # The stream checks must fail on this layout: a trunk wire on M3 and a
 # signal wire on a reserved M7 track.

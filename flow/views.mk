@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 VIEWS       = $(FLOW_BUILD)/views
-VIEW_SOURCE = $(FLOW_BUILD)/finish
+VIEW_SOURCE = $(FLOW_BUILD)/trunk_eco
 VIEW_CORNERS = ss tt ff
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).scandef

@@ -4,8 +4,18 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/zrr.v"
-odb = "build/flow/finish/zrr.odb"
-gds = "build/flow/finish/zrr.gds"
+odb = "build/flow/trunk_eco/zrr.odb"
+gds = "build/flow/trunk_eco/zrr.gds"
+
+# METAL-ONLY ECO
+# The trunk ECO redraws trunk wires and reroutes the signal nets in their
+# way on release 1.1's finished block. Cells, their places, the netlist, the
+# pins and the supply layers above M7 stay as released.
+[frozen]
+start = "build/flow/finish/zrr.odb"
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the trunk ECO is a metal-only change of the trunk wires below M6 on the released block"
 
 # MODES
 [[mode]]
