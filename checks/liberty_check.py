@@ -11,15 +11,20 @@ TOLERANCE_SHARE = 0.005
 
 parser = argparse.ArgumentParser(description="Timing model of the block against the block's own timing at one corner")
 parser.add_argument("--model", required=True, help="Liberty model written by flow/views.tcl")
+parser.add_argument("--view", required=True, choices=("late", "early"),
+                    help="the model's clock-to-output view, held to the block's latest or earliest arrival")
 parser.add_argument("--figures", required=True, help="block figures written by checks/liberty_check.tcl")
 parser.add_argument("--corner", required=True)
 parser.add_argument("--listing", help="file for every figure compared, one a line")
 args = parser.parse_args()
 
 
+PREFIX = f"liberty check {args.corner} {args.view}"
+
+
 def stop(message):
-    print(f"liberty check {args.corner}: {message}")
-    print(f"liberty check {args.corner}: FAIL")
+    print(f"{PREFIX}: {message}")
+    print(f"{PREFIX}: FAIL")
     sys.exit(1)
 
 
@@ -98,9 +103,12 @@ def table(group, name):
     values = found[0][2].get("values")
     if not values:
         return None
-    numbers = [float(value) for item in values[0] for value in item.split(",")]
     index = found[0][2].get("index_1")
-    loads = [float(value) for item in index[0] for value in item.split(",")] if index else None
+    try:
+        numbers = [float(value) for item in values[0] for value in item.split(",")]
+        loads = [float(value) for item in index[0] for value in item.split(",")] if index else None
+    except ValueError:
+        stop(f"{args.model}: a {name} table has a value that is not a number")
     return numbers, loads
 
 
@@ -232,7 +240,7 @@ def group_of(port):
 
 
 summary = {}
-hold_optimism = (0.0, None)
+spread = (0.0, None)
 compared = 0
 listing = []
 for key in sorted(set(block) | set(model)):
@@ -251,16 +259,24 @@ for key in sorted(set(block) | set(model)):
         capacitance = float(attribute(pins[port], "capacitance") or 0)
         points = []
         for load, latest, earliest in block[key]:
-            value = at_load(numbers, loads, load + capacitance)
-            points.append((load, value, latest))
-            if earliest is not None and latest - earliest > hold_optimism[0]:
-                hold_optimism = (latest - earliest, f"{port} {rf} at {load} fF")
+            if earliest is not None and latest - earliest > spread[0]:
+                spread = (latest - earliest, f"{port} {rf} at {load} fF")
+            figure = latest if args.view == "late" else earliest
+            if figure is None:
+                faults.append(f"{kind} {port} {clock} {rf} at {load} fF: no {args.view} figure in the block")
+                row[1] += 1
+                continue
+            points.append((load, at_load(numbers, loads, load + capacitance), figure))
     else:
         points = [(None, model[key], block[key])]
     for load, value, figure in points:
         compared += 1
         row[0] += 1
-        difference = value - figure if value is not None else float("inf")
+        if value is None:
+            row[1] += 1
+            faults.append(f"{kind} {port} {clock} {rf} at {load} fF: the model's table and its index differ in length")
+            continue
+        difference = value - figure
         row[2] = max(row[2], abs(difference))
         bad = abs(difference) > tolerance(figure)
         if bad:
@@ -277,24 +293,24 @@ if args.listing:
         handle.write("\n".join(listing) + "\n")
 
 print()
-print(f"liberty check {args.corner}: {args.model} against {args.figures}")
+print(f"{PREFIX}: {args.model} against {args.figures}")
 print(f"{'arc':15s} {'ports':10s} {'clock':10s} {'compared':>8s} {'failed':>6s} {'worst ps':>9s}")
 for (kind, group, clock), (count, failed, worst) in sorted(summary.items()):
     print(f"{kind:15s} {group:10s} {clock:10s} {count:8d} {failed:6d} {worst:9.2f}")
 if args.listing:
-    print(f"liberty check {args.corner}: every figure compared is listed in {args.listing}")
+    print(f"{PREFIX}: every figure compared is listed in {args.listing}")
 print()
-print(f"liberty check {args.corner}: {compared} figures compared within {TOLERANCE_PS} ps or "
+print(f"{PREFIX}: {compared} figures compared within {TOLERANCE_PS} ps or "
       f"{100 * TOLERANCE_SHARE:g}%, {len(pins)} pins, {len(supplies)} supply pins, {async_cells} asynchronous cells")
-print(f"liberty check {args.corner}: without arcs as in the block: asynchronous inputs "
+print(f"{PREFIX}: without arcs as in the block: asynchronous inputs "
       f"{', '.join(quiet['asynchronous_inputs']) or 'none'}, {len(quiet['unread_inputs'])} unread inputs, "
       f"{len(quiet['constant_outputs'])} constant outputs")
-if hold_optimism[1] is not None:
-    print(f"liberty check {args.corner}: the model has the latest clock-to-output delay only; the earliest is up to "
-          f"{hold_optimism[0]:.1f} ps less ({hold_optimism[1]})")
+if spread[1] is not None:
+    print(f"{PREFIX}: the block's earliest clock-to-output delay is up to {spread[0]:.1f} ps below its latest "
+          f"({spread[1]})")
 for fault in faults[:40]:
-    print(f"liberty check {args.corner}: {fault}")
+    print(f"{PREFIX}: {fault}")
 if len(faults) > 40:
-    print(f"liberty check {args.corner}: {len(faults) - 40} more faults")
-print(f"liberty check {args.corner}: {'FAIL' if faults or compared == 0 else 'PASS'}")
+    print(f"{PREFIX}: {len(faults) - 40} more faults")
+print(f"{PREFIX}: {'FAIL' if faults or compared == 0 else 'PASS'}")
 sys.exit(1 if faults or compared == 0 else 0)

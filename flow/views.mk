@@ -2,8 +2,9 @@
 VIEWS       = $(FLOW_BUILD)/views
 VIEW_SOURCE = $(FLOW_BUILD)/trunk_eco
 VIEW_CORNERS = ss tt ff
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_early.lib)
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) $(VIEWS)/$(TOP).scandef
+  $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(VIEWS)/$(TOP).scandef
 VIEW_SESSION = VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb VIEWS_SPEF=$(VIEW_SOURCE)/$(TOP).spef VIEWS_DIR=$(VIEWS)
 LEF_CHECK = VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb $(OPENROAD_RUN) flow/views_lef_check.tcl
 
@@ -16,18 +17,20 @@ $(VIEWS)/inputs.md5: $(VIEW_SOURCE)/$(TOP).odb FORCE
 	  flow/views_outline.tcl flow/views_lef_check.tcl,$(VT_LIST) $(MACROS))
 
 # TIMING MODELS, ABSTRACT AND CONSTRAINTS
-# One session a corner. The slow corner's also writes the abstract and the
-# integration SDC, and the abstract is read back and checked.
-$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_stock.lef &: $(VIEWS)/inputs.md5
+# One session a corner writes its late and early models. The slow corner's
+# also writes the abstract and the integration SDC, and the abstract is read
+# back and checked.
+$(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib $(VIEWS)/$(TOP).sdc $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_stock.lef &: \
+  $(VIEWS)/inputs.md5
 	@mkdir -p $(VIEWS)
 	CORNER=ss $(VIEW_SESSION) $(OPENROAD_RUN) -log $(VIEWS)/views_ss.log flow/views.tcl
 	VIEWS_LEF=$(VIEWS)/$(TOP).lef $(LEF_CHECK) | tee $(VIEWS)/lef_check.log
 
-$(VIEWS)/$(TOP)_tt.lib: $(VIEWS)/inputs.md5
+$(VIEWS)/$(TOP)_tt.lib $(VIEWS)/$(TOP)_tt_early.lib &: $(VIEWS)/inputs.md5
 	@mkdir -p $(VIEWS)
 	CORNER=tt $(VIEW_SESSION) $(OPENROAD_RUN) -log $(VIEWS)/views_tt.log flow/views.tcl
 
-$(VIEWS)/$(TOP)_ff.lib: $(VIEWS)/inputs.md5
+$(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ff_early.lib &: $(VIEWS)/inputs.md5
 	@mkdir -p $(VIEWS)
 	CORNER=ff $(VIEW_SESSION) $(OPENROAD_RUN) -log $(VIEWS)/views_ff.log flow/views.tcl
 
@@ -61,8 +64,9 @@ views_lef_check_bad_case: $(VIEWS)/$(TOP)_stock.lef
 	@if VIEWS_LEF=$< $(LEF_CHECK); then echo "the abstract check passed the stock abstract"; exit 1; fi
 
 # TIMING MODEL CHECK
-# One session a corner times the block as the model was written and lists
-# its figures. Each model is then held to them, arc by arc.
+# One session a corner times the block as the models were written and lists
+# its figures. The late and the early model are then held to them, arc by
+# arc, the clock-to-output tables to the latest and the earliest arrival.
 LIBERTY_CHECK = $(VIEWS)/liberty_check
 
 $(LIBERTY_CHECK)/block_%.txt: $(VIEWS)/inputs.md5 checks/liberty_check.tcl
@@ -70,28 +74,36 @@ $(LIBERTY_CHECK)/block_%.txt: $(VIEWS)/inputs.md5 checks/liberty_check.tcl
 	CORNER=$* $(VIEW_SESSION) LIBERTY_FIGURES=$@.new $(OPENROAD_RUN) -log $(LIBERTY_CHECK)/block_$*.log checks/liberty_check.tcl
 	mv $@.new $@
 
-# $(call liberty_compare,MODEL,CORNER)
-liberty_compare = $(PYTHON) checks/liberty_check.py --model $(1) --figures $(LIBERTY_CHECK)/block_$(2).txt --corner $(2)
+# $(call liberty_compare,MODEL,CORNER,VIEW)
+liberty_compare = $(PYTHON) checks/liberty_check.py --model $(1) --figures $(LIBERTY_CHECK)/block_$(2).txt --corner $(2) \
+  --view $(3)
 
-liberty_check: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(LIBERTY_CHECK)/block_$(corner).txt)
+liberty_check: $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(foreach corner,$(VIEW_CORNERS),$(LIBERTY_CHECK)/block_$(corner).txt)
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  $(call liberty_compare,$(VIEWS)/$(TOP)_$$corner.lib,$$corner) --listing $(LIBERTY_CHECK)/arcs_$$corner.txt \
+	  $(call liberty_compare,$(VIEWS)/$(TOP)_$$corner.lib,$$corner,late) --listing $(LIBERTY_CHECK)/arcs_$$corner.txt \
 	    | tee $(LIBERTY_CHECK)/result_$$corner.txt \
+	    || status=1; \
+	  $(call liberty_compare,$(VIEWS)/$(TOP)_$${corner}_early.lib,$$corner,early) \
+	    --listing $(LIBERTY_CHECK)/arcs_$${corner}_early.txt | tee $(LIBERTY_CHECK)/result_$${corner}_early.txt \
 	    || status=1; \
 	done; \
 	exit $$status
 
-# The check must fail on copies of the slow model with one arc's values
-# changed, with one arc left out and with the supply pins left out, and on a
-# model file that is not there. Each must fail on its own fault alone.
+# The check must fail on copies of the slow models with one arc's values
+# changed or one arc left out, late and early, with the supply pins left out
+# and with an early table line cut short, and on a model file that is not
+# there. Each must fail on its own fault alone.
 LIBERTY_BAD = $(LIBERTY_CHECK)/bad
-LIBERTY_BAD_CASES = changed_arc missing_arc missing_supplies missing_file
-liberty_check_bad_case: $(VIEWS)/$(TOP)_ss.lib $(LIBERTY_CHECK)/block_ss.txt
+LIBERTY_BAD_CASES = changed_arc missing_arc missing_supplies missing_file changed_early_arc missing_early_arc \
+  unreadable_early_table
+liberty_check_bad_case: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib $(LIBERTY_CHECK)/block_ss.txt
 	@mkdir -p $(LIBERTY_BAD)
-	$(PYTHON) tests/cases/liberty_bad/bad_models.py write --model $< --out $(LIBERTY_BAD)
+	$(PYTHON) tests/cases/liberty_bad/bad_models.py write --model $< --early $(VIEWS)/$(TOP)_ss_early.lib --out $(LIBERTY_BAD)
 	@for case in $(LIBERTY_BAD_CASES); do \
-	  if $(call liberty_compare,$(LIBERTY_BAD)/$$case.lib,ss) > $(LIBERTY_BAD)/$$case.txt; then \
+	  view=late; \
+	  if [[ $$case == *early* ]]; then view=early; fi; \
+	  if $(call liberty_compare,$(LIBERTY_BAD)/$$case.lib,ss,$$view) > $(LIBERTY_BAD)/$$case.txt; then \
 	    cat $(LIBERTY_BAD)/$$case.txt; echo "$$case: the model check passed a bad model"; exit 1; fi; \
 	  $(PYTHON) tests/cases/liberty_bad/bad_models.py expect --out $(LIBERTY_BAD) --case $$case \
 	    --result $(LIBERTY_BAD)/$$case.txt || exit 1; \
@@ -102,7 +114,7 @@ liberty_check_bad_case: $(VIEWS)/$(TOP)_ss.lib $(LIBERTY_CHECK)/block_ss.txt
 # The small text views are kept in views/. Each built file already carries
 # its generator's name on its first line, so that the committed copy equals
 # a fresh build. The DFM rule report gets that line when it joins the views.
-VIEW_TEXT = $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(TOP).sdc $(TOP).scandef dfm_rules.rpt
+VIEW_TEXT = $(TOP).lef $(VIEW_MODELS) $(TOP).sdc $(TOP).scandef dfm_rules.rpt
 
 $(VIEWS)/dfm_rules.rpt: $(VIEW_SOURCE)/dfm_rules.rpt
 	@mkdir -p $(VIEWS)

@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-# Each case names what it breaks in a copy of the built model and the fault
+# Each case names what it breaks in a copy of a built model and the fault
 # lines that the model check must print for it, as patterns.
 SHIFT_PS = 25.0
 
@@ -12,6 +12,7 @@ parser = argparse.ArgumentParser(description="Broken copies of a timing model fo
 commands = parser.add_subparsers(dest="command", required=True)
 write = commands.add_parser("write")
 write.add_argument("--model", required=True)
+write.add_argument("--early", required=True)
 write.add_argument("--out", required=True)
 expect = commands.add_parser("expect")
 expect.add_argument("--out", required=True)
@@ -77,6 +78,37 @@ if args.command == "write":
     expected["missing_supplies"] = [rf"supply {re.escape(supply)} is not a primary_\w+ pg_pin with a voltage_map"
                                     for supply in sorted(supplies)]
 
+    # The early model's cell_fall table of one completion output, later by
+    # SHIFT_PS, which would make a hold check at the top optimistic
+    early = open(args.early).read()
+    name, first, last = find_arc(early, r"cpl_\w+(\[\d+\])?", "rising_edge", "core_clk")
+    group, count = re.subn(r'(cell_fall\(\w+\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
+                           lambda match: match.group(1) + ",".join(f"{float(value) + SHIFT_PS:.5f}"
+                                                                   for value in match.group(2).split(",")),
+                           early[first:last])
+    if count != 1:
+        fail(f"no cell_fall table in the early arc of {name}")
+    open(os.path.join(args.out, "changed_early_arc.lib"), "w").write(early[:first] + group + early[last:])
+    loads = sorted(("5.0", "11.52", "23.04"))
+    expected["changed_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk fall at {re.escape(load)} fF: "
+                                     rf"model .* ps, block .* ps" for load in loads]
+
+    # One early clock-to-output arc of the miss descriptors left out
+    name, first, last = find_arc(early, r"miss_\w+(\[\d+\])?", "rising_edge", "core_clk")
+    open(os.path.join(args.out, "missing_early_arc.lib"), "w").write(early[:first] + early[last:])
+    expected["missing_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk {rf}: in the block, missing from "
+                                     rf"the model" for rf in ("fall", "rise")]
+
+    # One early table line without its semicolon, as a cut-short file would
+    # leave it
+    name, first, last = find_arc(early, r"hit_tdata\[\d+\]", "rising_edge", "core_clk")
+    group, count = re.subn(r'(values\("[^"]*"\));', r"\1", early[first:last], count=1)
+    if count != 1:
+        fail(f"no table in the early arc of {name}")
+    unreadable = os.path.join(args.out, "unreadable_early_table.lib")
+    open(unreadable, "w").write(early[:first] + group + early[last:])
+    expected["unreadable_early_table"] = [rf"{re.escape(unreadable)}: '\}}' after values\(\.\.\.\)"]
+
     # No model at all
     missing = os.path.join(args.out, "missing_file.lib")
     if os.path.exists(missing):
@@ -88,9 +120,10 @@ if args.command == "write":
     print(f"bad models: {', '.join(expected)} written to {args.out}")
 else:
     patterns = open(os.path.join(args.out, f"{args.case}.expected")).read().split("\n")[:-1]
-    prefix = re.compile(r"liberty check \w+: ")
-    general = re.compile(r"(FAIL|.* compared within .*|without arcs as in the block: .*|the model has the latest .*"
-                         r"|.* against .*|every figure compared is listed in .*)")
+    prefix = re.compile(r"liberty check \w+ \w+: ")
+    general = re.compile(r"(FAIL|.* compared within .*|without arcs as in the block: .*"
+                         r"|the block's earliest clock-to-output delay .*|.* against .*"
+                         r"|every figure compared is listed in .*)")
     faults = sorted(line[prefix.match(line).end():] for line in open(args.result).read().splitlines()
                     if prefix.match(line) and not general.fullmatch(line[prefix.match(line).end():]))
     if len(faults) != len(patterns) or not all(re.fullmatch(pattern, fault) for pattern, fault in zip(patterns, faults)):
