@@ -68,7 +68,7 @@ Clocks and resets
   each other. Both must run during either reset.
 - The core clock's insertion delay inside the block is at most 350 ps, so
   that the neighbours can balance against it. The table gives the
-  register clock pins' arrivals in route-8's finished block (release 1.1),
+  register clock pins' arrivals in the finished block of release 1.2 (trunk-eco-1),
   from the clock tree check on its extracted parasitics (``make
   clock_tree_check``).
 
@@ -81,25 +81,25 @@ Clocks and resets
        - skew
        - ``fabric_clk`` latest
      * - SS, 0.63 V, 100 C
-       - 256.9 ps
-       - 311.8 ps
-       - 54.9 ps
+       - 256.7 ps
+       - 311.2 ps
+       - 54.5 ps
        - 121.4 ps
      * - TT, 0.70 V, 25 C
-       - 206.8 ps
-       - 253.5 ps
-       - 46.6 ps
+       - 206.6 ps
+       - 252.9 ps
+       - 46.3 ps
        - 90.5 ps
      * - FF, 0.77 V, 0 C
-       - 180.8 ps
-       - 223.1 ps
-       - 42.4 ps
+       - 180.6 ps
+       - 222.6 ps
+       - 42.0 ps
        - 74.6 ps
 
   The clock tree arcs of the timing models come from the model writer's
   own timing, not from this check, and differ from the table: at SS the
-  ``core_clk`` arcs of ``zrr_ss.lib`` give 226.1 ps (rise) and 248.0 ps
-  (fall) at least and 287.2 ps and 308.8 ps at most.
+  ``core_clk`` arcs of ``zrr_ss.lib`` give 225.9 ps (rise) and 247.8 ps
+  (fall) at least and 286.6 ps and 308.1 ps at most.
 - ``core_rst_n`` is asynchronous and must stay low for at least 16
   ``core_clk`` cycles. It must also reset the write-buffer controller's end
   of the stripe-buffer port.
@@ -202,8 +202,12 @@ Hand-off views
      - placement and routing of the top
      - ``write_abstract_lef``, with the obstructions rewritten as below
    * - ``zrr_ss.lib``, ``zrr_tt.lib``, ``zrr_ff.lib``
-     - timing of the top at each corner
+     - setup timing of the top at each corner (the late models)
      - ``write_timing_model``, one OpenROAD session a corner
+   * - ``zrr_ss_early.lib``, ``zrr_tt_early.lib``, ``zrr_ff_early.lib``
+     - hold timing of the top at each corner (the early models)
+     - the late model with its clock-to-output tables refilled from the
+       earliest arrivals, in the same session
    * - ``zrr.v``
      - the scan-inserted netlist for flat timing and simulation, without
        fill and tap cells
@@ -276,11 +280,11 @@ multiple of 0.064 um.
 Timing models
 ~~~~~~~~~~~~~
 
-Each model is written in a session that has only that corner's cell
-libraries, because with several corners loaded the fast model would take
-the slow clock-to-output. The session reads the finished database, the SPEF
-and the functional constraints (``zrr_func.sdc``), with four changes while
-the model is written:
+Each corner has a late and an early model, written in one session that has
+only that corner's cell libraries, because with several corners loaded the
+fast model would take the slow clock-to-output. The session reads the
+finished database, the SPEF and the functional constraints
+(``zrr_func.sdc``), with four changes while the models are written:
 
 - The boundary driving cells are held back. ``write_timing_model`` would
   otherwise count the driving cell of every input, the clock ports too, into
@@ -330,12 +334,35 @@ and ``ahb_hresetn`` is a synchronous input of the ``fabric_clk`` domain.
 Unread inputs (``scan_mode`` and those listed in the interface
 specification) have no arc either.
 
-The clock-to-output arcs give the latest arrival at each output only,
-because ``write_timing_model`` keeps one delay an arc. A hold check at the
-top against a model is therefore optimistic by the spread between the
-latest and the earliest arrival at the output, which the model check prints
-for each corner. Hold on the block's outputs is to be timed flat with
-``zrr.v`` and ``zrr.spef``, or with that spread as margin.
+``write_timing_model`` keeps one delay an arc, so the clock-to-output arcs
+of the late model give the latest arrival at each output. The early model
+(library ``zrr_CORNER_early``, cell ``zrr``) has the same pins and arcs, and
+the same setup, hold and clock tree values. Only its clock-to-output tables
+differ. They hold the earliest arrival and the fastest transition at each
+output, timed in the model's session at every load of the table's index,
+with the derates set aside as ``write_timing_model`` sets them aside for the
+late model. OpenSTA indexes a model's table by the net load plus the model
+pin's own capacitance, so each port is timed at the index less that
+capacitance. The late tables are timed at the index itself, which makes them
+later than the block by up to 0.92 ps at SS (``sb_rready``, 0.50 fF).
+
+A top reads both models of a corner in that corner's session, the late one
+for max paths and the early one for min paths::
+
+   read_liberty -max zrr_ss.lib
+   read_liberty -min zrr_ss_early.lib
+
+Setup is then timed against the late arcs and hold against the early arcs,
+at SS and at FF alike. The hold arcs at the inputs are in both models and
+are already the largest hold requirement over the paths from each input,
+and ``min_clock_tree_path`` gives the earliest insertion delay. On a trial
+top in OpenSTA the min path from ``hit_tdata[0]`` took the early arc and
+the max path the late one, whichever model was read first.
+
+The spread between the latest and the earliest clock-to-output delay is
+largest on ``ahb_hrdata``: 301.8 ps at SS, 212.8 ps at TT and 167.8 ps at
+FF. A top that reads only the late model, or the late model for both
+analyses, is optimistic by that spread for hold on the block's outputs.
 
 There is no separate model for scan shift. Liberty arcs carry no condition,
 so every model holds the arcs of both modes together: those of the scan
@@ -406,13 +433,16 @@ What is checked
   output at 0, with paths to and from the other clock false, so that the
   SDC's exceptions from a clock stay off the port paths, as in
   ``write_timing_model``. The setup arc of an input must equal the period
-  less its setup slack, the hold arc its hold slack negated, and the
-  clock-to-output table at 5, 11.52 and 23.04 fF the period less the
-  output's setup slack at that load. The clock tree arcs must equal the
-  earliest and latest latency of ``report_clock_latency``. The check prints
-  a table by arc type, interface and clock with the largest difference, and
+  less its setup slack and the hold arc its hold slack negated, in both
+  models. At 5, 11.52 and 23.04 fF the late clock-to-output table must
+  equal the period less the output's setup slack at that load (the latest
+  arrival), and the early table the output's hold slack (the earliest
+  arrival). The clock tree arcs must equal the earliest and latest latency
+  of ``report_clock_latency``. The check prints a table by arc type,
+  interface and clock with the largest difference for each model, and
   lists every figure compared in
-  ``build/flow/views/liberty_check/arcs_CORNER.txt``.
+  ``build/flow/views/liberty_check/arcs_CORNER.txt`` and
+  ``arcs_CORNER_early.txt``.
 - An arc passes within 2 ps or 0.5% of the block's figure, whichever is
   larger. Setup, hold and clock tree arcs are the same analysis of the same
   data. The clock-to-output tables differ by the model's load table, the
@@ -425,11 +455,14 @@ What is checked
   path in the block without an arc, an arc type that it does not compare, a
   port without a pin or a pin without a port, supply pins without
   ``pg_pin`` and ``voltage_map``, a block cell with recovery or removal
-  checks, and a file that it cannot read. ``make liberty_check_bad_case``
-  writes copies of the slow model with one AHB-Lite setup arc 25 ps later,
-  with one ``hit_tdata`` clock-to-output arc left out and with the supply
-  pins left out, and names a model that is not there. Each must fail on its
-  own fault and on nothing else.
+  checks, and a file or line that it cannot read. ``make
+  liberty_check_bad_case`` writes copies of the slow late model with one
+  AHB-Lite setup arc 25 ps later, with one ``hit_tdata`` clock-to-output arc
+  left out and with the supply pins left out, and copies of the slow early
+  model with the fall table of one ``cpl_`` output 25 ps later, with one
+  ``miss_`` clock-to-output arc left out and with one table line cut short.
+  It also names a model that is not there. Each must fail on its own fault
+  and on nothing else.
 - On route-5's views the check passes at every corner, 4,178 figures each,
   with the largest clock-to-output difference 1.02 ps at SS, 0.70 ps at TT
   and 0.52 ps at FF (``runs/views-1.rst``). The models are written with
@@ -437,6 +470,10 @@ What is checked
   ``write_timing_model`` adds the top's load on an output to the load that
   the SDC already put there. Written with the loads in place, every
   clock-to-output arc came out up to 14.75 ps late.
+- On the finished block of trunk-eco-1 both models pass at every corner,
+  4,178 figures each, as they did on route-8's. The largest clock-to-output difference is 0.92 ps at SS,
+  0.63 ps at TT and 0.46 ps at FF for the late models, and 0.10 ps, 0.07 ps
+  and 0.05 ps for the early models.
 - ``make scan_shift_sim`` reads its chains from ``zrr.scandef``. It shifts
   every chain end to end and, in each of the last 48 shift cycles, probes
   the ``QN`` of every flop in the order of the file, so every flop is seen to
