@@ -402,3 +402,23 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC and LVS clean; SIGNOFF PASS
      - 30,433
      - ``signoff-8.rst``
+   * - trunk-eco-1
+     - metal-only ECO on route-8's finished block: the 23 trunk jogs below M6 redrawn on M6 and M7
+     - 64,559
+     - +7.25 (the stage's extraction)
+     - 0
+     - +9.18
+     - 0
+     - 0 new markers of the router's checker on the whole block (351 there on release 1.1's block too); rule 1 at 0
+     - 30,433
+     - ``trunk-eco-1.rst``
+   * - signoff-9
+     - whole sign-off on trunk-eco-1, with the base layers frozen to release 1.1, the closing run
+     - 64,559
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS
+     - 30,433
+     - ``signoff-9.rst``

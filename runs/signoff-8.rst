@@ -18,6 +18,11 @@ to date, so neither rebuilt anything.
             setup_slack_ns=0.007255 hold_slack_ns=0.009202 timed_endpoints=44224
    SIGNOFF PASS zrr: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+The drc check's deck ran on 140 of the die's 696 windows of 10 um, the
+sign-off's default draw of a fifth, and found no marker beyond the stock
+rules there. The other 556 windows were not checked by this run
+(``runs/release-3.rst`` has further draws on release 1.2's block).
+
 The run took 26 minutes. Static IR drop is 1.09% on VDD and 1.04% on VSS
 at the workload's 148.14 mW. The routing check's note is the reason for
 the trunk neighbour report of ``route-8.rst``: the sign-off holds the

@@ -7,11 +7,11 @@ zrr,core_area_um2,67590.5
 zrr,die_area_um2,67744.5
 zrr,excepted_endpoints,580
 zrr,exceptions,14
-zrr,hold_slack_ns,0.009202
+zrr,hold_slack_ns,0.009182
 zrr,max_delays_ns,3.676
 zrr,period_ns,1.176
 zrr,power_mw,148.142
-zrr,setup_slack_ns,0.007255
+zrr,setup_slack_ns,0.007252
 zrr,synth_cells,56527
 zrr,timed_endpoints,44224
-zrr,wire_length_um,900818
+zrr,wire_length_um,900817
