@@ -1,6 +1,181 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit titled "Release 1.2", with the block of run
+trunk-eco-1 (``runs/trunk-eco-1.rst``): release 1.1's finished block with
+its 23 trunk jogs below M6 redrawn on M6 and M7 by the metal-only ECO stage
+``make trunk_eco`` (flow of commit ``57546bd``). Every cell, the netlist and
+every base layer are release 1.1's. DFM rule 1 holds, so release 1.2 is the
+finished block, with all three rules holding and the sign-off passing. The
+views add an early timing model for each corner.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` on the closing block (run
+  signoff-9, ``runs/signoff-9.rst``): ``SIGNOFF PASS zrr: 30 passed; not
+  applicable: antenna, levels, faults, record``. The ``frozen`` check holds
+  the netlist, placement, clock tree, base layers, pins, outline and the
+  layers M8, V8 and M9 to release 1.1's database: 0 cells added, removed,
+  resized or moved, 20 nets rerouted.
+- ``signoff run signoff/zrr.toml --release`` on the same block, at commit
+  ``642623c``: ``SIGNOFF PASS zrr: 31 passed; not applicable: antenna,
+  levels, faults``, with the recorded figures compared to
+  ``runs/signoff.csv`` (18 of 18 the same). It took 28 minutes. With
+  ``signoff/pending`` empty, nothing was open for the release bars to
+  refuse.
+- Own checks of ``make signoff`` on the same block: the floorplan check,
+  the scan shift simulation of the 16 chains, the four-state reset
+  simulation, the clock tree check, DFM rules 1, 2 and 3, the block
+  figures, the timing-model check of the late and the early models and the
+  base layer check pass, and every bad case fails as it should.
+- DRC: signoff-9's draw ran the deck on 140 of the die's 696 windows of
+  10 um. With four further draws (``runs/release-3.rst``) it ran on 333
+  windows, 47.8% of them, and found nothing beyond the stock rules. The
+  other windows were not checked.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.2
+     - release 1.1
+   * - DFM rule 1, 2, 3
+     - all hold
+     - holds; holds; holds
+     - 69 shapes; holds; holds
+   * - setup at SS (0.63 V, 100 C)
+     - 1.176 ns, 35 ps uncertainty
+     - +7.25 ps (7.252)
+     - +7.26 ps (7.255)
+   * - hold at FF
+     - 8 ps uncertainty
+     - +9.18 ps
+     - +9.20 ps
+   * - core skew at SS, TT, FF
+     - 80 ps
+     - 54.5, 46.3, 42.0 ps
+     - 54.9, 46.6, 42.4 ps
+   * - core insertion delay at SS, TT, FF
+     - at most 350 ps
+     - 311.2, 252.9, 222.6 ps
+     - 311.8, 253.5, 223.1 ps
+   * - routed wire length
+     - 
+     - 900,817 um
+     - 900,818 um
+   * - trunk wire below M6 (20 repaired nets)
+     - 
+     - 4.18 um less, 18 vias fewer
+     - 
+   * - cells without taps and macros
+     - about 50,000
+     - 64,559
+     - 64,559
+   * - SLVT share of cells
+     - at most 25%
+     - 18.6%
+     - 18.6%
+   * - power at the workload (SS)
+     - 
+     - 148.1 mW
+     - 148.1 mW
+   * - static IR drop, VDD and VSS
+     - 3% per rail
+     - 1.09%, 1.04%
+     - 1.09%, 1.04%
+
+The clock figures are the project's clock tree check on each block, the
+slacks the sign-off's.
+
+Views
+~~~~~
+
+SHA-256 checksums of the views of trunk-eco-1, as ``make views`` wrote them
+into ``build/flow/views/``. The text views are committed under ``views/``
+(commit ``616664b``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+     - against release 1.1
+   * - ``zrr.gds``
+     - ``e6c612273b88d851f1b84d51b3f7e7936bac6b868bc47189e56dc7366fa5878f``
+     - differs: the repaired trunk wires; the base layers are the same
+   * - ``zrr.v``
+     - ``9b6f02f60f75bb174d6db00c75a7c64f72bf5594b3a5dbdba4303178c39b805a``
+     - the same
+   * - ``zrr.spef``
+     - ``be4969ee579c4891da7da6f9f71e6ccc14f982f1d2acadc3c47c4748b0dc56ef``
+     - differs: the 20 trunk nets
+   * - ``zrr.lef``
+     - ``3f5f8bb4cf0eddd008b700e3789813185d5caa911a02971bed78e3d7753916d2``
+     - the same
+   * - ``zrr_ss.lib``
+     - ``ffe1825758bf5974bbf6565720caad3a41ff56de13618bda7787ba725fa2c6a5``
+     - differs: clock arrivals moved by up to 0.6 ps
+   * - ``zrr_tt.lib``
+     - ``36f9b9dc14aec221d5c8d4f81eef4b64546a0d267e1f43ac81821f1331127b76``
+     - differs, as above
+   * - ``zrr_ff.lib``
+     - ``7642865117ec7b684b4aba29db272c79c21c4e31e42421cfe8b6e99af6c75939``
+     - differs, as above
+   * - ``zrr_ss_early.lib``
+     - ``c2b6fe62a76f9db9cdda67912ea294265023ced69625f81f9f59157008912e1c``
+     - new
+   * - ``zrr_tt_early.lib``
+     - ``c73575adb37ee4b510268222d3ae0e02c071b30798ad15c86dd0712d310fc7fb``
+     - new
+   * - ``zrr_ff_early.lib``
+     - ``d0c605843f2c06e05cac6a14341b0d7797a32484ff0633bf13e4823e3f667f4f``
+     - new
+   * - ``zrr.sdc``
+     - ``676ab34fccedccd417420df9dfd23cb38faf181b5dc099a213a666b1d9a62706``
+     - differs: other reference registers for the port budgets, picked near
+       the moved mean arrival
+   * - ``zrr.scandef``
+     - ``8b0a2ead8b8a392aee152c3165204400bdd68f23e31e1cd7c19dff98e764b4a2``
+     - the same
+   * - ``dfm_rules.rpt``
+     - ``03b42158d1da9e10230b9dfeb6a239e63e250c0cdd2e7f4f2bf6ad423d03aa18``
+     - differs: rule 1 at 0
+
+The stage's input, release 1.1's finished database, streams to release
+1.1's GDS (``df29677b...``), which the base layer check asks for by its
+checksum.
+
+Reproduction
+~~~~~~~~~~~~
+
+Release 1.2 was built in the project's own build folder: release 1.1's
+finished database (route-8, built from synthesis in one empty build
+folder) and the trunk ECO stage on it, which ran twice on that input and wrote the same GDS
+and database both times (``runs/trunk-eco-1.rst``). A ``make signoff
+FLOW_THREADS=14`` in a clean clone of commit ``57546bd`` (the ECO stage)
+with an empty build folder was started with the ECO stage's commit; its
+comparison with the checksums above is in ``runs/release-3.rst``.
+
+Open rows and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``signoff/pending`` is empty.
+- DRC is sampled by window (above).
+- The router's checker finds 351 markers on the whole block, on release
+  1.1's block too, which the route stages' reports and the sign-off do not
+  show (``runs/trunk-eco-1.rst``); they were not investigated.
+- The early models' transition tables are not compared by the model check,
+  and no top has been timed through the models against flat timing.
+- The other weaknesses of release 1.0 (below) still apply.
+
 Release 1.1
 -----------
 
@@ -28,6 +203,9 @@ Verdict
   the block figures and the timing-model check pass, and every bad case
   fails as it should. DFM rules 2 and 3 hold, and DFM rule 1 fails with 69
   shapes, so release 1.1 is not the finished block either.
+- DRC in signoff-8 ran the deck on 140 of the die's 696 windows of 10 um
+  (the default draw of a fifth) and found nothing beyond the stock rules
+  there. The other windows were not checked for release 1.1.
 
 Figures
 ~~~~~~~

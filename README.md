@@ -8,66 +8,65 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/route-8/layout.png)
+![Routed block](runs/trunk-eco-1/layout.png)
 
-The picture is the finished block of run route-8 (M1 to M7): half 0's leaf
-and payload banks along the north edge, half 1's in the east arm, the two
-roots and pointer files facing each other in the hub, the stripe table under
-the notch, and the notch for the write-buffer controller at the northeast
-corner. The box is 285.12 x 237.60 um (67,745 um2) with a notch of
-114.05 x 95.04 um, so the L covers 56,906 um2.
+The picture is the finished block of release 1.2 (run trunk-eco-1, M1 to
+M7): half 0's leaf and payload banks along the north edge, half 1's in the
+east arm, the two roots and pointer files facing each other in the hub, the
+stripe table under the notch, and the notch for the write-buffer controller
+at the northeast corner. The box is 285.12 x 237.60 um (67,745 um2) with a
+notch of 114.05 x 95.04 um, so the L covers 56,906 um2.
 
-**Status: signed off by the sign-off command; DFM rule 1 still open.** The
-closing block is route-8 (`runs/route-8.rst`), the first that the committed
-flow built in one pass, from synthesis to the finished layout in an empty
-build folder with `FLOW_THREADS=14` (flow at commit `a378925`). Its flow
-routes the clock trunks first and holds them, with spacing blockages
-beside them, while the signal nets are routed. Its whole sign-off,
-signoff-8 (`runs/signoff-8.rst`, views committed at `0743b96`), gave
-`SIGNOFF PASS`, and every own check passes except DFM rule 1. The figures
-below are those of route-8 and signoff-8 (commit `f1d8e22`). CI (`bash .ci/run`)
-passed in a clean clone at `2970067` with an empty `HOME`, 5 of 5 steps in
-16 minutes at eight threads.
+**Status: signed off, with all three DFM rules holding.** The closing block
+is that of trunk-eco-1 (`runs/trunk-eco-1.rst`): route-8's finished block
+(release 1.1) with its 23 trunk jogs below M6 redrawn on M6 and M7 by the
+metal-only ECO stage `make trunk_eco` (flow at commit `57546bd`). Its whole
+sign-off, signoff-9 (`runs/signoff-9.rst`, views committed at `616664b`),
+gave `SIGNOFF PASS`, and every own check and bad case passes, DFM rule 1
+included. The figures below are those of trunk-eco-1 and signoff-9 (commit
+`642623c`). CI (`bash .ci/run`) passed in a clean clone at
+`642623c` with an empty `HOME`, 5 of 5 steps in 12 minutes at eight threads,
+with a clean clone's flow running beside it.
 
-The current release is 1.1 (`doc/release.rst`), the commit titled
-"Release 1.1": route-8's block, whose release run
-(`signoff run signoff/zrr.toml --release`) gave `SIGNOFF PASS` with the
-recorded figures unchanged. Release 1.1 has not been rebuilt from a clean
-clone; release 1.0.1 (route-5's block, DFM rule 1 at 783) was, and every
-view came out to the same bytes (`runs/release-2.rst`). The RTL is frozen
-at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
+The current release is 1.2 (`doc/release.rst`), the commit titled
+"Release 1.2". Its release run (`signoff run signoff/zrr.toml --release`)
+gave `SIGNOFF PASS`, 31 passed, with the recorded figures unchanged.
+A `make signoff` of the trunk ECO's commit (`57546bd`) in a clean clone
+with an empty build folder is recorded in `runs/release-3.rst`. The RTL is frozen at commit `3bc8ae3` (see
+`doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +7.26 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-8, signoff-8 |
-| hold at FF | no negative slack | +9.20 ps | route-8, signoff-8 |
-| slew, capacitance, fanout | no violation | none | signoff-8 (electrical) |
+| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | trunk-eco-1, signoff-9 |
+| hold at FF | no negative slack | +9.18 ps | trunk-eco-1, signoff-9 |
+| slew, capacitance, fanout | no violation | none | signoff-9 (electrical) |
 | placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
 | global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-8 (as route-6) |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-8 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-8 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-8 (bench workload) |
-| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on route-8 |
-| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on route-8 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-8 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros | synth-3, route-8 |
-| core skew | 80 ps | 54.9 ps at SS, 46.6 ps at TT, 42.4 ps at FF, extracted | `make clock_tree_check` on route-8 |
-| insertion delay | at most 350 ps | 311.8 ps at SS, 253.5 ps at TT, 223.1 ps at FF, extracted | `make clock_tree_check` on route-8 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | pass | signoff-8 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power | signoff-8 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | **fails**: 69 trunk wires or vias below M6 outside pin access (36 pin jogs, 2 off-guide, 11 by stack groups, 20 other), as on route-6; route-5: 783, route-4: 3,097 | `make dfm_rules` on route-8 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on route-8 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on route-8 |
-| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on route-8 |
-| routing | no opens, no markers | 0 open nets, 0 router markers after the markers stage, 0 rule violations in the sign-off | route-8, signoff-8 |
-| DRC | no class beyond a stock block's | none; LVS clean | signoff-8 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on route-8 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` on route-8 |
-| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF: 4,178 figures each | `make liberty_check` on route-8 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-8 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 passed, none failed | signoff-8 |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-9 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-9 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-9 (bench workload) |
+| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on trunk-eco-1 |
+| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on trunk-eco-1 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-9 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros; the trunk ECO changed none | synth-3, route-8, signoff-9 (frozen) |
+| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (release 1.1: 54.9, 46.6, 42.4) | `make clock_tree_check` on trunk-eco-1 |
+| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (release 1.1: 311.8, 253.5, 223.1) | `make clock_tree_check` on trunk-eco-1 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-9 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-9 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69; route-5: 783, route-4: 3,097) | `make dfm_rules` on trunk-eco-1 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on trunk-eco-1 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on trunk-eco-1 |
+| metal-only ECO | base layers unchanged | the stream's 17 base layers as release 1.1's; 0 cells added, removed, resized or moved, 20 trunk nets rerouted | `make base_layers_check`, signoff-9 (frozen) |
+| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on trunk-eco-1 |
+| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's checker finds no marker that release 1.1's block does not have (351 on both) | trunk-eco-1, signoff-9 |
+| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-9 drew, and none in the 333 that five draws reached together (47.8%); LVS clean | signoff-9, release-3 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on trunk-eco-1 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` on trunk-eco-1 |
+| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF for the late and the early models: 4,178 figures each | `make liberty_check` on trunk-eco-1 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-9 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed, the base layers frozen to release 1.1 | signoff-9 |
 
 ## What is closed and what is open
 
@@ -96,6 +95,15 @@ Closed:
   views`) and their abstract check. The text views are committed under
   `views/` and the sign-off compares them with the rebuilt ones.
 
+Closed since release 1.1: DFM rule 1. The trunk router had taken 23
+short links below M6 inside other trunk nets' pin-access windows, where the
+trunk stage leaves M2 to M5 open for every trunk pin. The metal-only ECO
+stage (`make trunk_eco`, `runs/trunk-eco-1.rst`) redraws each on a
+permitted M7 track or on one M6 track, with the cells, the netlist and the
+base layers of release 1.1 kept. Also closed: one make a build folder (a
+lock), the early timing models (`zrr_CORNER_early.lib`, checked like the
+late ones), and the warning line at the head of the trunk neighbour report.
+
 Closed since route-6: spacing blockages beside the held trunks, which
 keep signal wires to the trunk rule's 0.072 um (465 signal wires sat on the
 trunks' next tracks on route-6 and 0 on route-8) and took the skew at SS
@@ -119,25 +127,25 @@ rebuild differed in the GDS and SPEF dates and the SDC's line order
 (`runs/release-1.rst`), and release 1.0.1's rebuilt every view to the
 same bytes (`runs/release-2.rst`).
 
-Open (the first listed in `signoff/pending`):
-- DFM rule 1: 69 trunk shapes below M6 outside pin access on route-8, as
-  on route-6 (36
-  pin jogs, 2 off-guide, 11 by stack groups, 20 other), against 783 on
-  route-5 and 3,097 on route-4. Nearly all are short M5 jumpers where an M6
-  trunk wire changes track. Every M7 trunk wire lies on the one M7 track in
-  four that the trunk rule's 0.072 um spacing leaves between the reserved
-  tracks, and where that track is taken the trunk router steps on M5
-  against its blockages. Attempts: the minimum-width trunk (route-5), a
-  routing floor at M6 (`runs/dfm-2.rst`, no route), the trunk trials of
-  `runs/dfm-3.rst` and `runs/dfm-4.rst`, and route-6.
-- Route-8 was built in this checkout's build folder, not in a clean clone,
-  and no release of it with its view checksums has been rebuilt from a
-  clean clone.
+Open (`signoff/pending` is empty):
+- DRC is sampled. The sign-off's deck runs on a fifth of the die's 696
+  windows of 10 um in each draw. Five draws on release 1.2's GDS (the
+  default one of signoff-9 and four more with `--seed`) together ran it on
+  333 of the 696 windows (47.8%) and found nothing beyond the stock rules;
+  the other windows were not checked (`runs/release-3.rst`).
+- The router's own checker (`drt::check_drc`) reports 351 markers on the
+  whole block, on release 1.1's block as well (end-of-line keep-outs on M3
+  near pins, for the most part), which the route stages' reports and the
+  sign-off's routing and DRC checks do not show. The ECO adds none; they
+  were not investigated further.
 - The markers stage's guard against a DRT-1231 stop (the router finding
   no access point on an untouched pin, which ended route-7) routes the
-  named pin's net again. Route-8's markers stage did not stop, so the guard
-  has not run on a real stop; its pin lookup was tried on the pin that
-  stopped route-7.
+  named pin's net again. No run has stopped there since, so the guard has
+  not run on a real stop; its pin lookup was tried on the pin that stopped
+  route-7.
+- The early timing models' transition tables are written but not compared
+  by the model check, and no top has been timed through the models against
+  flat timing.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
@@ -161,7 +169,7 @@ RTL, so it is not a full equivalence proof (`tb/README.rst`).
 | `tests/` | pytest of the model, generated cases in `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures, timing models, base layers of the ECO |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, review record, integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
@@ -180,7 +188,8 @@ models.
 |---|---|
 | `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
-| `make gds views` | every stage to the finished block, its GDS and the hand-off views |
+| `make trunk_eco` | the metal-only trunk ECO on release 1.1's finished block (`build/flow/trunk_eco`) |
+| `make gds views` | every stage to the finished block, the trunk ECO, both GDS and the hand-off views |
 | `make views_commit` | copies the text views of the finished block to `views/` |
 | `make risk_figures` | the known-risk figures and pictures of `doc/integration.rst` |
 | `make signoff` | from a clean checkout: GDS and views, `signoff run signoff/zrr.toml`, and the own checks with their bad cases (hours) |
