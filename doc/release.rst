@@ -158,11 +158,17 @@ Reproduction
 
 Release 1.2 was built in the project's own build folder: release 1.1's
 finished database (route-8, built from synthesis in one empty build
-folder) and the trunk ECO stage on it, which ran twice on that input and wrote the same GDS
-and database both times (``runs/trunk-eco-1.rst``). A ``make signoff
-FLOW_THREADS=14`` in a clean clone of commit ``57546bd`` (the ECO stage)
-with an empty build folder was started with the ECO stage's commit; its
-comparison with the checksums above is in ``runs/release-3.rst``.
+folder) and the trunk ECO stage on it, which ran twice on that input and
+wrote the same GDS and database both times (``runs/trunk-eco-1.rst``).
+
+``make signoff FLOW_THREADS=14`` in a clean clone of the ECO stage's
+commit (``57546bd``), with an empty build folder, rebuilt release 1.1's
+finished database byte for byte and then every view of the table above to
+the same checksum, apart from the early models, which came in after that
+commit (``runs/release-3.rst``). Its sign-off failed only on ``rebuilt``,
+because the views committed at that commit were release 1.1's, and all
+but one of its 102 figures (the RTL simulation's wall time) equal
+signoff-9's. Every own check and bad case passed.
 
 Open rows and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -94,6 +94,37 @@ Clean-clone rebuild
 -------------------
 
 ``make signoff FLOW_THREADS=14`` in a clean clone of commit ``57546bd``
-(the commit of the ECO stage), with an empty build folder, beside the
-locked limits, started right after that commit. Its comparison with release 1.2's
-checksums follows when it ends.
+(the commit of the ECO stage), with an empty build folder beside the
+locked limits, started right after that commit. It built every stage from
+synthesis, the trunk ECO and both streams, the views, ran the sign-off and
+the own checks with their bad cases, and took 3 hours 26 minutes with
+signoff-9, the release run, four DRC draws and CI running beside it.
+
+- Every stage repeated: release 1.1's finished database came out byte for
+  byte as in the project's build (SHA-256 ``22a3f1ba...``, and its stream
+  ``df29677b...``, release 1.1's), and so did the trunk ECO's database
+  (``47985d42...``) and DEF.
+- Every view that the commit builds has release 1.2's checksum: ``zrr.gds``,
+  ``zrr.v``, ``zrr.spef``, ``zrr.lef``, the three late models, ``zrr.sdc``,
+  ``zrr.scandef`` and ``dfm_rules.rpt``. The early models came in after
+  that commit, so the clone had none.
+- The trunk ECO stage printed the same lines as in trunk-eco-1 (23 places
+  repaired, 0 signal nets in the way, 351 router markers on the whole
+  block and on the released block, 0 new).
+- The sign-off gave ``SIGNOFF FAIL zrr (not signed off): 29 passed;
+  failed: rebuilt``. The views committed at ``57546bd`` were still release
+  1.1's, so ``rebuilt`` found the models, the SDC and the DFM rule report
+  of the repaired block different from them (``3 of 7 items passed``).
+  Every other check passed, and of its 102 figures all but one equal
+  signoff-9's, the one being the wall time of the RTL simulation (6.2 s
+  against 8.6 s). The 16 figures it recorded are ``runs/signoff.csv`` as
+  signoff-9 wrote it.
+- Every own check passed, DFM rules 1, 2 and 3 and the base layer check
+  included, and every bad case failed as it should. ``make signoff``
+  exited 2 on the sign-off's ``rebuilt`` alone.
+
+The same clone was then checked out at the release commit ``9279c29``,
+whose committed views are release 1.2's, and ``make signoff
+FLOW_THREADS=14`` started again in its build folder, where the content
+stamps leave every stage up to date and rebuild only what the later
+commits changed.

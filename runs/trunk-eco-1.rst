@@ -330,6 +330,12 @@ and the five worst hold endpoints at FF, all scan inputs::
     gen_lane[0].u_pipe/u_allocator/c3_status[2]$_SDFFCE_PP1P_/SI                9.28 (MET)
     gen_lane[0].u_cpl_queue/u_fifo/gen_entry[2].entry_data[9]$_DFFE_PP_/SI      9.32 (MET)
 
+The views built from the repaired block (``make views``) keep release
+1.1's netlist ``zrr.v``, abstract ``zrr.lef`` and scan chain file
+``zrr.scandef`` byte for byte. The integration SDC differs only in the
+reference register of each port budget, which is picked near the mean
+clock arrival and moved with it, and the models follow the new timing.
+
 The base layer check (``make base_layers_check``) compares the repaired
 block's stream with release 1.1's (checked by its SHA-256) on every layer
 that is not a metal or a via: 17 layers, from wells and fins to the cell
