@@ -168,7 +168,11 @@ the same checksum, apart from the early models, which came in after that
 commit (``runs/release-3.rst``). Its sign-off failed only on ``rebuilt``,
 because the views committed at that commit were release 1.1's, and all
 but one of its 102 figures (the RTL simulation's wall time) equal
-signoff-9's. Every own check and bad case passed.
+signoff-9's. Every own check and bad case passed. The same clone, then
+checked out at the release commit ``9279c29``, rebuilt only the views,
+which came out with all 13 checksums of the table above, early models
+included, and its ``make signoff`` gave ``SIGNOFF PASS``, 30 passed, with
+the same figures and every own check and bad case passing.
 
 Open rows and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -125,6 +125,19 @@ signoff-9, the release run, four DRC draws and CI running beside it.
 
 The same clone was then checked out at the release commit ``9279c29``,
 whose committed views are release 1.2's, and ``make signoff
-FLOW_THREADS=14`` started again in its build folder, where the content
-stamps leave every stage up to date and rebuild only what the later
-commits changed.
+FLOW_THREADS=14`` ran again in its build folder. The content stamps left
+every stage up to date, and make rebuilt only the views, whose scripts the
+later commits changed. It took 56 minutes and exited 0:
+
+- All 13 views, the three early models included, have release 1.2's
+  checksums.
+- ``SIGNOFF PASS zrr: 30 passed; not applicable: antenna, levels, faults,
+  record``. All but one of its 102 figures equal signoff-9's (the RTL
+  simulation's wall time, 5.8 s against 8.6 s), and the figures it
+  recorded left ``runs/signoff.csv`` unchanged.
+- Every own check passed and every bad case failed as it should, the
+  three early-model cases of the model check included.
+
+So release 1.2 is rebuilt from committed files alone to the same bytes and
+the same sign-off, in two steps: the flow at the ECO stage's commit, then
+the views at the release commit.

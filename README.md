@@ -31,8 +31,11 @@ with a clean clone's flow running beside it.
 The current release is 1.2 (`doc/release.rst`), the commit titled
 "Release 1.2". Its release run (`signoff run signoff/zrr.toml --release`)
 gave `SIGNOFF PASS`, 31 passed, with the recorded figures unchanged.
-A `make signoff` of the trunk ECO's commit (`57546bd`) in a clean clone
-with an empty build folder is recorded in `runs/release-3.rst`. The RTL is frozen at commit `3bc8ae3` (see
+A clean clone with an empty build folder rebuilt it at
+`FLOW_THREADS=14`: the flow at the ECO stage's commit (`57546bd`), then the
+views at the release commit, every view to release 1.2's checksum, and
+`make signoff` there gave `SIGNOFF PASS` with every own check passing
+(`runs/release-3.rst`). The RTL is frozen at commit `3bc8ae3` (see
 `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
