@@ -1,7 +1,7 @@
 # PHYSICAL CHECKS ON THE FINISHED BLOCK
 PHYS_BUILD   ?= build/checks_phys
 PHYS_THREADS ?= 2
-PHYS_FINAL   ?= $(FLOW_BUILD)/trunk_eco
+PHYS_FINAL   ?= $(FLOW_BUILD)/marker_eco
 PHYS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -169,15 +169,15 @@ block_figures_bad_case:
 	@echo "block figures bad case: PASS (utilization and SLVT share both failed)"
 
 # BASE LAYERS OF THE METAL-ONLY ECO
-# The repaired block's stream against release 1.1's, on every layer that is
-# not a metal or a via. Release 1.1's stream is named by its checksum.
-BASE_BEFORE ?= $(FLOW_BUILD)/finish/$(TOP).gds
+# The final block's stream against release 1.2's, on every layer that is
+# not a metal or a via. Release 1.2's stream is named by its checksum.
+BASE_BEFORE ?= $(FLOW_BUILD)/trunk_eco/$(TOP).gds
 BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
-RELEASE_1_1_GDS_SHA256 = df29677bddf56bc15fd2898954348f7d1ea3ab98851033dffe5bbd9df24154fd
+RELEASE_1_2_GDS_SHA256 = e6c612273b88d851f1b84d51b3f7e7936bac6b868bc47189e56dc7366fa5878f
 
 # $(call base_layers_run,BEFORE,AFTER,REPORT)
 base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \
-  --before-sha256 $(RELEASE_1_1_GDS_SHA256) --report $(3)
+  --before-sha256 $(RELEASE_1_2_GDS_SHA256) --report $(3)
 
 base_layers_check:
 	@mkdir -p $(PHYS_BUILD)

@@ -9,13 +9,15 @@ FINISH  = $(FLOW_BUILD)/finish
 ECO     = $(FLOW_BUILD)/eco
 MARKERS = $(FLOW_BUILD)/markers
 TRUNK_ECO = $(FLOW_BUILD)/trunk_eco
+MARKER_ECO = $(FLOW_BUILD)/marker_eco
 BACKEND = flow/backend.tcl
 TRUNK_HOLD = $(OPENROAD_PYTHON) flow/trunk_hold.py
 TRUNK_JOGS = $(OPENROAD_PYTHON) flow/trunk_jogs.py
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts grt repair trunks route eco markers finish trunk_eco gds stream_check_bad_case
+.PHONY: stitch cts grt repair trunks route eco markers finish trunk_eco marker_eco gds stream_check_bad_case \
+  marker_recheck_bad_case
 
 # SCAN STITCHING
 stitch: $(STITCH)/$(TOP).odb
@@ -138,15 +140,75 @@ $(TRUNK_ECO)/$(TOP).odb $(TRUNK_ECO)/$(TOP).def $(TRUNK_ECO)/$(TOP).v $(TRUNK_EC
 	  --out $(TRUNK_ECO)/released.odb | tee $(TRUNK_ECO)/release.log
 	$(OPENROAD_RUN) -log $(TRUNK_ECO)/trunk_eco.log flow/trunk_eco.tcl
 
+# ROUTER MARKERS OF THE REPAIRED BLOCK
+# On release 1.2's block. The router's whole-block check reports markers
+# that its checker sees only from a neighbouring tile, whose margin loads a
+# via but not the wire beyond it. Each marker is therefore checked again on
+# its own box. The nets at a marker found again lose their wires and are
+# routed again around the held trunks, and the stage fails if the whole
+# block then has any marker that its own box confirms.
+RECHECK_PROCESSES ?= 8
+marker_eco: $(MARKER_ECO)/$(TOP).odb
+$(MARKER_ECO)/inputs.md5: $(TRUNK_ECO)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(REPORTS)/trunk_eco_drc.rpt $(SDC_FILES) flow/marker_recheck.sh flow/marker_recheck.tcl \
+	  flow/marker_summary.py flow/trunk_hold.py flow/marker_nets.py flow/marker_eco_route.tcl flow/marker_eco.tcl \
+	  flow/marker_net_figures.py $(BACKEND),)
+$(MARKER_ECO)/$(TOP).odb $(MARKER_ECO)/$(TOP).def $(MARKER_ECO)/$(TOP).v $(MARKER_ECO)/$(TOP).spef &: \
+  $(MARKER_ECO)/inputs.md5
+	@mkdir -p $(MARKER_ECO) $(REPORTS)
+	flow/marker_recheck.sh $(TRUNK_ECO)/$(TOP).odb $(REPORTS)/trunk_eco_drc.rpt $(MARKER_ECO)/before $(RECHECK_PROCESSES)
+	$(PYTHON) flow/marker_summary.py --markers $(REPORTS)/trunk_eco_drc.rpt --recheck $(MARKER_ECO)/before/recheck.txt \
+	  --confirmed $(MARKER_ECO)/confirmed.rpt | tee $(REPORTS)/marker_eco_before.rpt
+	if [ -s $(MARKER_ECO)/confirmed.rpt ]; then \
+	  $(TRUNK_HOLD) hold --source $(TRUNK_ECO)/$(TOP).odb --target $(TRUNK_ECO)/$(TOP).odb \
+	    --out $(MARKER_ECO)/trunks_held.odb | tee $(MARKER_ECO)/hold.log; \
+	  $(OPENROAD_PYTHON) flow/marker_nets.py --db $(MARKER_ECO)/trunks_held.odb --out $(MARKER_ECO)/held.odb \
+	    --markers $(MARKER_ECO)/confirmed.rpt --reach 0.0 | tee -a $(MARKER_ECO)/hold.log; \
+	  $(OPENROAD_RUN) -log $(MARKER_ECO)/route.log flow/marker_eco_route.tcl; \
+	  $(TRUNK_HOLD) release --source $(TRUNK_ECO)/$(TOP).odb --target $(MARKER_ECO)/routed.odb \
+	    --out $(MARKER_ECO)/start.odb | tee $(MARKER_ECO)/release.log; \
+	else \
+	  echo "marker eco: no marker confirmed on its own box, the block goes on with its wires as they are"; \
+	  cp $(TRUNK_ECO)/$(TOP).odb $(MARKER_ECO)/start.odb; \
+	fi
+	$(OPENROAD_RUN) -log $(MARKER_ECO)/marker_eco.log flow/marker_eco.tcl
+	flow/marker_recheck.sh $(MARKER_ECO)/$(TOP).odb $(REPORTS)/marker_eco_drc.rpt $(MARKER_ECO)/after $(RECHECK_PROCESSES)
+	$(OPENROAD_PYTHON) flow/marker_net_figures.py --before $(TRUNK_ECO)/$(TOP).odb --after $(MARKER_ECO)/$(TOP).odb \
+	  --markers-before $(REPORTS)/trunk_eco_drc.rpt --markers-after $(REPORTS)/marker_eco_drc.rpt \
+	  > $(REPORTS)/marker_eco_nets.rpt
+	tail -1 $(REPORTS)/marker_eco_nets.rpt
+	$(PYTHON) flow/marker_summary.py --markers $(REPORTS)/marker_eco_drc.rpt --recheck $(MARKER_ECO)/after/recheck.txt \
+	  --gate | tee $(REPORTS)/marker_eco_after.rpt
+
+# The recheck must confirm a real spacing fault: an M3 blockage drawn
+# 0.009 um beside a signal wire in the middle of a checker tile, listed
+# with one of the block's artifacts.
+MARKER_BAD = $(FLOW_BUILD)/marker_bad
+marker_recheck_bad_case: $(MARKER_ECO)/$(TOP).odb
+	@mkdir -p $(MARKER_BAD)
+	$(OPENROAD_PYTHON) tests/cases/router_markers_bad/plant.py --db $< --out $(MARKER_BAD)/planted.odb \
+	  --artifacts $(REPORTS)/marker_eco_drc.rpt --markers $(MARKER_BAD)/markers.rpt
+	flow/marker_recheck.sh $(MARKER_BAD)/planted.odb $(MARKER_BAD)/markers.rpt $(MARKER_BAD)/recheck 2
+	@if $(PYTHON) flow/marker_summary.py --markers $(MARKER_BAD)/markers.rpt --recheck $(MARKER_BAD)/recheck/recheck.txt \
+	  --gate > $(MARKER_BAD)/summary.txt; then cat $(MARKER_BAD)/summary.txt; \
+	  echo "the marker recheck passed a real spacing fault"; exit 1; fi
+	@cat $(MARKER_BAD)/summary.txt
+	@grep -q "^0 confirmed " $(MARKER_BAD)/recheck/recheck.txt \
+	  || { echo "the planted fault was not confirmed"; exit 1; }
+	@if [ $$(wc -l < $(MARKER_BAD)/recheck/recheck.txt) -gt 1 ] && ! grep -q "^1 artifact " $(MARKER_BAD)/recheck/recheck.txt; then \
+	  echo "the block's artifact was confirmed"; exit 1; fi
+	@echo "marker recheck bad case: PASS (the planted fault confirmed, the block's artifact not)"
+
 # The router's checker on the released block, the ECO's reference.
 $(REPORTS)/finish_check_drc.rpt: $(FINISH)/$(TOP).odb flow/check_drc.tcl
 	@mkdir -p $(REPORTS)
 	CHECK_DRC_DB=$< CHECK_DRC_REPORT=$@ $(OPENROAD_RUN) -log $(FINISH)/check_drc.log flow/check_drc.tcl
 
 # GDS
-# Release 1.1's stream of the finished block, the start of the ECO's base
-# layer check, and the stream of the repaired block.
-gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
+# Release 1.1's stream of the finished block, the start of the trunk ECO,
+# release 1.2's stream of the trunk ECO, the start of the base layer check,
+# and the stream of the block after the marker stage.
+gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(MARKER_ECO)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
 
 # $(call stream_gds,DEF,GDS,PICTURE)
 stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --top $(TOP) --tech $(KLAYOUT_TECH) \
@@ -157,10 +219,13 @@ $(FINISH)/$(TOP).gds: $(FINISH)/$(TOP).def flow/stream_gds.py
 	$(call stream_gds,$<,$@,$(REPORTS)/finish_layout.png)
 
 $(TRUNK_ECO)/$(TOP).gds: $(TRUNK_ECO)/$(TOP).def flow/stream_gds.py
+	$(call stream_gds,$<,$@,$(REPORTS)/trunk_eco_layout.png)
+
+$(MARKER_ECO)/$(TOP).gds: $(MARKER_ECO)/$(TOP).def flow/stream_gds.py
 	$(call stream_gds,$<,$@,$(REPORTS)/route_layout.png)
 
 # Signal wires nearer the trunks than the clock_trunk rule's spacing
-$(REPORTS)/trunk_neighbours.rpt: $(TRUNK_ECO)/$(TOP).odb flow/trunk_neighbours.py
+$(REPORTS)/trunk_neighbours.rpt: $(MARKER_ECO)/$(TOP).odb flow/trunk_neighbours.py
 	$(OPENROAD_PYTHON) flow/trunk_neighbours.py --db $< | tee $@
 
 # The stream checks must fail on this layout: a trunk wire on M3 and a

@@ -4,18 +4,20 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/zrr.v"
-odb = "build/flow/trunk_eco/zrr.odb"
-gds = "build/flow/trunk_eco/zrr.gds"
+odb = "build/flow/marker_eco/zrr.odb"
+gds = "build/flow/marker_eco/zrr.gds"
 
 # METAL-ONLY ECO
 # The trunk ECO redraws trunk wires and reroutes the signal nets in their
-# way on release 1.1's finished block. Cells, their places, the netlist, the
-# pins and the supply layers above M7 stay as released.
+# way on release 1.1's finished block, and the marker stage routes again
+# the nets at any router marker that its own box confirms. Cells, their
+# places, the netlist, the pins and the supply layers above M7 stay as
+# released.
 [frozen]
 start = "build/flow/finish/zrr.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "the trunk ECO is a metal-only change of the trunk wires below M6 on the released block"
+reason = "the trunk ECO and the marker stage are metal-only changes of signal and trunk wires below M8 on the released block"
 
 # MODES
 [[mode]]
