@@ -9,6 +9,14 @@ import sys
 TOLERANCE_PS = 2.0
 TOLERANCE_SHARE = 0.005
 
+# An output transition passes within TRANSITION_TOLERANCE_PS. It reaches the
+# top only through the delay of the cell that the port drives. The kit's
+# BUFx4, the SDC's boundary cell, gains at most 0.38 ps of delay per ps of
+# input transition at SS (0.37 at TT, 0.35 at FF, for transitions up to
+# 160 ps and loads up to 23 fF), so 5 ps of transition moves the top's
+# timing by at most 1.9 ps, within the 2 ps of an arc.
+TRANSITION_TOLERANCE_PS = 5.0
+
 parser = argparse.ArgumentParser(description="Timing model of the block against the block's own timing at one corner")
 parser.add_argument("--model", required=True, help="Liberty model written by flow/views.tcl")
 parser.add_argument("--view", required=True, choices=("late", "early"),
@@ -158,8 +166,8 @@ for number, line in enumerate(lines, 1):
             clock_ports.add(fields[1])
         elif kind in ("setup", "hold") and len(fields) == 5:
             block[(kind, fields[1], fields[2], fields[3])] = float(fields[4])
-        elif kind == "clock_to_output" and len(fields) in (6, 7):
-            block.setdefault(("clock_to_output", fields[1], fields[2], fields[3]), []).append(
+        elif kind in ("clock_to_output", "transition") and len(fields) in (6, 7):
+            block.setdefault((kind, fields[1], fields[2], fields[3]), []).append(
                 (float(fields[4]), float(fields[5]), float(fields[6]) if len(fields) == 7 else None))
         elif kind == "insertion" and len(fields) == 5:
             block[("min_insertion", fields[1], fields[1], fields[2])] = float(fields[3])
@@ -200,6 +208,11 @@ for name, pin in pins.items():
                     faults.append(f"{name}: clock-to-output arc from {related} has no cell_{rf}")
                     continue
                 model[("clock_to_output", name, related, rf)] = found
+                found = table(timing, f"{rf}_transition")
+                if found is None:
+                    faults.append(f"{name}: clock-to-output arc from {related} has no {rf}_transition")
+                    continue
+                model[("transition", name, related, rf)] = found
         elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
             for rf in ("rise", "fall"):
                 found = table(timing, f"cell_{rf}")
@@ -230,7 +243,9 @@ if async_cells:
 
 
 # COMPARE
-def tolerance(value):
+def tolerance(kind, value):
+    if kind == "transition":
+        return TRANSITION_TOLERANCE_PS
     return max(TOLERANCE_PS, TOLERANCE_SHARE * abs(value))
 
 
@@ -254,12 +269,12 @@ for key in sorted(set(block) | set(model)):
         faults.append(f"{kind} {port} {clock} {rf}: in the model, no such path in the block")
         row[1] += 1
         continue
-    if kind == "clock_to_output":
+    if kind in ("clock_to_output", "transition"):
         numbers, loads = model[key]
         capacitance = float(attribute(pins[port], "capacitance") or 0)
         points = []
         for load, latest, earliest in block[key]:
-            if earliest is not None and latest - earliest > spread[0]:
+            if kind == "clock_to_output" and earliest is not None and latest - earliest > spread[0]:
                 spread = (latest - earliest, f"{port} {rf} at {load} fF")
             figure = latest if args.view == "late" else earliest
             if figure is None:
@@ -278,7 +293,7 @@ for key in sorted(set(block) | set(model)):
             continue
         difference = value - figure
         row[2] = max(row[2], abs(difference))
-        bad = abs(difference) > tolerance(figure)
+        bad = abs(difference) > tolerance(kind, figure)
         if bad:
             row[1] += 1
             faults.append(f"{kind} {port} {clock} {rf}{f' at {load} fF' if load is not None else ''}: "
@@ -301,7 +316,8 @@ if args.listing:
     print(f"{PREFIX}: every figure compared is listed in {args.listing}")
 print()
 print(f"{PREFIX}: {compared} figures compared within {TOLERANCE_PS} ps or "
-      f"{100 * TOLERANCE_SHARE:g}%, {len(pins)} pins, {len(supplies)} supply pins, {async_cells} asynchronous cells")
+      f"{100 * TOLERANCE_SHARE:g}%, transitions within {TRANSITION_TOLERANCE_PS} ps, {len(pins)} pins, "
+      f"{len(supplies)} supply pins, {async_cells} asynchronous cells")
 print(f"{PREFIX}: without arcs as in the block: asynchronous inputs "
       f"{', '.join(quiet['asynchronous_inputs']) or 'none'}, {len(quiet['unread_inputs'])} unread inputs, "
       f"{len(quiet['constant_outputs'])} constant outputs")

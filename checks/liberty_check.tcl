@@ -49,7 +49,8 @@ proc figure {value scale} {
 # With no uncertainty the setup arc of an input is the period less its setup
 # slack and its hold arc is its hold slack negated. The clock-to-output delay
 # is the period less the output's setup slack (latest) and its hold slack
-# (earliest), at each load.
+# (earliest), at each load, and the output's transition is its slowest and
+# fastest slew there.
 set loads {5 11.52 23.04}
 set asynchronous [lmap port $asynchronous_inputs {get_full_name $port}]
 puts $out "asynchronous_inputs [llength $asynchronous] [join $asynchronous ,]"
@@ -104,6 +105,8 @@ dict for {clock period} $clocks {
         set earliest [get_property $port slack_min_$rf]
         if {[figure $latest 1] ne ""} {
           puts $out "clock_to_output $name $clock $rf $load [figure [expr {$period - $latest}] 1] [figure $earliest 1]"
+          puts $out "transition $name $clock $rf $load [figure [get_property $port slew_max_$rf] 1]\
+            [figure [get_property $port slew_min_$rf] 1]"
         }
       }
     }

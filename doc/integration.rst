@@ -324,9 +324,9 @@ supply ports are rewritten as ``pg_pin`` groups at the corner's voltage.
      -
 
 The setup, hold and clock-to-output arcs include the block's clock
-insertion delay from the clock pins. The check arcs hold for an ideal input
-transition, so the effect of a slow driver at the top on the first stage
-inside the block is not in them.
+insertion delay from the clock pins. The check arcs hold for an ideal data
+edge at the input pin, so the effect of a slow driver at the top on the
+first stage inside the block is not in them (see Data edge at the inputs).
 
 No pin has a recovery or removal arc, because no register of the block has
 an asynchronous set or reset. ``core_rst_n`` enters the reset synchronizer
@@ -363,6 +363,107 @@ The spread between the latest and the earliest clock-to-output delay is
 largest on ``ahb_hrdata``: 301.8 ps at SS, 212.8 ps at TT and 167.8 ps at
 FF. A top that reads only the late model, or the late model for both
 analyses, is optimistic by that spread for hold on the block's outputs.
+
+The setup, hold and clock-to-output arcs count from the clock pins, so the
+block's insertion delay is inside them. OpenSTA uses them as they stand when
+the block's clocks are propagated at the top (``set_propagated_clock``).
+With an ideal clock it places the block's registers at the ideal clock edge
+like the top's own, and takes the model's clock tree path out of every arc:
+``min_clock_tree_path`` where it takes the early clock (setup arcs and the
+early clock-to-output arcs) and ``max_clock_tree_path`` where it takes the
+late clock (hold arcs and the late clock-to-output arcs). A top with ideal
+clocks must therefore give each clock of the block its insertion as
+latency, from the clock tree arcs of the corner's model plus the top's own
+delay to the pin (``to_pin`` below)::
+
+   set_clock_latency -rise -min [expr {$to_pin + 225.92}] [get_clocks core_clk]
+   set_clock_latency -rise -max [expr {$to_pin + 286.60}] [get_clocks core_clk]
+   set_clock_latency -fall -min [expr {$to_pin + 247.82}] [get_clocks core_clk]
+   set_clock_latency -fall -max [expr {$to_pin + 308.10}] [get_clocks core_clk]
+
+The figures are those of ``zrr_ss.lib``. On the trial top of ``make
+top_timing_compare`` (below) this gave the same slack at ``cmd_valid`` and
+``cmd_ready`` as the propagated clock, setup at SS and hold at FF. With the
+ideal clock and no latency, ``cmd_valid`` read 257 ps less setup slack and
+224 ps more hold slack, and ``cmd_ready`` 318 ps more setup slack and
+178 ps less hold slack. One latency a clock cannot stand in for both tree
+paths, because they differ by 60.7 ps (rise) at SS.
+
+Clock edge at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The models are written with no driving cell on ``core_clk`` and
+``fabric_clk``, so every arc assumes an ideal edge at the clock pin. The
+setup and hold arcs are scalar and the clock-to-output tables are indexed
+by load alone, so a top cannot give them its own clock transition. A slower
+edge delays the block's root buffers and so moves the whole tree later. An
+integrator must add that shift for the transition that the top's tree
+delivers at the pin: to every clock-to-output arc, and taken off every
+setup arc and added to every hold arc. We measured it flat on the finished
+block of release 1.2 with ``make top_timing_clock_transition`` (run
+top-models-1), with the top's registers left where the ideal edge put them.
+The shift is the same on every port to within 0.2 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transition at the clock pin
+     - shift at SS, setup (ps)
+     - shift at FF, hold (ps)
+   * - 10 ps
+     - 2.50 to 2.52
+     - 1.82 to 1.86
+   * - 20 ps
+     - 4.85 to 4.93
+     - 3.48 to 3.63
+   * - 30 ps
+     - 7.06 to 7.26
+     - 4.78 to 5.01
+
+At SS the shift is a quarter of the transition. An edge within 30 ps that
+is not added makes the outputs look up to 7.3 ps better for setup and the
+inputs up to 5.0 ps better for hold. The inputs gain setup slack and the
+outputs hold slack by the same amounts, so leaving the shift out there is
+pessimistic.
+
+Data edge at the inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The models are also written with no driving cell on the data inputs, so
+the setup and hold arcs of every input hold for an ideal edge at the pin.
+The port net's own wire inside the block is in the arcs, but the edge that
+the top's driver delivers is not, because the arcs are scalar. A slower
+edge delays the first cell behind the pin. An integrator must take the
+shift below off every input's setup slack and add it to its hold slack, for
+the transition that the top's driver gives at the pin. We measured it flat
+on the finished block of release 1.2 with ``make
+top_timing_data_transition`` (run top-models-1), with the top's drivers and
+registers left as they were and only the edge at the pins changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - transition at the input pin
+     - setup slack lost at SS (ps)
+     - hold slack gained at FF (ps)
+   * - 10 ps
+     - 2.36 to 3.45 (median 2.42)
+     - 1.89 to 3.09 (median 2.72)
+   * - 20 ps
+     - 4.96 to 6.92 (median 5.09)
+     - 3.47 to 5.98 (median 5.60)
+   * - 30 ps
+     - 6.91 to 10.57 (median 8.07)
+     - 4.81 to 9.30 (median 8.86)
+
+The ranges cover the 423 timed inputs. The largest setup losses are at
+``sb_done_valid`` and ``sb_arready``, whose first cells are a hold buffer
+and a BUFx16f wire buffer with a large load. ``sb_rvalid`` moves least,
+because its own wire already slows the ideal edge to 67 ps at SS (66 ps at
+FF) at its first cell. An edge that is not added makes the inputs look better for setup by
+about a quarter of the transition at SS. Leaving it out for hold is
+pessimistic. The BUFx4 of ``zrr.sdc`` gives 15.4 to 24.5 ps at SS at the
+pins of the ports traced in run top-models-1.
 
 There is no separate model for scan shift. Liberty arcs carry no condition,
 so every model holds the arcs of both modes together: those of the scan
@@ -437,7 +538,9 @@ What is checked
   models. At 5, 11.52 and 23.04 fF the late clock-to-output table must
   equal the period less the output's setup slack at that load (the latest
   arrival), and the early table the output's hold slack (the earliest
-  arrival). The clock tree arcs must equal the earliest and latest latency
+  arrival). At the same loads the late transition tables must equal the
+  output's slowest slew and the early tables its fastest. The clock tree
+  arcs must equal the earliest and latest latency
   of ``report_clock_latency``. The check prints a table by arc type,
   interface and clock with the largest difference for each model, and
   lists every figure compared in
@@ -451,6 +554,12 @@ What is checked
   uncertainty, so a top timed through a model that passes loses at most
   that against the block. The 0.5% keeps the allowance in step with the
   large values of an SS clock tree.
+- A transition passes within 5 ps of the block's slew. The top sees a
+  transition only through the delay of the cell that the port drives. The
+  kit's BUFx4, the boundary cell of the SDC, gains at most 0.38 ps of delay
+  per ps of input transition at SS (0.37 at TT, 0.35 at FF, for transitions
+  up to 160 ps and loads up to 23 fF), so 5 ps of transition moves the top's
+  timing by at most 1.9 ps, within the 2 ps of an arc.
 - The check fails on an arc in the model without a path in the block, a
   path in the block without an arc, an arc type that it does not compare, a
   port without a pin or a pin without a port, supply pins without
@@ -458,7 +567,8 @@ What is checked
   checks, and a file or line that it cannot read. ``make
   liberty_check_bad_case`` writes copies of the slow late model with one
   AHB-Lite setup arc 25 ps later, with one ``hit_tdata`` clock-to-output arc
-  left out and with the supply pins left out, and copies of the slow early
+  left out, with the rise transition table of one ``sb_araddr`` output
+  25 ps slower and with the supply pins left out, and copies of the slow early
   model with the fall table of one ``cpl_`` output 25 ps later, with one
   ``miss_`` clock-to-output arc left out and with one table line cut short.
   It also names a model that is not there. Each must fail on its own fault
@@ -473,7 +583,10 @@ What is checked
 - On the finished block of trunk-eco-1 both models pass at every corner,
   4,178 figures each, as they did on route-8's. The largest clock-to-output difference is 0.92 ps at SS,
   0.63 ps at TT and 0.46 ps at FF for the late models, and 0.10 ps, 0.07 ps
-  and 0.05 ps for the early models.
+  and 0.05 ps for the early models. With the transitions the check compares
+  6,644 figures a model. The largest transition difference is 1.43 ps at
+  SS (``sb_rready``), 0.93 ps at TT and 0.66 ps at FF for the late models,
+  and 0.07 ps, 0.04 ps and 0.04 ps for the early models (run top-models-1).
 - ``make scan_shift_sim`` reads its chains from ``zrr.scandef``. It shifts
   every chain end to end and, in each of the last 48 shift cycles, probes
   the ``QN`` of every flop in the order of the file, so every flop is seen to
@@ -482,8 +595,175 @@ What is checked
   ``make scan_order_bad_case`` gives the simulation a file with two flops of
   one chain swapped, which still shifts end to end, and a chain one flop
   short. Both must fail.
-- No top has been timed through the models against flat timing of
-  ``zrr.v`` with ``zrr.spef``, and sign-off does not judge the models.
+- Sign-off does not judge the models. The top below times them against
+  flat timing of ``zrr.v`` with ``zrr.spef``.
+
+Top timed through the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top_timing_compare`` builds a top in OpenSTA with one register
+outside the block on every port of the seven port groups: commands, hit
+stream, stripe-buffer port, completions, miss descriptors, AHB-Lite and the
+scan chains' ``scan_in`` and ``scan_out``, 885 registers in all. Scan
+enable, scan mode and the core reset are top ports without a budget. The
+port delays, the driving cell (BUFx4) and the 5 fF output loads are read
+from ``zrr.sdc``.
+
+- The block's clocks are propagated from top ports on the clock pins, with
+  no driving cell, so the edge at each pin is ideal. This is the models'
+  assumption (see Clock edge at the pins). The outside registers are on
+  ideal clocks of the same periods, asynchronous to the other pair as the
+  block's clocks are.
+- An input register's clock arrives at the block's mean clock arrival plus
+  the port's delay, and an output register's at the mean arrival less it.
+  Their own clock-to-output, setup and hold are set to 0, so that the block
+  sees exactly the SDC's port delays behind the SDC's driving cell.
+- The data inputs get the models' assumption too: an ideal edge at every
+  input pin, in both sessions, while each driver keeps its own delay into
+  its load. Through the model the edge is set on the model's pin. Flat, it
+  is set on every first cell behind the pin as the slew that the port
+  net's wire makes of an ideal edge, which a session of the block alone
+  with no driving cells gives. OpenSTA would copy a slew set on the
+  driver's output to every load unchanged, without the wire.
+- The mean arrival is the arrival at the SDC's reference register in the
+  flat session, and the model sessions take it over.
+- No derate and no clock uncertainty are applied, in either session.
+
+Setup is timed at SS through ``zrr_ss.lib`` and ``zrr_ss_early.lib``, read
+with ``-max`` and ``-min``, and hold at FF through the FF pair. Both are
+timed again flat, with ``zrr.v``, ``zrr.spef`` and the kit's libraries of
+the corner. ``read_spef -path`` puts the extraction on the block's own
+nets, but a port net of the block instance is a net of the top, so the
+top's driver or register would see none of its wire. The port nets of
+``zrr.spef`` are therefore written again as top nets, with the port's node
+on the top pin at the port and coupling capacitors grounded, and read after
+the block. The flat session stops if any driver with a load inside the
+block has no parasitics or only part of them. A port's slack is taken at its driving cell's output (inputs)
+or its register's data pin (outputs), the worst over every path through
+the port. The check fails when a port or a group reads more than 2 ps more
+slack through the model than flat, the allowance of one arc in the model
+check. It also fails on a port with a path in one timing and not in the
+other, a group with no timed port, a first cell of an input without a
+slew from the block's session, and a file or line that it cannot read.
+``make top_timing_compare_bad_case`` gives it a copy of ``zrr_ss.lib``
+with the setup arcs of ``cmd_valid`` 25 ps smaller, which must fail on that
+port, or on it and the group's worst slack, beyond the faults of the
+unchanged model.
+
+On release 1.2's views the check fails on ``sb_rvalid`` alone (run
+top-models-1). Slack in ps, with the differences model less flat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup at SS, flat
+     - through the models
+     - difference
+     - largest port difference
+     - hold at FF, flat
+     - through the models
+     - difference
+     - largest port difference
+   * - ``cmd_``
+     - 247.67
+     - 247.66
+     - -0.01
+     - -0.01
+     - 67.34
+     - 67.59
+     - +0.25
+     - +0.26
+   * - ``hit_``
+     - 317.60
+     - 317.56
+     - -0.04
+     - -0.01
+     - 61.50
+     - 61.50
+     - 0.00
+     - +0.25
+   * - ``sb_``
+     - 200.90
+     - 200.84
+     - -0.06
+     - +0.05
+     - 62.22
+     - 62.46
+     - +0.24
+     - +5.75
+   * - ``cpl_``
+     - 249.69
+     - 249.63
+     - -0.06
+     - -0.02
+     - 68.53
+     - 68.79
+     - +0.26
+     - +0.26
+   * - ``miss_``
+     - 280.43
+     - 280.38
+     - -0.05
+     - -0.01
+     - 68.86
+     - 68.86
+     - 0.00
+     - +0.26
+   * - ``ahb_``
+     - 788.64
+     - 788.59
+     - -0.06
+     - +0.01
+     - 45.84
+     - 45.95
+     - +0.12
+     - +0.26
+   * - ``scan_in``, ``scan_out``
+     - 194.88
+     - 194.90
+     - +0.02
+     - +0.02
+     - 82.14
+     - 82.39
+     - +0.25
+     - +0.25
+
+A positive difference is slack that the models promise and flat timing
+does not give. Every timed output is within -0.85 and 0 ps for setup and
+within -0.03 and 0 ps for hold. Every timed input but ``sb_rvalid`` is
+within -0.06 and +0.05 ps for setup and within +0.11 and +0.60 ps for hold.
+
+``sb_rvalid`` reads 5.75 ps more hold slack at FF through the model
+(79.42 ps against 73.68 ps flat) and 8.51 ps less setup slack at SS. Its
+port net has 16.9 fF of wire behind a 1.70 kOhm segment next to the pin,
+and the model lumps the whole 19.11 fF into the pin's capacitance. On the
+hold path at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - through the model
+     - flat
+   * - BUFx4 at the top
+     - 32.89 ps into 19.53 fF
+     - 23.14 ps into 18.87 fF, shielded by the segment
+   * - port net to the wire buffer ``u_mover/wire2796``
+     - 20.74 ps, from an ideal edge, inside the hold arc
+     - 24.75 ps, from the BUFx4's edge
+   * - sum
+     - 53.63 ps
+     - 47.89 ps
+
+The lumped load makes the BUFx4 9.75 ps slower than it is, which the
+slower wire flat gives back only in part. Only a netlist change at the
+block, an input buffer at the port, would remove the long segment from the
+pin, so the models stay as they are in this metal-only release. A top must
+therefore time hold at ``sb_rvalid`` flat, or take 5.8 ps off the model's
+hold slack at that pin. Its setup through the model is pessimistic and
+needs nothing. The other inputs need only the data edge of Data edge at
+the inputs.
 
 Known risks, measured
 ---------------------

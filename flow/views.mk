@@ -66,7 +66,8 @@ views_lef_check_bad_case: $(VIEWS)/$(TOP)_stock.lef
 # TIMING MODEL CHECK
 # One session a corner times the block as the models were written and lists
 # its figures. The late and the early model are then held to them, arc by
-# arc, the clock-to-output tables to the latest and the earliest arrival.
+# arc, the clock-to-output tables to the latest and the earliest arrival and
+# the transition tables to the slowest and the fastest slew.
 LIBERTY_CHECK = $(VIEWS)/liberty_check
 
 $(LIBERTY_CHECK)/block_%.txt: $(VIEWS)/inputs.md5 checks/liberty_check.tcl
@@ -91,12 +92,13 @@ liberty_check: $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(foreach corner,$(VIEW_COR
 	exit $$status
 
 # The check must fail on copies of the slow models with one arc's values
-# changed or one arc left out, late and early, with the supply pins left out
-# and with an early table line cut short, and on a model file that is not
-# there. Each must fail on its own fault alone.
+# changed or one arc left out, late and early, with one transition table
+# changed, with the supply pins left out and with an early table line cut
+# short, and on a model file that is not there. Each must fail on its own
+# fault alone.
 LIBERTY_BAD = $(LIBERTY_CHECK)/bad
-LIBERTY_BAD_CASES = changed_arc missing_arc missing_supplies missing_file changed_early_arc missing_early_arc \
-  unreadable_early_table
+LIBERTY_BAD_CASES = changed_arc missing_arc changed_transition missing_supplies missing_file changed_early_arc \
+  missing_early_arc unreadable_early_table
 liberty_check_bad_case: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib $(LIBERTY_CHECK)/block_ss.txt
 	@mkdir -p $(LIBERTY_BAD)
 	$(PYTHON) tests/cases/liberty_bad/bad_models.py write --model $< --early $(VIEWS)/$(TOP)_ss_early.lib --out $(LIBERTY_BAD)
@@ -150,3 +152,124 @@ risk_figures:
 	$(KLAYOUT_PYTHON) flow/risk_pictures.py --figures $(RISK)/finish --supply 0.63
 	$(KLAYOUT_PYTHON) flow/risk_pictures.py --figures $(RISK)/place --supply 0.63
 	@cat $(RISK)/finish/hit_path.txt $(RISK)/finish/root_forwarding.txt $(RISK)/finish/ir_drop.txt $(RISK)/place/density.txt
+
+# TOP TIMED THROUGH THE MODELS
+# A top with a register on every port of the seven port groups, at the
+# integration SDC's port delays, driving cell and loads, is timed through the
+# models and flat, setup at SS and hold at FF, and each port's slack is
+# compared. Flat timing runs first, because it reads the mean clock arrival
+# that the model sessions take over.
+TOP_TIMING = $(VIEWS)/top_timing
+STA ?= sta
+STA_RUN = $(STA) -no_init -no_splash -threads 1 -exit
+
+.PHONY: top_timing_compare top_timing_compare_bad_case
+
+$(TOP_TIMING)/ports.txt $(TOP_TIMING)/top.v &: $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).sdc checks/top_timing.py
+	$(PYTHON) checks/top_timing.py netlist --netlist $(VIEWS)/$(TOP).v --sdc $(VIEWS)/$(TOP).sdc --out $(TOP_TIMING)
+
+$(TOP_TIMING)/ports.spef: $(TOP_TIMING)/ports.txt $(VIEWS)/$(TOP).spef checks/top_timing.py
+	$(PYTHON) checks/top_timing.py stitch --spef $(VIEWS)/$(TOP).spef --ports $(TOP_TIMING)/ports.txt --out $@
+
+# $(call top_session,VIEW,CORNER,CHECK,SLACKS,SETTINGS)
+top_session = CORNER=$(2) TOP_TIMING_VIEW=$(1) TOP_TIMING_CHECK=$(3) TOP_TIMING_PORTS=$(TOP_TIMING)/ports.txt \
+  TOP_TIMING_ARRIVALS=$(TOP_TIMING)/arrivals_$(2).txt TOP_TIMING_EDGES=$(TOP_TIMING)/edges_$(2).txt \
+  TOP_TIMING_SLACKS=$(4) $(5) $(STA_RUN) checks/top_timing.tcl \
+  > $(basename $(4)).log 2>&1 || { tail -n 5 $(basename $(4)).log; exit 1; }; grep "^top timing:" $(basename $(4)).log
+TOP_FLAT = TOP_TIMING_NETLIST=$(VIEWS)/$(TOP).v TOP_TIMING_SPEF=$(VIEWS)/$(TOP).spef \
+  TOP_TIMING_PORT_SPEF=$(TOP_TIMING)/ports.spef
+top_models = TOP_TIMING_LATE=$(1) TOP_TIMING_EARLY=$(2)
+
+# The models hold for an ideal data edge at the input pins, as for the clock
+# pins. Both sessions keep the drivers' delay but give the block that edge,
+# flat as the slew that the port net's wire makes of it at each first cell.
+# The block alone, without drivers, gives those slews for the ideal edge and
+# for the slower edges measured below.
+TOP_DATA_TRANSITIONS = 10 20 30
+
+$(TOP_TIMING)/edges_%.txt: $(TOP_TIMING)/ports.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
+	CORNER=$* TOP_TIMING_VIEW=edges TOP_TIMING_PORTS=$(TOP_TIMING)/ports.txt TOP_TIMING_EDGES=$@ \
+	  TOP_TIMING_DATA_TRANSITIONS="0 $(TOP_DATA_TRANSITIONS)" $(TOP_FLAT) $(STA_RUN) checks/top_timing.tcl \
+	  > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }; grep "^top timing:" $(basename $@).log
+
+$(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/arrivals_ss.txt &: $(TOP_TIMING)/ports.txt $(TOP_TIMING)/ports.spef \
+  $(TOP_TIMING)/edges_ss.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
+	$(call top_session,flat,ss,setup,$(TOP_TIMING)/flat_setup.txt,$(TOP_FLAT))
+
+$(TOP_TIMING)/flat_hold.txt $(TOP_TIMING)/arrivals_ff.txt &: $(TOP_TIMING)/ports.txt $(TOP_TIMING)/ports.spef \
+  $(TOP_TIMING)/edges_ff.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
+	$(call top_session,flat,ff,hold,$(TOP_TIMING)/flat_hold.txt,$(TOP_FLAT))
+
+$(TOP_TIMING)/model_setup.txt: $(TOP_TIMING)/arrivals_ss.txt $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib \
+  checks/top_timing.tcl
+	$(call top_session,model,ss,setup,$@,$(call top_models,$(VIEWS)/$(TOP)_ss.lib,$(VIEWS)/$(TOP)_ss_early.lib))
+
+$(TOP_TIMING)/model_hold.txt: $(TOP_TIMING)/arrivals_ff.txt $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ff_early.lib \
+  checks/top_timing.tcl
+	$(call top_session,model,ff,hold,$@,$(call top_models,$(VIEWS)/$(TOP)_ff.lib,$(VIEWS)/$(TOP)_ff_early.lib))
+
+# $(call top_compare,MODEL SETUP SLACKS,FAULTS)
+top_compare = $(PYTHON) checks/top_timing.py compare --ports $(TOP_TIMING)/ports.txt --faults $(2) \
+  --model $(1) $(TOP_TIMING)/model_hold.txt --flat $(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/flat_hold.txt
+
+top_timing_compare: $(TOP_TIMING)/model_setup.txt $(TOP_TIMING)/model_hold.txt $(TOP_TIMING)/flat_setup.txt \
+  $(TOP_TIMING)/flat_hold.txt
+	$(call top_compare,$(TOP_TIMING)/model_setup.txt,$(TOP_TIMING)/faults.txt) | tee $(TOP_TIMING)/result.txt
+
+# The models hold for an ideal edge at the clock pins. This repeats flat
+# timing with slower edges, the registers outside left where the ideal edge
+# put them, so the slack moves by the block's own change. It is a
+# measurement for the integration notes, not a check.
+TOP_CLOCK_TRANSITIONS = 10 20 30
+
+$(TOP_TIMING)/transition/flat_setup_%.txt: $(TOP_TIMING)/flat_setup.txt
+	@mkdir -p $(@D)
+	$(call top_session,flat,ss,setup,$@,$(TOP_FLAT) TOP_TIMING_CLOCK_TRANSITION=$*)
+
+$(TOP_TIMING)/transition/flat_hold_%.txt: $(TOP_TIMING)/flat_hold.txt
+	@mkdir -p $(@D)
+	$(call top_session,flat,ff,hold,$@,$(TOP_FLAT) TOP_TIMING_CLOCK_TRANSITION=$*)
+
+.PHONY: top_timing_clock_transition
+top_timing_clock_transition: $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
+  $(TOP_TIMING)/transition/flat_setup_$(transition).txt $(TOP_TIMING)/transition/flat_hold_$(transition).txt)
+	$(PYTHON) checks/top_timing.py transition --edge clock --ports $(TOP_TIMING)/ports.txt \
+	  --setup $(TOP_TIMING)/flat_setup.txt $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
+	    $(TOP_TIMING)/transition/flat_setup_$(transition).txt) \
+	  --hold $(TOP_TIMING)/flat_hold.txt $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
+	    $(TOP_TIMING)/transition/flat_hold_$(transition).txt)
+
+# The same measurement for the data edge at the input pins, flat, with the
+# port nets' wire between the pin and the first cells.
+$(TOP_TIMING)/data_edge/flat_setup_%.txt: $(TOP_TIMING)/flat_setup.txt
+	@mkdir -p $(@D)
+	$(call top_session,flat,ss,setup,$@,$(TOP_FLAT) TOP_TIMING_DATA_TRANSITION=$*)
+
+$(TOP_TIMING)/data_edge/flat_hold_%.txt: $(TOP_TIMING)/flat_hold.txt
+	@mkdir -p $(@D)
+	$(call top_session,flat,ff,hold,$@,$(TOP_FLAT) TOP_TIMING_DATA_TRANSITION=$*)
+
+.PHONY: top_timing_data_transition
+top_timing_data_transition: $(foreach transition,$(TOP_DATA_TRANSITIONS),\
+  $(TOP_TIMING)/data_edge/flat_setup_$(transition).txt $(TOP_TIMING)/data_edge/flat_hold_$(transition).txt)
+	$(PYTHON) checks/top_timing.py transition --edge data --ports $(TOP_TIMING)/ports.txt \
+	  --setup $(TOP_TIMING)/flat_setup.txt $(foreach transition,$(TOP_DATA_TRANSITIONS),\
+	    $(TOP_TIMING)/data_edge/flat_setup_$(transition).txt) \
+	  --hold $(TOP_TIMING)/flat_hold.txt $(foreach transition,$(TOP_DATA_TRANSITIONS),\
+	    $(TOP_TIMING)/data_edge/flat_hold_$(transition).txt)
+
+# A copy of the slow late model with the setup arcs of one command input
+# 25 ps smaller must fail on that input, and on its group's worst slack if
+# the input holds it, beyond whatever the unchanged model fails on.
+TOP_TIMING_BAD = $(TOP_TIMING)/bad
+TOP_BAD_MODELS = $(call top_models,$(TOP_TIMING_BAD)/smaller_setup.lib,$(VIEWS)/$(TOP)_ss_early.lib)
+top_timing_compare_bad_case: $(TOP_TIMING)/model_setup.txt $(TOP_TIMING)/model_hold.txt \
+  $(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/flat_hold.txt
+	@mkdir -p $(TOP_TIMING_BAD)
+	$(PYTHON) tests/cases/top_timing_bad/bad_model.py write --model $(VIEWS)/$(TOP)_ss.lib --out $(TOP_TIMING_BAD)
+	$(call top_session,model,ss,setup,$(TOP_TIMING_BAD)/model_setup.txt,$(TOP_BAD_MODELS))
+	$(call top_compare,$(TOP_TIMING)/model_setup.txt,$(TOP_TIMING_BAD)/reference_faults.txt) > /dev/null || true
+	@if $(call top_compare,$(TOP_TIMING_BAD)/model_setup.txt,$(TOP_TIMING_BAD)/faults.txt) > $(TOP_TIMING_BAD)/result.txt; then \
+	  cat $(TOP_TIMING_BAD)/result.txt; echo "smaller_setup: the top timing comparison passed a bad model"; exit 1; fi
+	$(PYTHON) tests/cases/top_timing_bad/bad_model.py expect --out $(TOP_TIMING_BAD) \
+	  --reference $(TOP_TIMING_BAD)/reference_faults.txt --result $(TOP_TIMING_BAD)/faults.txt

@@ -62,11 +62,12 @@ if args.command == "write":
     open(os.path.join(args.out, "changed_arc.lib"), "w").write(text[:first] + group + text[last:])
     expected["changed_arc"] = [rf"setup {re.escape(name)} fabric_clk {rf}: model .* ps, block .* ps" for rf in ("fall", "rise")]
 
-    # One clock-to-output arc of the hit stream left out
+    # One clock-to-output arc of the hit stream left out, its transition
+    # tables with it
     name, first, last = find_arc(text, r"hit_tdata\[\d+\]", "rising_edge", "core_clk")
     open(os.path.join(args.out, "missing_arc.lib"), "w").write(text[:first] + text[last:])
-    expected["missing_arc"] = [rf"clock_to_output {re.escape(name)} core_clk {rf}: in the block, missing from the model"
-                               for rf in ("fall", "rise")]
+    expected["missing_arc"] = [rf"{kind} {re.escape(name)} core_clk {rf}: in the block, missing from the model"
+                               for kind in ("clock_to_output", "transition") for rf in ("fall", "rise")]
 
     # Supply pins and voltage maps left out
     stripped = re.sub(r'\n    pg_pin\("[^"]+"\) \{\n[^}]*\}(?=\n)', "", text)
@@ -77,6 +78,19 @@ if args.command == "write":
     open(os.path.join(args.out, "missing_supplies.lib"), "w").write(stripped)
     expected["missing_supplies"] = [rf"supply {re.escape(supply)} is not a primary_\w+ pg_pin with a voltage_map"
                                     for supply in sorted(supplies)]
+
+    # The rise_transition table of one read address output, slower by
+    # SHIFT_PS, which the top would carry into the delay of its next cell
+    name, first, last = find_arc(text, r"sb_araddr\[\d+\]", "rising_edge", "core_clk")
+    group, count = re.subn(r'(rise_transition\(\w+\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
+                           lambda match: match.group(1) + ",".join(f"{float(value) + SHIFT_PS:.5f}"
+                                                                   for value in match.group(2).split(",")),
+                           text[first:last])
+    if count != 1:
+        fail(f"no rise_transition table in the arc of {name}")
+    open(os.path.join(args.out, "changed_transition.lib"), "w").write(text[:first] + group + text[last:])
+    expected["changed_transition"] = [rf"transition {re.escape(name)} core_clk rise at {re.escape(load)} fF: "
+                                      rf"model .* ps, block .* ps" for load in sorted(("5.0", "11.52", "23.04"))]
 
     # The early model's cell_fall table of one completion output, later by
     # SHIFT_PS, which would make a hold check at the top optimistic
@@ -93,11 +107,12 @@ if args.command == "write":
     expected["changed_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk fall at {re.escape(load)} fF: "
                                      rf"model .* ps, block .* ps" for load in loads]
 
-    # One early clock-to-output arc of the miss descriptors left out
+    # One early clock-to-output arc of the miss descriptors left out, its
+    # transition tables with it
     name, first, last = find_arc(early, r"miss_\w+(\[\d+\])?", "rising_edge", "core_clk")
     open(os.path.join(args.out, "missing_early_arc.lib"), "w").write(early[:first] + early[last:])
-    expected["missing_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk {rf}: in the block, missing from "
-                                     rf"the model" for rf in ("fall", "rise")]
+    expected["missing_early_arc"] = [rf"{kind} {re.escape(name)} core_clk {rf}: in the block, missing from the model"
+                                     for kind in ("clock_to_output", "transition") for rf in ("fall", "rise")]
 
     # One early table line without its semicolon, as a cut-short file would
     # leave it
