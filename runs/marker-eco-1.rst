@@ -81,15 +81,16 @@ layer are ``build/flow/reports/marker_eco_after.rpt``.
 
 The recheck's bad case (``make marker_recheck_bad_case``) draws an M3
 blockage 0.009 um beside a signal wire in the middle of a checker tile and
-lists it with the block's first artifact. Run by hand on the same
-database before the target existed, the planted fault came back
-``confirmed`` and the artifact ``artifact``, and the gate failed::
+lists it with the block's first artifact. On the stage's database the
+planted fault came back ``confirmed`` and the artifact ``artifact``, and
+the gate failed, as the target asks::
 
     0 confirmed Metal_Spacing M3 85.9140 1.9750 85.9230 2.0750 net:net14318 obstruction:
     1 artifact Lef58SpacingEndOfLine M4 5.6450 69.7920 5.6770 69.8160 net:net13925
     marker summary: FAIL
+    marker recheck bad case: PASS (the planted fault confirmed, the block's artifact not)
 
-On the database without the blockage the same box came back ``artifact``,
+On release 1.2's database without the blockage the same box came back ``artifact``,
 so the confirmation comes from the planted fault.
 
 Not checked
