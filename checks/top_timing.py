@@ -8,9 +8,9 @@ import sys
 # exceeds flat timing's by at most TOLERANCE_PS. It is the allowance that the
 # model check gives one arc against the block's own timing, a quarter of the
 # 8 ps hold uncertainty, so a top that relies on the models keeps at least
-# the rest of its margin. The top adds no effect of its own to excuse a
-# larger figure: its driver, load and clock driver are the block SDC's, and
-# a model that misses their effect on the block is meant to fail here.
+# the rest of its margin. The top keeps the SDC's drivers and loads and
+# gives the pins the ideal clock and data edges that the models assume, so
+# a difference is the models' own. The edges' effect is measured apart.
 TOLERANCE_PS = 2.0
 GROUPS = ("cmd", "hit", "sb", "cpl", "miss", "ahb", "scan")
 
