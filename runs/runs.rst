@@ -413,7 +413,7 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 30,433
      - ``trunk-eco-1.rst``
    * - signoff-9
-     - whole sign-off on trunk-eco-1, with the base layers frozen to release 1.1, the closing run
+     - whole sign-off on trunk-eco-1, with the base layers frozen to release 1.1
      - 64,559
      - +7.25
      - 0
@@ -422,3 +422,43 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS
      - 30,433
      - ``signoff-9.rst``
+   * - router-markers-1
+     - diagnosis on the saved databases of trunks, route, ECO, markers, finish and trunk ECO: the router's whole-block check against each marker checked again on its own box
+     - 64,559
+     - 
+     - 
+     - 
+     - 
+     - 351 whole-block markers on trunk-eco-1, 351 checker artifacts, 0 confirmed on their own boxes
+     - 
+     - ``router-markers-1.rst``
+   * - marker-eco-1
+     - marker stage on trunk-eco-1's block (release 1.2): every whole-block marker checked again on its own box, no wire changed
+     - 64,559
+     - +7.25 (the stage's extraction)
+     - 0
+     - +9.18
+     - 0
+     - 351 whole-block markers, 0 confirmed; DEF, netlist and stream as release 1.2's
+     - 30,433
+     - ``marker-eco-1.rst``
+   * - top-models-1
+     - a top timed through the block's late and early models and flat (netlist and SPEF), setup at SS, hold at FF
+     - 64,559
+     - 
+     - 
+     - 
+     - 
+     - 884 of 885 ports within 0.6 ps; ``sb_rvalid`` hold +5.75 ps through the model
+     - 
+     - ``top-models-1.rst``
+   * - signoff-10
+     - whole sign-off on marker-eco-1, with the base layers frozen to release 1.1, the closing run
+     - 64,559
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS
+     - 30,433
+     - ``signoff-10.rst``
