@@ -1,6 +1,135 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit titled "Release 1.3", with the block of run
+marker-eco-1 (``runs/marker-eco-1.rst``). The router's checker had found
+351 markers on the whole of release 1.2's block. They are artifacts of the
+checker's tiles, none is found again on its own box, and the stream's
+merged metal meets the kit's rules at every marker measured
+(``runs/router-markers-1.rst``). The new stage ``make marker_eco`` after
+the trunk ECO checks every whole-block marker again on its own box, routes
+again the nets of confirmed markers and fails on any confirmed marker. On
+release 1.2's block it confirmed none and kept every wire, so the stream,
+netlist and parasitics are release 1.2's. The release adds the timing
+models' transition check, a top timed through the models against flat
+timing, and the integration rules that came out of it.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` on the closing block (run
+  signoff-10, ``runs/signoff-10.rst``): ``SIGNOFF PASS zrr: 30 passed; not
+  applicable: antenna, levels, faults, record``. ``frozen`` from release
+  1.1's database: 0 cells added, removed, resized or moved, 20 nets
+  rerouted (the trunk ECO's).
+- The release run (``signoff run signoff/zrr.toml --release``), the own
+  checks of ``make signoff`` and the further DRC draws ran on this commit's
+  rebuild, and their results are under Reproduction below.
+- Router markers: 351 on the whole block, 351 checker artifacts, 0
+  confirmed on their own boxes (the marker stage's bar).
+- DRC: signoff-10's draw ran the deck on 140 of the die's 696 windows of
+  10 um and found nothing beyond the stock rules.
+
+The block is not signed off while ``top_timing_compare`` fails. The
+models read 5.75 ps more hold slack at ``sb_rvalid`` at FF than flat
+timing of the block (79.42 against 73.68 ps), beyond the check's 2 ps,
+because a Liberty pin lumps the port net's 19.11 fF, which lies behind a
+1.70 kOhm segment inside the block. The row stands in ``signoff/pending``.
+A top must time hold at ``sb_rvalid`` flat or take 5.8 ps off the model's
+hold slack there (``doc/integration.rst``). Only an input buffer at the
+port, a netlist change, would remove it.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.3
+     - release 1.2
+   * - router markers on the whole block
+     - 
+     - 351, all checker artifacts (0 confirmed)
+     - 351, not examined
+   * - markers by class: end-of-line keep-out, end-of-line spacing, metal
+       spacing, corner spacing, minimum width
+     - 
+     - 210, 33, 50, 49, 9 (all artifacts)
+     - 210, 33, 50, 49, 9
+   * - DFM rule 1, 2, 3
+     - all hold
+     - holds; holds; holds
+     - holds; holds; holds
+   * - setup at SS (0.63 V, 100 C)
+     - 1.176 ns, 35 ps uncertainty
+     - +7.25 ps (7.252)
+     - +7.25 ps (7.252)
+   * - hold at FF
+     - 8 ps uncertainty
+     - +9.18 ps
+     - +9.18 ps
+   * - core skew at SS, TT, FF
+     - 80 ps
+     - 54.5, 46.3, 42.0 ps
+     - 54.5, 46.3, 42.0 ps
+   * - core insertion delay at SS, TT, FF
+     - at most 350 ps
+     - 311.2, 252.9, 222.6 ps
+     - 311.2, 252.9, 222.6 ps
+   * - routed wire length, vias
+     - 
+     - 900,817 um, 789,466
+     - 900,817 um
+   * - power at the workload (SS), IR drop VDD and VSS
+     - 3% per rail
+     - 148.1 mW, 1.09% (VDD)
+     - 148.1 mW, 1.09%, 1.04%
+   * - top timed through the models, worst difference against flat
+     - 2 ps
+     - +5.75 ps (``sb_rvalid`` hold), every other port within 0.6 ps
+     - not timed
+
+The five worst setup and hold endpoints of the marker stage's extraction
+(``build/flow/reports/marker_eco_setup_endpoints.rpt`` and
+``marker_eco_hold_endpoints.rpt``) are those of release 1.2, since the
+wires and parasitics are the same.
+
+Views
+~~~~~
+
+Every view is release 1.2's to the byte (checksums in the table of
+release 1.2 below): ``zrr.gds`` ``e6c61227...``, ``zrr.v``, ``zrr.spef``,
+``zrr.lef``, the six late and early models, ``zrr.sdc`` and
+``zrr.scandef``. Only ``dfm_rules.rpt`` differs, in the paths of the
+layout and trunk list that it names (now ``build/flow/marker_eco``), with
+SHA-256 ``770710cfc8c5a80a99337f6e91be5d674fbc107aaf98741295457e320d7635fb``.
+
+Reproduction
+~~~~~~~~~~~~
+
+``make signoff FLOW_THREADS=14`` from a clean clone of this commit, with
+an empty build folder, is recorded in ``runs/release-4.rst``.
+
+Open rows and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``top_timing_compare`` in ``signoff/pending`` (above).
+- The router's whole-block count stays at 351 artifacts. They are counted
+  and listed by class, and the stage's bar is the recheck's 0.
+- The kit's M4 and M5 keep-out asks a side extension of 0.02425 um, below
+  the LEF's 0.001 um grid, and line ends on adjacent tracks 0.024 um apart
+  meet only the 0.024 um that the database holds.
+- DRC is sampled by window (above).
+- The models assume ideal clock and data edges at the pins. The shift for a
+  real edge is tabled in ``doc/integration.rst``, measured flat, not
+  written into the models.
+- The other weaknesses of release 1.0 (below) still apply.
+
 Release 1.2
 -----------
 

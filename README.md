@@ -10,66 +10,67 @@ one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed block](runs/trunk-eco-1/layout.png)
 
-The picture is the finished block of release 1.2 (run trunk-eco-1, M1 to
-M7): half 0's leaf and payload banks along the north edge, half 1's in the
+The picture is the finished block of release 1.3 (runs trunk-eco-1 and
+marker-eco-1, whose stream is the same, M1 to M7): half 0's leaf and payload banks along the north edge, half 1's in the
 east arm, the two roots and pointer files facing each other in the hub, the
 stripe table under the notch, and the notch for the write-buffer controller
 at the northeast corner. The box is 285.12 x 237.60 um (67,745 um2) with a
 notch of 114.05 x 95.04 um, so the L covers 56,906 um2.
 
-**Status: signed off, with all three DFM rules holding.** The closing block
-is that of trunk-eco-1 (`runs/trunk-eco-1.rst`): route-8's finished block
-(release 1.1) with its 23 trunk jogs below M6 redrawn on M6 and M7 by the
-metal-only ECO stage `make trunk_eco` (flow at commit `57546bd`). Its whole
-sign-off, signoff-9 (`runs/signoff-9.rst`, views committed at `616664b`),
-gave `SIGNOFF PASS`, and every own check and bad case passes, DFM rule 1
-included. The figures below are those of trunk-eco-1 and signoff-9 (commit
-`642623c`). CI (`bash .ci/run`) passed in a clean clone at
-`642623c` with an empty `HOME`, 5 of 5 steps in 12 minutes at eight threads,
-with a clean clone's flow running beside it.
+**Status: not signed off, one own check open.** The closing block is that
+of marker-eco-1 (`runs/marker-eco-1.rst`): release 1.2's block (trunk-eco-1)
+through the new marker stage `make marker_eco`, which checks every marker
+of the router's whole-block check again on its own box. All 351 markers are
+artifacts of the checker's tiles (`runs/router-markers-1.rst`), none was
+confirmed, and the stage kept every wire, so the stream, netlist and
+parasitics are release 1.2's. Its whole sign-off, signoff-10
+(`runs/signoff-10.rst`), gave `SIGNOFF PASS`. Of the own checks, the new
+`top_timing_compare` fails: a top timed through the
+timing models reads 5.75 ps more hold slack at `sb_rvalid` than flat timing
+(2 ps allowed), because a Liberty pin lumps that port's RC net
+(`runs/top-models-1.rst`). It stands in `signoff/pending`, and
+`doc/integration.rst` gives the rule a top must follow there. The figures
+below are those of marker-eco-1 and signoff-10 (commit `a6169fe`) and of
+the own checks named in the table on that block.
 
-The current release is 1.2 (`doc/release.rst`), the commit titled
-"Release 1.2". Its release run (`signoff run signoff/zrr.toml --release`)
-gave `SIGNOFF PASS`, 31 passed, with the recorded figures unchanged.
-A clean clone with an empty build folder rebuilt it at
-`FLOW_THREADS=14`: the flow at the ECO stage's commit (`57546bd`), then the
-views at the release commit, every view to release 1.2's checksum, and
-`make signoff` there gave `SIGNOFF PASS` with every own check passing
-(`runs/release-3.rst`). The RTL is frozen at commit `3bc8ae3` (see
+The current release is 1.3 (`doc/release.rst`), the commit titled
+"Release 1.3". Its release run and its rebuild from a clean clone are
+recorded in `runs/release-4.rst`. The RTL is frozen at commit `3bc8ae3` (see
 `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | trunk-eco-1, signoff-9 |
-| hold at FF | no negative slack | +9.18 ps | trunk-eco-1, signoff-9 |
-| slew, capacitance, fanout | no violation | none | signoff-9 (electrical) |
+| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | marker-eco-1, signoff-10 |
+| hold at FF | no negative slack | +9.18 ps | marker-eco-1, signoff-10 |
+| slew, capacitance, fanout | no violation | none | signoff-10 (electrical) |
 | placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
 | global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-8 (as route-6) |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-9 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-9 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-9 (bench workload) |
-| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on trunk-eco-1 |
-| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on trunk-eco-1 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-9 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros; the trunk ECO changed none | synth-3, route-8, signoff-9 (frozen) |
-| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (release 1.1: 54.9, 46.6, 42.4) | `make clock_tree_check` on trunk-eco-1 |
-| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (release 1.1: 311.8, 253.5, 223.1) | `make clock_tree_check` on trunk-eco-1 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-9 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-9 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69; route-5: 783, route-4: 3,097) | `make dfm_rules` on trunk-eco-1 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on trunk-eco-1 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on trunk-eco-1 |
-| metal-only ECO | base layers unchanged | the stream's 17 base layers as release 1.1's; 0 cells added, removed, resized or moved, 20 trunk nets rerouted | `make base_layers_check`, signoff-9 (frozen) |
-| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on trunk-eco-1 |
-| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's checker finds no marker that release 1.1's block does not have (351 on both) | trunk-eco-1, signoff-9 |
-| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-9 drew, and none in the 333 that five draws reached together (47.8%); LVS clean | signoff-9, release-3 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on trunk-eco-1 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` on trunk-eco-1 |
-| timing models | within 2 ps or 0.5% of the block | pass at SS, TT and FF for the late and the early models: 4,178 figures each | `make liberty_check` on trunk-eco-1 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-9 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed, the base layers frozen to release 1.1 | signoff-9 |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-10 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-10 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-10 (bench workload) |
+| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on marker-eco-1 |
+| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on marker-eco-1 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-10 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros; the trunk ECO changed none | synth-3, route-8, signoff-10 (frozen) |
+| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (release 1.1: 54.9, 46.6, 42.4) | `make clock_tree_check` on marker-eco-1 |
+| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (release 1.1: 311.8, 253.5, 223.1) | `make clock_tree_check` on marker-eco-1 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-10 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-10 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69; route-5: 783, route-4: 3,097) | `make dfm_rules` on marker-eco-1 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on marker-eco-1 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on marker-eco-1 |
+| metal-only ECO | base layers unchanged | the stream's 17 base layers as release 1.2's (the same stream); from release 1.1's database 0 cells added, removed, resized or moved, 20 trunk nets rerouted | `make base_layers_check`, signoff-10 (frozen) |
+| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on marker-eco-1 |
+| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | marker-eco-1, signoff-10 |
+| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-10 drew, and none in the 333 (47.8%) that five draws reached on the same stream as release 1.2's; LVS clean | signoff-10, release-3 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on marker-eco-1 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` on marker-eco-1 |
+| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 6,644 figures each | `make liberty_check` on marker-eco-1 |
+| top timed through the models | within 2 ps of flat timing | **open**: 884 of 885 ports within 0.6 ps; `sb_rvalid` hold +5.75 ps through the model (79.42 against 73.68 ps) | `make top_timing_compare`, top-models-1 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-10 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed, the base layers frozen to release 1.1 | signoff-10 |
 
 ## What is closed and what is open
 
@@ -97,6 +98,17 @@ Closed:
 - `make signoff` from a clean checkout, with the hand-off views (`make
   views`) and their abstract check. The text views are committed under
   `views/` and the sign-off compares them with the rebuilt ones.
+
+Closed since release 1.2: the router's 351 whole-block markers. Each was
+checked again by the same checker on its own box, and none was found there:
+they come from the checker's tiles, whose margins load a via without the
+wire beyond it, and the stream's merged metal meets the rules at every
+marker measured (`runs/router-markers-1.rst`). The marker stage
+(`make marker_eco`, `runs/marker-eco-1.rst`) now runs that recheck on the
+finished block, routes again the nets of any confirmed marker and fails on
+any left. Also closed: the timing models' transition tables are compared
+with the block's STA, and a top has been timed through the models and flat
+(`runs/top-models-1.rst`, one port open below).
 
 Closed since release 1.1: DFM rule 1. The trunk router had taken 23
 short links below M6 inside other trunk nets' pin-access windows, where the
@@ -130,25 +142,36 @@ rebuild differed in the GDS and SPEF dates and the SDC's line order
 (`runs/release-1.rst`), and release 1.0.1's rebuilt every view to the
 same bytes (`runs/release-2.rst`).
 
-Open (`signoff/pending` is empty):
+Open (`signoff/pending` holds one row):
+- `top_timing_compare`: a top timed through the timing models reads 5.75
+  ps more hold slack at `sb_rvalid` at FF than flat timing (79.42 against
+  73.68 ps; 2 ps allowed), because a Liberty pin lumps the port net's 19.11
+  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. Only
+  an input buffer at the port would remove it, a netlist change that this
+  release does not make; `doc/integration.rst` gives the top's rule there.
+  The block is not signed off while this row stands.
 - DRC is sampled. The sign-off's deck runs on a fifth of the die's 696
-  windows of 10 um in each draw. Five draws on release 1.2's GDS (the
-  default one of signoff-9 and four more with `--seed`) together ran it on
-  333 of the 696 windows (47.8%) and found nothing beyond the stock rules;
-  the other windows were not checked (`runs/release-3.rst`).
-- The router's own checker (`drt::check_drc`) reports 351 markers on the
-  whole block, on release 1.1's block as well (end-of-line keep-outs on M3
-  near pins, for the most part), which the route stages' reports and the
-  sign-off's routing and DRC checks do not show. The ECO adds none; they
-  were not investigated further.
+  windows of 10 um in each draw. Five draws on the stream, which is release
+  1.2's to the byte, together ran it on 333 of the 696 windows (47.8%) and
+  found nothing beyond the stock rules; the other windows were not checked
+  (`runs/release-3.rst`).
+- The router's whole-block check still reports 351 markers (210
+  end-of-line keep-outs, 50 spacing, 49 corner spacing, 33 end-of-line
+  spacing, 9 minimum width). All are checker artifacts and stay counted;
+  the marker stage's bar is the recheck's 0 confirmed. The kit's M4 and M5
+  keep-out side extension (0.02425 um) lies below the LEF's 0.001 um grid,
+  so line ends 0.024 um apart meet only the rounded value.
+- The marker stage's reroute of confirmed markers has run only in a trial
+  on 264 nets (`runs/router-markers-1.rst`), since the release block has
+  none.
 - The markers stage's guard against a DRT-1231 stop (the router finding
   no access point on an untouched pin, which ended route-7) routes the
   named pin's net again. No run has stopped there since, so the guard has
   not run on a real stop; its pin lookup was tried on the pin that stopped
   route-7.
-- The early timing models' transition tables are written but not compared
-  by the model check, and no top has been timed through the models against
-  flat timing.
+- The timing models assume ideal clock and data edges at the ports. The
+  shift for real edges is tabled in `doc/integration.rst` from flat timing
+  and is not written into the models.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
@@ -172,7 +195,7 @@ RTL, so it is not a full equivalence proof (`tb/README.rst`).
 | `tests/` | pytest of the model, generated cases in `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures, timing models, base layers of the ECO |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures, timing models, a top timed through the models, base layers of the ECO |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, review record, integration notes |
 | `runs/` | table of runs, run records, pictures and report excerpts |
@@ -192,7 +215,8 @@ models.
 | `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
 | `make trunk_eco` | the metal-only trunk ECO on release 1.1's finished block (`build/flow/trunk_eco`) |
-| `make gds views` | every stage to the finished block, the trunk ECO, both GDS and the hand-off views |
+| `make marker_eco` | the marker stage after the trunk ECO: the router's whole-block check, each marker checked again on its own box (`build/flow/marker_eco`) |
+| `make gds views` | every stage to the finished block, the trunk ECO and the marker stage, the GDS and the hand-off views |
 | `make views_commit` | copies the text views of the finished block to `views/` |
 | `make risk_figures` | the known-risk figures and pictures of `doc/integration.rst` |
 | `make signoff` | from a clean checkout: GDS and views, `signoff run signoff/zrr.toml`, and the own checks with their bad cases (hours) |
