@@ -25,13 +25,23 @@ Verdict
   applicable: antenna, levels, faults, record``. ``frozen`` from release
   1.1's database: 0 cells added, removed, resized or moved, 20 nets
   rerouted (the trunk ECO's).
-- The release run (``signoff run signoff/zrr.toml --release``), the own
-  checks of ``make signoff`` and the further DRC draws ran on this commit's
-  rebuild, and their results are under Reproduction below.
+- ``signoff run signoff/zrr.toml --release`` on this commit's clean-clone
+  rebuild (``runs/release-4.rst``): ``SIGNOFF PASS zrr: 31 passed; not
+  applicable: antenna, levels, faults``, the 18 recorded figures the same.
+  The release bars judge only the command's own checks, so they passed
+  over the project's row of ``top_timing_compare``.
+- Own checks of ``make signoff`` on the same rebuild: the floorplan check,
+  the scan shift simulation of the 16 chains, the four-state reset
+  simulation, the clock tree check, DFM rules 1, 2 and 3, the block
+  figures, the timing-model check of the late and early models with their
+  transitions, and the base layer check pass. ``top_timing_compare``
+  fails (below). Every bad case fails as it should.
 - Router markers: 351 on the whole block, 351 checker artifacts, 0
   confirmed on their own boxes (the marker stage's bar).
-- DRC: signoff-10's draw ran the deck on 140 of the die's 696 windows of
-  10 um and found nothing beyond the stock rules.
+- DRC: the default draw and four ``--seed`` draws on the rebuild's GDS
+  together ran the deck on 333 of the die's 696 windows of 10 um (47.8%),
+  the windows of release 1.2's draws, and found nothing beyond the stock
+  rules (``runs/release-4.rst``). The other 363 windows were not checked.
 
 The block is not signed off while ``top_timing_compare`` fails. The
 models read 5.75 ps more hold slack at ``sb_rvalid`` at FF than flat
@@ -39,8 +49,9 @@ timing of the block (79.42 against 73.68 ps), beyond the check's 2 ps,
 because a Liberty pin lumps the port net's 19.11 fF, which lies behind a
 1.70 kOhm segment inside the block. The row stands in ``signoff/pending``.
 A top must time hold at ``sb_rvalid`` flat or take 5.8 ps off the model's
-hold slack there (``doc/integration.rst``). Only an input buffer at the
-port, a netlist change, would remove it.
+hold slack there (``doc/integration.rst``). An input buffer at the port, a
+netlist change, would take the segment off the pin, and a route of the port
+net on upper metal would lower its resistance. Neither is in this release.
 
 Figures
 ~~~~~~~
@@ -113,7 +124,12 @@ Reproduction
 ~~~~~~~~~~~~
 
 ``make signoff FLOW_THREADS=14`` from a clean clone of this commit, with
-an empty build folder, is recorded in ``runs/release-4.rst``.
+an empty build folder, in one pass, took 198 minutes and exited 2 on
+``top_timing_compare`` alone (``runs/release-4.rst``). Every stage's
+database and stream came out with the checksums above and those of
+releases 1.1 and 1.2, all 13 views with the checksums of this release, and
+its sign-off gave ``SIGNOFF PASS zrr: 30 passed`` with ``runs/signoff.csv``
+unchanged.
 
 Open rows and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

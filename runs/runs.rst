@@ -462,3 +462,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS
      - 30,433
      - ``signoff-10.rst``
+   * - release-4
+     - clean-clone rebuild of release 1.3 by ``make signoff``, the release run, DRC draws and CI
+     - 64,559
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - every stage, stream and view to the release's checksums; SIGNOFF PASS in the sign-off and the release run; ``top_timing_compare`` fails
+     - 30,433
+     - ``release-4.rst``

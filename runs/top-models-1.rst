@@ -373,8 +373,9 @@ in a session of the block alone gave:
      - 53.63 ps
      - 47.89 ps
 
-Only an input buffer at the port, a netlist change at the block, would
-take the segment off the pin. This release is metal-only, so the views
+An input buffer at the port, a netlist change at the block, would take
+the segment off the pin, and a route of the port net on upper metal would
+lower its resistance. Neither was tried. This release is metal-only, so the views
 stay as they are and the check is left failing. The integration notes ask
 a top to time hold at ``sb_rvalid`` flat or to take 5.8 ps off the
 model's hold slack there. The model check does not compare pin

@@ -10,12 +10,14 @@ one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
 ![Routed block](runs/trunk-eco-1/layout.png)
 
-The picture is the finished block of release 1.3 (runs trunk-eco-1 and
-marker-eco-1, whose stream is the same, M1 to M7): half 0's leaf and payload banks along the north edge, half 1's in the
-east arm, the two roots and pointer files facing each other in the hub, the
-stripe table under the notch, and the notch for the write-buffer controller
-at the northeast corner. The box is 285.12 x 237.60 um (67,745 um2) with a
-notch of 114.05 x 95.04 um, so the L covers 56,906 um2.
+The picture is the finished block of release 1.3 (M1 to M7): half 0's leaf
+and payload banks along the north edge, half 1's in the east arm, the two
+roots and pointer files facing each other in the hub, the stripe table
+under the notch, and the notch for the write-buffer controller at the
+northeast corner. It was drawn from the trunk ECO's stream in trunk-eco-1,
+and the marker stage's stream and picture are the same to the byte. The box
+is 285.12 x 237.60 um (67,745 um2) with a notch of 114.05 x 95.04 um, so
+the L covers 56,906 um2.
 
 **Status: not signed off, one own check open.** The closing block is that
 of marker-eco-1 (`runs/marker-eco-1.rst`): release 1.2's block (trunk-eco-1)
@@ -23,19 +25,25 @@ through the new marker stage `make marker_eco`, which checks every marker
 of the router's whole-block check again on its own box. All 351 markers are
 artifacts of the checker's tiles (`runs/router-markers-1.rst`), none was
 confirmed, and the stage kept every wire, so the stream, netlist and
-parasitics are release 1.2's. Its whole sign-off, signoff-10
-(`runs/signoff-10.rst`), gave `SIGNOFF PASS`. Of the own checks, the new
-`top_timing_compare` fails: a top timed through the
+parasitics are release 1.2's. Its whole sign-off gave `SIGNOFF PASS`
+(signoff-10, `runs/signoff-10.rst`), and so did the release run. Of the
+own checks, the new `top_timing_compare` fails: a top timed through the
 timing models reads 5.75 ps more hold slack at `sb_rvalid` than flat timing
 (2 ps allowed), because a Liberty pin lumps that port's RC net
 (`runs/top-models-1.rst`). It stands in `signoff/pending`, and
-`doc/integration.rst` gives the rule a top must follow there. The figures
-below are those of marker-eco-1 and signoff-10 (commit `a6169fe`) and of
-the own checks named in the table on that block.
+`doc/integration.rst` gives the rule a top must follow there. Every other
+own check and every bad case passes.
 
 The current release is 1.3 (`doc/release.rst`), the commit titled
-"Release 1.3". Its release run and its rebuild from a clean clone are
-recorded in `runs/release-4.rst`. The RTL is frozen at commit `3bc8ae3` (see
+"Release 1.3" (`11ce8af`). A clean clone of it with an empty build folder
+rebuilt every stage, stream and view to the release's checksums in one
+`make signoff FLOW_THREADS=14` (198 minutes), which exited 2 on
+`top_timing_compare` alone; its sign-off and the release run
+(`signoff run signoff/zrr.toml --release`) both gave `SIGNOFF PASS`
+(`runs/release-4.rst`). CI (`bash .ci/run`) passed in another clean clone of it with an empty
+`HOME`, 5 of 5 steps in 11 minutes at eight threads. The figures below are those of
+marker-eco-1 and signoff-10 (commit `a6169fe`), which that rebuild repeated,
+and of its own checks. The RTL is frozen at commit `3bc8ae3` (see
 `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
@@ -64,7 +72,7 @@ recorded in `runs/release-4.rst`. The RTL is frozen at commit `3bc8ae3` (see
 | metal-only ECO | base layers unchanged | the stream's 17 base layers as release 1.2's (the same stream); from release 1.1's database 0 cells added, removed, resized or moved, 20 trunk nets rerouted | `make base_layers_check`, signoff-10 (frozen) |
 | clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on marker-eco-1 |
 | routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | marker-eco-1, signoff-10 |
-| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-10 drew, and none in the 333 (47.8%) that five draws reached on the same stream as release 1.2's; LVS clean | signoff-10, release-3 |
+| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-10 drew, and none in the 333 (47.8%) that five draws on release 1.3's rebuilt stream reached; the other 363 not checked; LVS clean | signoff-10, release-4 |
 | scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on marker-eco-1 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` on marker-eco-1 |
 | timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 6,644 figures each | `make liberty_check` on marker-eco-1 |
@@ -146,15 +154,16 @@ Open (`signoff/pending` holds one row):
 - `top_timing_compare`: a top timed through the timing models reads 5.75
   ps more hold slack at `sb_rvalid` at FF than flat timing (79.42 against
   73.68 ps; 2 ps allowed), because a Liberty pin lumps the port net's 19.11
-  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. Only
-  an input buffer at the port would remove it, a netlist change that this
-  release does not make; `doc/integration.rst` gives the top's rule there.
+  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. An
+  input buffer at the port (a netlist change) would take that segment off
+  the pin, and a route of the port net on upper metal would lower its
+  resistance. Neither is in this release; `doc/integration.rst` gives the top's rule there.
   The block is not signed off while this row stands.
 - DRC is sampled. The sign-off's deck runs on a fifth of the die's 696
-  windows of 10 um in each draw. Five draws on the stream, which is release
-  1.2's to the byte, together ran it on 333 of the 696 windows (47.8%) and
-  found nothing beyond the stock rules; the other windows were not checked
-  (`runs/release-3.rst`).
+  windows of 10 um in each draw. Five draws on release 1.3's rebuilt
+  stream together ran it on 333 of the 696 windows (47.8%) and found nothing
+  beyond the stock rules; the other 363 windows were not checked
+  (`runs/release-4.rst`).
 - The router's whole-block check still reports 351 markers (210
   end-of-line keep-outs, 50 spacing, 49 corner spacing, 33 end-of-line
   spacing, 9 minimum width). All are checker artifacts and stay counted;
