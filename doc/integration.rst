@@ -757,10 +757,11 @@ hold path at FF:
      - 47.89 ps
 
 The lumped load makes the BUFx4 9.75 ps slower than it is, which the
-slower wire flat gives back only in part. An input buffer at the port,
-a netlist change, would remove the long segment from the pin, and a route
-of the port net on upper metal would lower its resistance. Neither is in
-this release, so the models stay as they are. A top must
+slower wire flat gives back only in part. The wire buffer that the
+net feeds lies 91 um down the notch's west edge. Moving it to the pin, or
+an input buffer there, would remove the long segment from the pin. Both
+are cell changes, so the models stay as they are in this metal-only
+release. A top must
 therefore time hold at ``sb_rvalid`` flat, or take 5.8 ps off the model's
 hold slack at that pin. Its setup through the model is pessimistic and
 needs nothing. The other inputs need only the data edge of Data edge at

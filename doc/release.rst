@@ -49,9 +49,11 @@ timing of the block (79.42 against 73.68 ps), beyond the check's 2 ps,
 because a Liberty pin lumps the port net's 19.11 fF, which lies behind a
 1.70 kOhm segment inside the block. The row stands in ``signoff/pending``.
 A top must time hold at ``sb_rvalid`` flat or take 5.8 ps off the model's
-hold slack there (``doc/integration.rst``). An input buffer at the port, a
-netlist change, would take the segment off the pin, and a route of the port
-net on upper metal would lower its resistance. Neither is in this release.
+hold slack there (``doc/integration.rst``). The net runs 105 um, 91 um of them
+on M5 down the notch's west edge, from the pin to the wire buffer
+``u_mover/wire2796``. On M6 it would still have about 1.1 kOhm, so only a
+cell change takes the segment off the pin: that buffer moved to the pin,
+or an input buffer there. Neither is in this metal-only release.
 
 Figures
 ~~~~~~~

@@ -373,9 +373,13 @@ in a session of the block alone gave:
      - 53.63 ps
      - 47.89 ps
 
-An input buffer at the port, a netlist change at the block, would take
-the segment off the pin, and a route of the port net on upper metal would
-lower its resistance. Neither was tried. This release is metal-only, so the views
+The net runs 105 um, 91 um of them on M5 (19.3 Ohm/um) down the notch's
+west edge, from the pin at the notch's north end to the wire buffer below
+its south edge (its wire read by layer from the marker stage's database in
+the rebuild of release-4). On M6 (11.9 Ohm/um) it would
+still have about 1.1 kOhm, so only a cell change takes the segment off the
+pin: the wire buffer moved to the pin, or an input buffer there. Neither
+was tried. This release is metal-only, so the views
 stay as they are and the check is left failing. The integration notes ask
 a top to time hold at ``sb_rvalid`` flat or to take 5.8 ps off the
 model's hold slack there. The model check does not compare pin

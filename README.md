@@ -154,10 +154,11 @@ Open (`signoff/pending` holds one row):
 - `top_timing_compare`: a top timed through the timing models reads 5.75
   ps more hold slack at `sb_rvalid` at FF than flat timing (79.42 against
   73.68 ps; 2 ps allowed), because a Liberty pin lumps the port net's 19.11
-  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. An
-  input buffer at the port (a netlist change) would take that segment off
-  the pin, and a route of the port net on upper metal would lower its
-  resistance. Neither is in this release; `doc/integration.rst` gives the top's rule there.
+  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. The
+  net runs 91 um on M5 down the notch's west edge to a wire buffer, and only
+  a cell change (that buffer moved to the pin, or an input buffer there)
+  takes the segment off the pin, which this metal-only release does not
+  make; `doc/integration.rst` gives the top's rule there.
   The block is not signed off while this row stands.
 - DRC is sampled. The sign-off's deck runs on a fifth of the die's 696
   windows of 10 um in each draw. Five draws on release 1.3's rebuilt
