@@ -34,14 +34,14 @@ timing models reads 5.75 ps more hold slack at `sb_rvalid` than flat timing
 `doc/integration.rst` gives the rule a top must follow there. Every other
 own check and every bad case passes.
 
-The current release is 1.3 (`doc/release.rst`), the commit titled
-"Release 1.3" (`11ce8af`). A clean clone of it with an empty build folder
-rebuilt every stage, stream and view to the release's checksums in one
-`make signoff FLOW_THREADS=14` (198 minutes), which exited 2 on
-`top_timing_compare` alone; its sign-off and the release run
-(`signoff run signoff/zrr.toml --release`) both gave `SIGNOFF PASS`
-(`runs/release-4.rst`). CI (`bash .ci/run`) passed in another clean clone of it with an empty
-`HOME`, 5 of 5 steps in 11 minutes at eight threads. The figures below are those of
+The current release is 1.3 (`doc/release.rst`), the commit titled "Release
+1.3" (`11ce8af`). A clean clone of it with an empty build folder rebuilt
+every stage, stream and view to the release's checksums in one `make signoff
+FLOW_THREADS=14` (198 minutes), which exited 2 on `top_timing_compare`
+alone; its sign-off and the release run (`signoff run signoff/zrr.toml
+--release`) both gave `SIGNOFF PASS` (`runs/release-4.rst`). CI (`bash
+.ci/run`) passed in another clean clone of it with an empty `HOME`, 5 of 5
+steps in 11 minutes at eight threads. The figures below are those of
 marker-eco-1 and signoff-10 (commit `a6169fe`), which that rebuild repeated,
 and of its own checks. The RTL is frozen at commit `3bc8ae3` (see
 `doc/plan.rst`, RTL freeze).
