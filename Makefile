@@ -166,6 +166,7 @@ clean_flow:
 	rm -rf $(SYNTH) $(SCAN) $(FLOORPLAN) $(PDN) $(GPL) $(PLACE) $(REPORTS) $(DFM)
 
 include flow/backend.mk
+include flow/port_eco.mk
 include flow/views.mk
 include checks/sim.mk
 include checks/phys.mk
@@ -184,7 +185,7 @@ OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_ch
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case scan_order_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
   views_lef_check_bad_case liberty_check_bad_case top_timing_compare_bad_case base_layers_check_bad_case \
-  marker_recheck_bad_case
+  marker_recheck_bad_case port_nets_bad_case
 
 .PHONY: signoff own_checks own_bad_cases floorplan_check_final
 signoff:
@@ -202,7 +203,7 @@ own_checks: $(OWN_CHECKS)
 
 # The floorplan and scan targets again, on the repaired block.
 floorplan_check_final:
-	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(MARKER_ECO)/$(TOP).odb FLOORPLAN_CHECK_FLAGS=--finished
+	$(MAKE) floorplan_check FLOORPLAN_CHECK_DB=$(PORT_ECO)/$(TOP).odb FLOORPLAN_CHECK_FLAGS=--finished
 own_bad_cases: $(OWN_BAD_CASES)
 
 endif

@@ -1,7 +1,7 @@
 # PHYSICAL CHECKS ON THE FINISHED BLOCK
 PHYS_BUILD   ?= build/checks_phys
 PHYS_THREADS ?= 2
-PHYS_FINAL   ?= $(FLOW_BUILD)/marker_eco
+PHYS_FINAL   ?= $(FLOW_BUILD)/port_eco
 PHYS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -168,16 +168,19 @@ block_figures_bad_case:
 	  || { echo "a figure failed for another reason"; exit 1; }
 	@echo "block figures bad case: PASS (utilization and SLVT share both failed)"
 
-# BASE LAYERS OF THE METAL-ONLY ECO
-# The final block's stream against release 1.2's, on every layer that is
-# not a metal or a via. Release 1.2's stream is named by its checksum.
-BASE_BEFORE ?= $(FLOW_BUILD)/trunk_eco/$(TOP).gds
+# BASE LAYERS AROUND THE PIN BUFFERS
+# The final block's stream against release 1.3's, on every layer that is
+# not a metal or a via. Only placements inside the boxes of the cells that
+# the pin buffer ECO added or removed may differ. Release 1.3's stream, the
+# marker stage's, equals release 1.2's and is named by its checksum.
+BASE_BEFORE ?= $(FLOW_BUILD)/marker_eco/$(TOP).gds
 BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
-RELEASE_1_2_GDS_SHA256 = e6c612273b88d851f1b84d51b3f7e7936bac6b868bc47189e56dc7366fa5878f
+BASE_ECO_CELLS ?= $(FLOW_BUILD)/port_eco/eco_cells.txt
+RELEASE_1_3_GDS_SHA256 = e6c612273b88d851f1b84d51b3f7e7936bac6b868bc47189e56dc7366fa5878f
 
 # $(call base_layers_run,BEFORE,AFTER,REPORT)
 base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \
-  --before-sha256 $(RELEASE_1_2_GDS_SHA256) --report $(3)
+  --before-sha256 $(RELEASE_1_3_GDS_SHA256) --eco-cells $(BASE_ECO_CELLS) --report $(3)
 
 base_layers_check:
 	@mkdir -p $(PHYS_BUILD)

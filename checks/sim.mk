@@ -1,5 +1,5 @@
 # GATE-LEVEL SCAN AND RESET SIMULATIONS
-NETLIST        ?= $(FLOW_BUILD)/marker_eco/$(TOP).v
+NETLIST        ?= $(FLOW_BUILD)/port_eco/$(TOP).v
 CHAINS         ?= $(FLOW_BUILD)/stitch/chains.json
 SCAN_ORDER     ?= $(FLOW_BUILD)/views/$(TOP).scandef
 SIM_BUILD      ?= build/checks_sim

@@ -10,6 +10,7 @@ ECO     = $(FLOW_BUILD)/eco
 MARKERS = $(FLOW_BUILD)/markers
 TRUNK_ECO = $(FLOW_BUILD)/trunk_eco
 MARKER_ECO = $(FLOW_BUILD)/marker_eco
+PORT_ECO = $(FLOW_BUILD)/port_eco
 BACKEND = flow/backend.tcl
 TRUNK_HOLD = $(OPENROAD_PYTHON) flow/trunk_hold.py
 TRUNK_JOGS = $(OPENROAD_PYTHON) flow/trunk_jogs.py
@@ -206,9 +207,11 @@ $(REPORTS)/finish_check_drc.rpt: $(FINISH)/$(TOP).odb flow/check_drc.tcl
 
 # GDS
 # Release 1.1's stream of the finished block, the start of the trunk ECO,
-# release 1.2's stream of the trunk ECO, the start of the base layer check,
-# and the stream of the block after the marker stage.
-gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(MARKER_ECO)/$(TOP).gds $(REPORTS)/trunk_neighbours.rpt
+# release 1.2's stream of the trunk ECO, release 1.3's stream of the block
+# after the marker stage, the start of the base layer check, and the stream
+# of the block with its pin buffers.
+gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(MARKER_ECO)/$(TOP).gds $(PORT_ECO)/$(TOP).gds \
+  $(REPORTS)/trunk_neighbours.rpt
 
 # $(call stream_gds,DEF,GDS,PICTURE)
 stream_gds = $(KLAYOUT_PYTHON) flow/stream_gds.py --def $(1) --top $(TOP) --tech $(KLAYOUT_TECH) \
@@ -222,10 +225,10 @@ $(TRUNK_ECO)/$(TOP).gds: $(TRUNK_ECO)/$(TOP).def flow/stream_gds.py
 	$(call stream_gds,$<,$@,$(REPORTS)/trunk_eco_layout.png)
 
 $(MARKER_ECO)/$(TOP).gds: $(MARKER_ECO)/$(TOP).def flow/stream_gds.py
-	$(call stream_gds,$<,$@,$(REPORTS)/route_layout.png)
+	$(call stream_gds,$<,$@,$(REPORTS)/marker_eco_layout.png)
 
 # Signal wires nearer the trunks than the clock_trunk rule's spacing
-$(REPORTS)/trunk_neighbours.rpt: $(MARKER_ECO)/$(TOP).odb flow/trunk_neighbours.py
+$(REPORTS)/trunk_neighbours.rpt: $(PORT_ECO)/$(TOP).odb flow/trunk_neighbours.py
 	$(OPENROAD_PYTHON) flow/trunk_neighbours.py --db $< | tee $@
 
 # The stream checks must fail on this layout: a trunk wire on M3 and a

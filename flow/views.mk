@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 VIEWS       = $(FLOW_BUILD)/views
-VIEW_SOURCE = $(FLOW_BUILD)/marker_eco
+VIEW_SOURCE = $(FLOW_BUILD)/port_eco
 VIEW_CORNERS = ss tt ff
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_early.lib)
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc \

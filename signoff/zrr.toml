@@ -4,20 +4,28 @@ patience = 4
 
 [files]
 synth = "build/flow/synth/zrr.v"
-odb = "build/flow/marker_eco/zrr.odb"
-gds = "build/flow/marker_eco/zrr.gds"
+odb = "build/flow/port_eco/zrr.odb"
+gds = "build/flow/port_eco/zrr.gds"
 
-# METAL-ONLY ECO
+# ECOS ON THE RELEASED BLOCK
 # The trunk ECO redraws trunk wires and reroutes the signal nets in their
 # way on release 1.1's finished block, and the marker stage routes again
-# the nets at any router marker that its own box confirms. Cells, their
-# places, the netlist, the pins and the supply layers above M7 stay as
-# released.
+# the nets at any router marker that its own box confirms. Both leave the
+# cells, their places and the supply layers as released. The pin buffer
+# ECO on release 1.3's block then adds one buffer beside the sb_rvalid pin:
+# - pin_buffer1 is the new BUFx4 at the pin, so the netlist gains a cell
+# - FILLER_860_3100 to FILLER_860_3106 are the four fillers that made room
+#   for it, removed from the start's placement
+# - sb_rvalid and pin_buffer1_out are the port net split at the buffer and
+#   routed again, the only nets whose wires changed in this ECO
+# Because cells were added and removed, base_layers is no longer kept; the
+# project's base layer check allows differences only inside those cells.
 [frozen]
 start = "build/flow/finish/zrr.odb"
-keep = ["ports", "netlist", "logic", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-reason = "the trunk ECO and the marker stage are metal-only changes of signal and trunk wires below M8 on the released block"
+except = ["pin_buffer1", "pin_buffer1_out", "sb_rvalid", "FILLER_860_3100", "FILLER_860_3102", "FILLER_860_3104", "FILLER_860_3106"]
+reason = "the trunk ECO and the marker stage change only signal and trunk wires below M8; the pin buffer ECO adds one buffer at the sb_rvalid pin on the sites of four fillers and routes only the two halves of that port net"
 
 # MODES
 [[mode]]
