@@ -104,25 +104,38 @@ def attribute(group, name):
     return values[0] if values else None
 
 
+def numbers_of(items):
+    return [float(value) for item in items for value in item.split(",") if value.strip()]
+
+
+# A table as its values and its axes, each axis a variable of its template
+# and an index, inline or the template's.
 def table(group, name):
     found = subgroups(group, name)
     if len(found) != 1:
         return None
-    values = found[0][2].get("values")
+    entry = found[0]
+    values = entry[2].get("values")
     if not values:
         return None
-    index = found[0][2].get("index_1")
+    template = templates.get(entry[1][0]) if entry[1] else None
+    axes = []
     try:
-        numbers = [float(value) for item in values[0] for value in item.split(",")]
-        loads = [float(value) for item in index[0] for value in item.split(",")] if index else None
+        for number in (1, 2, 3):
+            index = entry[2].get(f"index_{number}")
+            variable = template["variables"].get(number) if template else None
+            if index is None and template:
+                index = template["indexes"].get(number)
+            if variable is None and index is None:
+                break
+            axes.append((variable, numbers_of(index[0]) if index else None))
+        numbers = numbers_of(values[0])
     except ValueError:
         stop(f"{args.model}: a {name} table has a value that is not a number")
-    return numbers, loads
+    return {"values": numbers, "axes": axes}
 
 
 def at_load(numbers, loads, load):
-    if loads is None:
-        return numbers[0]
     if len(loads) != len(numbers) or len(loads) < 2:
         return None
     right = min(max(bisect.bisect_left(loads, load), 1), len(loads) - 1)
@@ -130,7 +143,61 @@ def at_load(numbers, loads, load):
     return numbers[left] + (numbers[right] - numbers[left]) * (load - loads[left]) / (loads[right] - loads[left])
 
 
+# The arcs' axes by arc type: the clock pin's transition first, then the data
+# pin's or the load.
+AXES = {
+    "setup": ("related_pin_transition", "constrained_pin_transition"),
+    "hold": ("related_pin_transition", "constrained_pin_transition"),
+    "clock_to_output": ("input_net_transition", "total_output_net_capacitance"),
+    "transition": ("input_net_transition", "total_output_net_capacitance"),
+    "min_insertion": ("input_net_transition",),
+    "max_insertion": ("input_net_transition",),
+}
+
+
+# The table's shape against the grid of the block's figures, or the reason
+# that it cannot be compared
+def table_fault(kind, found):
+    variables = tuple(variable for variable, index in found["axes"])
+    if variables != AXES[kind]:
+        return f"table indexed by {', '.join(str(variable) for variable in variables) or 'nothing'}, " \
+               f"not {', '.join(AXES[kind])}"
+    size = 1
+    for variable, index in found["axes"]:
+        if not index:
+            return f"no index for {variable}"
+        size *= len(index)
+    if size != len(found["values"]):
+        return f"{len(found['values'])} values for an index of {size} points"
+    wanted = {"related_pin_transition": edges["clock"], "input_net_transition": edges["clock"],
+              "constrained_pin_transition": edges["data"]}
+    for variable, index in found["axes"]:
+        if variable in wanted and [round(value, 3) for value in index] != wanted[variable]:
+            return f"{variable} index {', '.join(f'{value:g}' for value in index)}, " \
+                   f"not the block's edges {', '.join(f'{value:g}' for value in wanted[variable])}"
+    return None
+
+
+# The value of a checked table at a clock edge and a data edge, or the row of
+# a delay table at a clock edge
+def at_edges(found, clock_edge, data_edge=None):
+    axes = found["axes"]
+    row = [round(value, 3) for value in axes[0][1]].index(clock_edge)
+    if len(axes) == 1:
+        return found["values"][row]
+    width = len(axes[1][1])
+    if data_edge is None:
+        return found["values"][row * width:(row + 1) * width], axes[1][1]
+    return found["values"][row * width + [round(value, 3) for value in axes[1][1]].index(data_edge)]
+
+
 library = read_liberty(args.model)
+templates = {}
+for group in subgroups(library, "lu_table_template"):
+    templates[group[1][0]] = {
+        "variables": {number: attribute(group, f"variable_{number}") for number in (1, 2, 3)
+                      if attribute(group, f"variable_{number}")},
+        "indexes": {number: group[2][f"index_{number}"][0] for number in (1, 2, 3) if f"index_{number}" in group[2]}}
 cells = subgroups(library, "cell")
 if len(cells) != 1:
     stop(f"{args.model} has {len(cells)} cells, not one")
@@ -146,6 +213,7 @@ voltage_maps = {entry[0] for entry in library[2].get("voltage_map", [])}
 
 # BLOCK FIGURES
 block = {}
+edges = None
 ports = {}
 clock_ports = set()
 quiet = {}
@@ -164,14 +232,20 @@ for number, line in enumerate(lines, 1):
             ports[fields[1]] = fields[2]
         elif kind == "clock_port" and len(fields) == 2:
             clock_ports.add(fields[1])
-        elif kind in ("setup", "hold") and len(fields) == 5:
-            block[(kind, fields[1], fields[2], fields[3])] = float(fields[4])
-        elif kind in ("clock_to_output", "transition") and len(fields) in (6, 7):
+        elif kind == "edges" and len(fields) == 5 and fields[1] == "clock" and fields[3] == "data":
+            edges = {"clock": [round(float(value), 3) for value in fields[2].split(",")],
+                     "data": [round(float(value), 3) for value in fields[4].split(",")]}
+        elif kind in ("setup", "hold") and len(fields) == 7:
             block.setdefault((kind, fields[1], fields[2], fields[3]), []).append(
-                (float(fields[4]), float(fields[5]), float(fields[6]) if len(fields) == 7 else None))
-        elif kind == "insertion" and len(fields) == 5:
-            block[("min_insertion", fields[1], fields[1], fields[2])] = float(fields[3])
-            block[("max_insertion", fields[1], fields[1], fields[2])] = float(fields[4])
+                (float(fields[4]), float(fields[5]), float(fields[6])))
+        elif kind in ("clock_to_output", "transition") and len(fields) in (7, 8):
+            block.setdefault((kind, fields[1], fields[2], fields[3]), []).append(
+                (float(fields[4]), float(fields[5]), float(fields[6]), float(fields[7]) if len(fields) == 8 else None))
+        elif kind == "insertion" and len(fields) == 6:
+            block.setdefault(("min_insertion", fields[1], fields[1], fields[2]), []).append(
+                (float(fields[3]), float(fields[4])))
+            block.setdefault(("max_insertion", fields[1], fields[1], fields[2]), []).append(
+                (float(fields[3]), float(fields[5])))
         elif kind in ("asynchronous_inputs", "unread_inputs", "constant_outputs") and len(fields) in (2, 3) \
                 and int(fields[1]) == (len(fields[2].split(",")) if len(fields) == 3 else 0):
             quiet[kind] = fields[2].split(",") if len(fields) == 3 else []
@@ -181,12 +255,14 @@ for number, line in enumerate(lines, 1):
             raise ValueError(kind)
     except ValueError:
         stop(f"{args.figures} line {number} unreadable: {line}")
-if not ports or not clock_ports or async_cells is None or len(quiet) != 3:
-    stop(f"{args.figures} lacks its ports, clock ports, asynchronous cell count or port lists")
+if not ports or not clock_ports or async_cells is None or len(quiet) != 3 or edges is None:
+    stop(f"{args.figures} lacks its ports, clock ports, edges, asynchronous cell count or port lists")
 
 # MODEL ARCS
-# Keys as in the block figures. Check arcs are scalars, clock-to-output arcs
-# tables on the load.
+# Keys as in the block figures. Check arcs are tables of the clock pin's and
+# the data pin's transition, clock-to-output arcs tables of the clock pin's
+# transition and the load, and clock tree arcs tables of the clock pin's
+# transition.
 model = {}
 faults = []
 for name, pin in pins.items():
@@ -200,7 +276,7 @@ for name, pin in pins.items():
                 if found is None:
                     faults.append(f"{name}: {check} arc to {related} has no {rf}_constraint")
                     continue
-                model[(check, name, related, rf)] = found[0][0]
+                model[(check, name, related, rf)] = found
         elif kind == "rising_edge":
             for rf in ("rise", "fall"):
                 found = table(timing, f"cell_{rf}")
@@ -219,7 +295,7 @@ for name, pin in pins.items():
                 if found is None:
                     faults.append(f"{name}: {kind} has no cell_{rf}")
                     continue
-                model[(f"{kind[:3]}_insertion", name, name, rf)] = found[0][0]
+                model[(f"{kind[:3]}_insertion", name, name, rf)] = found
         else:
             faults.append(f"{name}: arc of type {kind} from {related} is not compared by this check")
 
@@ -254,7 +330,15 @@ def group_of(port):
     return match.group(1) if match else port
 
 
+def edge_text(clock_edge, second=None, unit=None):
+    text = f"clock {clock_edge:g} ps"
+    if second is not None:
+        text += f", {second:g} ps" if unit is None else f", {second} {unit}"
+    return text
+
+
 summary = {}
+by_edge = {}
 spread = (0.0, None)
 compared = 0
 listing = []
@@ -269,42 +353,59 @@ for key in sorted(set(block) | set(model)):
         faults.append(f"{kind} {port} {clock} {rf}: in the model, no such path in the block")
         row[1] += 1
         continue
+    found = model[key]
+    problem = table_fault(kind, found)
+    if problem:
+        faults.append(f"{kind} {port} {clock} {rf}: {problem}")
+        row[1] += 1
+        continue
+    points = []
     if kind in ("clock_to_output", "transition"):
-        numbers, loads = model[key]
         capacitance = float(attribute(pins[port], "capacitance") or 0)
-        points = []
-        for load, latest, earliest in block[key]:
+        for clock_edge, load, latest, earliest in block[key]:
             if kind == "clock_to_output" and earliest is not None and latest - earliest > spread[0]:
-                spread = (latest - earliest, f"{port} {rf} at {load} fF")
+                spread = (latest - earliest, f"{port} {rf} at {edge_text(clock_edge, load, 'fF')}")
             figure = latest if args.view == "late" else earliest
+            where = f"{edge_text(clock_edge, load, 'fF')}"
             if figure is None:
-                faults.append(f"{kind} {port} {clock} {rf} at {load} fF: no {args.view} figure in the block")
+                faults.append(f"{kind} {port} {clock} {rf} at {where}: no {args.view} figure in the block")
                 row[1] += 1
                 continue
-            points.append((load, at_load(numbers, loads, load + capacitance), figure))
+            numbers, loads = at_edges(found, clock_edge)
+            points.append(((kind, clock_edge, None), where, at_load(numbers, loads, load + capacitance), figure))
+    elif kind in ("setup", "hold"):
+        for clock_edge, data_edge, figure in block[key]:
+            where = f"clock {clock_edge:g} ps, data {data_edge:g} ps"
+            points.append(((kind, clock_edge, data_edge), where, at_edges(found, clock_edge, data_edge), figure))
     else:
-        points = [(None, model[key], block[key])]
-    for load, value, figure in points:
+        for clock_edge, figure in block[key]:
+            points.append(((kind, clock_edge, None), edge_text(clock_edge), at_edges(found, clock_edge), figure))
+    for edge_key, where, value, figure in points:
         compared += 1
         row[0] += 1
+        edge_row = by_edge.setdefault(edge_key, [0, 0, 0.0, ""])
+        edge_row[0] += 1
         if value is None:
             row[1] += 1
-            faults.append(f"{kind} {port} {clock} {rf} at {load} fF: the model's table and its index differ in length")
+            edge_row[1] += 1
+            faults.append(f"{kind} {port} {clock} {rf} at {where}: the model's table and its index differ in length")
             continue
         difference = value - figure
         row[2] = max(row[2], abs(difference))
+        if abs(difference) >= edge_row[2]:
+            edge_row[2] = abs(difference)
+            edge_row[3] = f"{port} {rf}"
         bad = abs(difference) > tolerance(kind, figure)
         if bad:
             row[1] += 1
-            faults.append(f"{kind} {port} {clock} {rf}{f' at {load} fF' if load is not None else ''}: "
-                          f"model {value:.2f} ps, block {figure:.2f} ps")
-        where = f"{load:6.2f}" if load is not None else "     -"
-        listing.append(f"{kind:15s} {port:22s} {clock:10s} {rf:4s} {where}  {value:10.2f}  {figure:10.2f}"
+            edge_row[1] += 1
+            faults.append(f"{kind} {port} {clock} {rf} at {where}: model {value:.2f} ps, block {figure:.2f} ps")
+        listing.append(f"{kind:15s} {port:22s} {clock:10s} {rf:4s} {where:24s}  {value:10.2f}  {figure:10.2f}"
                        f"  {'FAIL' if bad else 'ok'}")
 
 if args.listing:
     with open(args.listing, "w") as handle:
-        handle.write(f"{'arc':15s} {'pin':22s} {'clock':10s} {'edge':4s} {'load':>6s}  {'model ps':>10s}  {'block ps':>10s}\n")
+        handle.write(f"{'arc':15s} {'pin':22s} {'clock':10s} {'edge':4s} {'at':24s}  {'model ps':>10s}  {'block ps':>10s}\n")
         handle.write("\n".join(listing) + "\n")
 
 print()
@@ -312,6 +413,13 @@ print(f"{PREFIX}: {args.model} against {args.figures}")
 print(f"{'arc':15s} {'ports':10s} {'clock':10s} {'compared':>8s} {'failed':>6s} {'worst ps':>9s}")
 for (kind, group, clock), (count, failed, worst) in sorted(summary.items()):
     print(f"{kind:15s} {group:10s} {clock:10s} {count:8d} {failed:6d} {worst:9.2f}")
+print()
+print(f"{PREFIX}: by edge at the clock pins and the data inputs (ps)")
+print(f"{'arc':15s} {'clock':>5s} {'data':>5s} {'compared':>8s} {'failed':>6s} {'worst ps':>9s}  pin of the worst")
+for (kind, clock_edge, data_edge), (count, failed, worst, where) in sorted(
+        by_edge.items(), key=lambda item: (item[0][0], item[0][1], -1 if item[0][2] is None else item[0][2])):
+    data = "-" if data_edge is None else f"{data_edge:g}"
+    print(f"{kind:15s} {clock_edge:5g} {data:>5s} {count:8d} {failed:6d} {worst:9.2f}  {where}")
 if args.listing:
     print(f"{PREFIX}: every figure compared is listed in {args.listing}")
 print()

@@ -50,7 +50,13 @@ proc figure {value scale} {
 # slack and its hold arc is its hold slack negated. The clock-to-output delay
 # is the period less the output's setup slack (latest) and its hold slack
 # (earliest), at each load, and the output's transition is its slowest and
-# fastest slew there.
+# fastest slew there. Every figure is taken at each edge of the models' grid,
+# the clock ports at one transition and the data inputs at another.
+set clock_transitions $::env(MODEL_CLOCK_TRANSITIONS)
+set data_transitions $::env(MODEL_DATA_TRANSITIONS)
+set data_ideal [lindex $data_transitions 0]
+set clock_pins [get_ports $clock_ports]
+puts $out "edges clock [join $clock_transitions ,] data [join $data_transitions ,]"
 set loads {5 11.52 23.04}
 set asynchronous [lmap port $asynchronous_inputs {get_full_name $port}]
 puts $out "asynchronous_inputs [llength $asynchronous] [join $asynchronous ,]"
@@ -76,70 +82,82 @@ dict for {clock period} $clocks {
   set_false_path -from [get_clocks model_$clock] -to $others
   set_false_path -from $others -to [get_clocks model_$clock]
 
-  foreach port $inputs {
-    set name [get_full_name $port]
-    if {$name in $unread || $name in $asynchronous} {
-      continue
-    }
-    foreach rf {rise fall} {
-      set setup [get_property $port slack_max_$rf]
-      set hold [get_property $port slack_min_$rf]
-      if {[figure $setup 1] ne ""} {
-        puts $out "setup $name $clock $rf [figure [expr {$period - $setup}] 1]"
-      }
-      if {[figure $hold 1] ne ""} {
-        puts $out "hold $name $clock $rf [figure $hold -1]"
-      }
-    }
-  }
-
-  foreach load $loads {
-    set_load $load $outputs
-    foreach port $outputs {
-      set name [get_full_name $port]
-      if {$name in $undriven} {
-        continue
-      }
-      foreach rf {rise fall} {
-        set latest [get_property $port slack_max_$rf]
-        set earliest [get_property $port slack_min_$rf]
-        if {[figure $latest 1] ne ""} {
-          puts $out "clock_to_output $name $clock $rf $load [figure [expr {$period - $latest}] 1] [figure $earliest 1]"
-          puts $out "transition $name $clock $rf $load [figure [get_property $port slew_max_$rf] 1]\
-            [figure [get_property $port slew_min_$rf] 1]"
+  foreach clock_transition $clock_transitions {
+    set_input_transition $clock_transition $clock_pins
+    foreach data_transition $data_transitions {
+      set_input_transition $data_transition $inputs
+      foreach port $inputs {
+        set name [get_full_name $port]
+        if {$name in $unread || $name in $asynchronous} {
+          continue
+        }
+        foreach rf {rise fall} {
+          set setup [get_property $port slack_max_$rf]
+          set hold [get_property $port slack_min_$rf]
+          if {[figure $setup 1] ne ""} {
+            puts $out "setup $name $clock $rf $clock_transition $data_transition [figure [expr {$period - $setup}] 1]"
+          }
+          if {[figure $hold 1] ne ""} {
+            puts $out "hold $name $clock $rf $clock_transition $data_transition [figure $hold -1]"
+          }
         }
       }
     }
+    set_input_transition $data_ideal $inputs
+
+    foreach load $loads {
+      set_load $load $outputs
+      foreach port $outputs {
+        set name [get_full_name $port]
+        if {$name in $undriven} {
+          continue
+        }
+        foreach rf {rise fall} {
+          set latest [get_property $port slack_max_$rf]
+          set earliest [get_property $port slack_min_$rf]
+          if {[figure $latest 1] ne ""} {
+            puts $out "clock_to_output $name $clock $rf $clock_transition $load [figure [expr {$period - $latest}] 1]\
+              [figure $earliest 1]"
+            puts $out "transition $name $clock $rf $clock_transition $load [figure [get_property $port slew_max_$rf] 1]\
+              [figure [get_property $port slew_min_$rf] 1]"
+          }
+        }
+      }
+    }
+    set_load 0 $outputs
   }
-  set_load 0 $outputs
 
   unset_input_delay -clock model_$clock $inputs
   unset_output_delay -clock model_$clock $outputs
 }
 
 # CLOCK INSERTION
-# Earliest and latest arrival at the register clock pins, from the report of
-# the clock network.
-dict for {clock period} $clocks {
-  sta::redirect_string_begin
-  report_clock_latency -clock $clock -digits 3
-  set report [sta::redirect_string_end]
-  set rf ""
-  set found 0
-  foreach line [split $report "\n"] {
-    if {[regexp {^(rise|fall) -> (rise|fall)} $line -> rf]} {
-      continue
+# Earliest and latest arrival at the register clock pins at each clock edge,
+# from the report of the clock network.
+foreach clock_transition $clock_transitions {
+  set_input_transition $clock_transition $clock_pins
+  dict for {clock period} $clocks {
+    sta::redirect_string_begin
+    report_clock_latency -clock $clock -digits 3
+    set report [sta::redirect_string_end]
+    set rf ""
+    set found 0
+    foreach line [split $report "\n"] {
+      if {[regexp {^(rise|fall) -> (rise|fall)} $line -> rf]} {
+        continue
+      }
+      if {$rf ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> earliest latest]} {
+        puts $out "insertion $clock $rf $clock_transition $earliest $latest"
+        set rf ""
+        incr found
+      }
     }
-    if {$rf ne "" && [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $line -> earliest latest]} {
-      puts $out "insertion $clock $rf $earliest $latest"
-      set rf ""
-      incr found
+    if {$found != 2} {
+      error "liberty check: no rise and fall latency for $clock at a $clock_transition ps edge in\n$report"
     }
-  }
-  if {$found != 2} {
-    error "liberty check: no rise and fall latency for $clock in\n$report"
   }
 }
+set_input_transition 0 $clock_pins
 
 # ASYNCHRONOUS CHECKS
 # Recovery and removal come from cells with asynchronous set or reset pins.

@@ -5,7 +5,12 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_early.lib)
 VIEW_FILES = $(VIEWS)/$(TOP).gds $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc \
   $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(VIEWS)/$(TOP).scandef
-VIEW_SESSION = VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb VIEWS_SPEF=$(VIEW_SOURCE)/$(TOP).spef VIEWS_DIR=$(VIEWS)
+# The models' tables are indexed by these edges at the clock pins and at
+# the data inputs, in ps, the ideal edge first.
+MODEL_CLOCK_TRANSITIONS = 0 10 20 30
+MODEL_DATA_TRANSITIONS = 0 10 20 30
+VIEW_SESSION = VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb VIEWS_SPEF=$(VIEW_SOURCE)/$(TOP).spef VIEWS_DIR=$(VIEWS) \
+  MODEL_CLOCK_TRANSITIONS="$(MODEL_CLOCK_TRANSITIONS)" MODEL_DATA_TRANSITIONS="$(MODEL_DATA_TRANSITIONS)"
 LEF_CHECK = VIEWS_DB=$(VIEW_SOURCE)/$(TOP).odb $(OPENROAD_RUN) flow/views_lef_check.tcl
 
 .PHONY: views views_lef_check_bad_case liberty_check liberty_check_bad_case views_commit
@@ -14,7 +19,7 @@ views: $(VIEW_FILES)
 
 $(VIEWS)/inputs.md5: $(VIEW_SOURCE)/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(VIEW_SOURCE)/$(TOP).spef $(SDC_FILES) $(DFM)/reserved_m7.tcl flow/views.tcl flow/views_session.tcl \
-	  flow/views_outline.tcl flow/views_lef_check.tcl,$(VT_LIST) $(MACROS))
+	  flow/views_outline.tcl flow/views_lef_check.tcl,$(VT_LIST) $(MACROS) clock $(MODEL_CLOCK_TRANSITIONS) data $(MODEL_DATA_TRANSITIONS))
 
 # TIMING MODELS, ABSTRACT AND CONSTRAINTS
 # One session a corner writes its late and early models. The slow corner's
@@ -92,13 +97,13 @@ liberty_check: $(addprefix $(VIEWS)/,$(VIEW_MODELS)) $(foreach corner,$(VIEW_COR
 	exit $$status
 
 # The check must fail on copies of the slow models with one arc's values
-# changed or one arc left out, late and early, with one transition table
-# changed, with the supply pins left out and with an early table line cut
-# short, and on a model file that is not there. Each must fail on its own
-# fault alone.
+# changed or one arc left out, late and early, with one point of one setup
+# table changed, with one transition table changed, with the supply pins
+# left out and with an early table line cut short, and on a model file that
+# is not there. Each must fail on its own fault alone.
 LIBERTY_BAD = $(LIBERTY_CHECK)/bad
-LIBERTY_BAD_CASES = changed_arc missing_arc changed_transition missing_supplies missing_file changed_early_arc \
-  missing_early_arc unreadable_early_table
+LIBERTY_BAD_CASES = changed_arc changed_table_point missing_arc changed_transition missing_supplies missing_file \
+  changed_early_arc missing_early_arc unreadable_early_table
 liberty_check_bad_case: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib $(LIBERTY_CHECK)/block_ss.txt
 	@mkdir -p $(LIBERTY_BAD)
 	$(PYTHON) tests/cases/liberty_bad/bad_models.py write --model $< --early $(VIEWS)/$(TOP)_ss_early.lib --out $(LIBERTY_BAD)

@@ -50,17 +50,58 @@ def find_arc(text, pin_pattern, kind, related):
     fail(f"no {kind} arc on a pin matching {pin_pattern} in the model")
 
 
+# Every value of one table in an arc group moved by shift, or the one value
+# at point, a pair of index values
+def shift_table(group, table, shift, point=None):
+    match = re.search(rf"{table}\(\w+\) \{{(.*?)\n\s*\}}", group, re.S)
+    if not match:
+        fail(f"no {table} table in the arc")
+    body = match.group(1)
+    values = re.search(r"values\((.*?)\);", body, re.S)
+    rows = [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', values.group(1))]
+    if point is None:
+        rows = [[value + shift for value in row] for row in rows]
+    else:
+        indexes = [[float(value) for value in index.split(",")]
+                   for index in re.findall(r'index_[12]\("([^"]*)"\)', body)]
+        if len(indexes) != 2 or point[0] not in indexes[0] or point[1] not in indexes[1]:
+            fail(f"{table} has no index point at {point}")
+        rows[indexes[0].index(point[0])][indexes[1].index(point[1])] += shift
+    text = ", \\\n".join('"' + ", ".join(f"{value:.5f}" for value in row) + '"' for row in rows)
+    body = body[:values.start()] + f"values({text});" + body[values.end():]
+    return group[:match.start(1)] + body + group[match.end(1):]
+
+
+def table_index(group, table, number):
+    match = re.search(rf'{table}\(\w+\) \{{.*?index_{number}\("([^"]*)"\)', group, re.S)
+    if not match:
+        fail(f"no index_{number} in the {table} table")
+    return [float(value) for value in match.group(1).split(",")]
+
+
+LOADS = ("5.0", "11.52", "23.04")
+
 if args.command == "write":
     text = open(args.model).read()
     os.makedirs(args.out, exist_ok=True)
     expected = {}
 
-    # One AHB-Lite setup arc to fabric_clk, later by SHIFT_PS
+    # One AHB-Lite setup arc to fabric_clk, later by SHIFT_PS at every edge
     name, first, last = find_arc(text, r"ahb_\w+(\[\d+\])?", "setup_rising", "fabric_clk")
-    group = re.sub(r'values\("(-?[0-9.]+)"\)', lambda value: f'values("{float(value.group(1)) + SHIFT_PS:.5f}")',
-                   text[first:last])
+    group = shift_table(shift_table(text[first:last], "rise_constraint", SHIFT_PS), "fall_constraint", SHIFT_PS)
     open(os.path.join(args.out, "changed_arc.lib"), "w").write(text[:first] + group + text[last:])
-    expected["changed_arc"] = [rf"setup {re.escape(name)} fabric_clk {rf}: model .* ps, block .* ps" for rf in ("fall", "rise")]
+    expected["changed_arc"] = [rf"setup {re.escape(name)} fabric_clk {rf} at clock {clock:g} ps, data {data:g} ps: "
+                               rf"model .* ps, block .* ps" for rf in ("fall", "rise")
+                               for clock in table_index(group, "rise_constraint", 1)
+                               for data in table_index(group, "rise_constraint", 2)]
+
+    # One setup value of a stripe-buffer input, at one clock edge and one
+    # data edge between the ideal and the slowest, later by SHIFT_PS
+    name, first, last = find_arc(text, r"sb_\w+(\[\d+\])?", "setup_rising", "core_clk")
+    group = shift_table(text[first:last], "rise_constraint", SHIFT_PS, point=(20.0, 10.0))
+    open(os.path.join(args.out, "changed_table_point.lib"), "w").write(text[:first] + group + text[last:])
+    expected["changed_table_point"] = [rf"setup {re.escape(name)} core_clk rise at clock 20 ps, data 10 ps: "
+                                       rf"model .* ps, block .* ps"]
 
     # One clock-to-output arc of the hit stream left out, its transition
     # tables with it
@@ -82,30 +123,21 @@ if args.command == "write":
     # The rise_transition table of one read address output, slower by
     # SHIFT_PS, which the top would carry into the delay of its next cell
     name, first, last = find_arc(text, r"sb_araddr\[\d+\]", "rising_edge", "core_clk")
-    group, count = re.subn(r'(rise_transition\(\w+\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
-                           lambda match: match.group(1) + ",".join(f"{float(value) + SHIFT_PS:.5f}"
-                                                                   for value in match.group(2).split(",")),
-                           text[first:last])
-    if count != 1:
-        fail(f"no rise_transition table in the arc of {name}")
+    group = shift_table(text[first:last], "rise_transition", SHIFT_PS)
     open(os.path.join(args.out, "changed_transition.lib"), "w").write(text[:first] + group + text[last:])
-    expected["changed_transition"] = [rf"transition {re.escape(name)} core_clk rise at {re.escape(load)} fF: "
-                                      rf"model .* ps, block .* ps" for load in sorted(("5.0", "11.52", "23.04"))]
+    expected["changed_transition"] = [rf"transition {re.escape(name)} core_clk rise at clock {clock:g} ps, "
+                                      rf"{re.escape(load)} fF: model .* ps, block .* ps"
+                                      for clock in table_index(group, "rise_transition", 1) for load in LOADS]
 
     # The early model's cell_fall table of one completion output, later by
     # SHIFT_PS, which would make a hold check at the top optimistic
     early = open(args.early).read()
     name, first, last = find_arc(early, r"cpl_\w+(\[\d+\])?", "rising_edge", "core_clk")
-    group, count = re.subn(r'(cell_fall\(\w+\) \{\n\s*index_1\("[^"]*"\);\n\s*values\(")([^"]*)',
-                           lambda match: match.group(1) + ",".join(f"{float(value) + SHIFT_PS:.5f}"
-                                                                   for value in match.group(2).split(",")),
-                           early[first:last])
-    if count != 1:
-        fail(f"no cell_fall table in the early arc of {name}")
+    group = shift_table(early[first:last], "cell_fall", SHIFT_PS)
     open(os.path.join(args.out, "changed_early_arc.lib"), "w").write(early[:first] + group + early[last:])
-    loads = sorted(("5.0", "11.52", "23.04"))
-    expected["changed_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk fall at {re.escape(load)} fF: "
-                                     rf"model .* ps, block .* ps" for load in loads]
+    expected["changed_early_arc"] = [rf"clock_to_output {re.escape(name)} core_clk fall at clock {clock:g} ps, "
+                                     rf"{re.escape(load)} fF: model .* ps, block .* ps"
+                                     for clock in table_index(group, "cell_fall", 1) for load in LOADS]
 
     # One early clock-to-output arc of the miss descriptors left out, its
     # transition tables with it
@@ -117,7 +149,7 @@ if args.command == "write":
     # One early table line without its semicolon, as a cut-short file would
     # leave it
     name, first, last = find_arc(early, r"hit_tdata\[\d+\]", "rising_edge", "core_clk")
-    group, count = re.subn(r'(values\("[^"]*"\));', r"\1", early[first:last], count=1)
+    group, count = re.subn(r"(values\([^;]*\));", r"\1", early[first:last], count=1)
     if count != 1:
         fail(f"no table in the early arc of {name}")
     unreadable = os.path.join(args.out, "unreadable_early_table.lib")
@@ -138,10 +170,11 @@ else:
     prefix = re.compile(r"liberty check \w+ \w+: ")
     general = re.compile(r"(FAIL|.* compared within .*|without arcs as in the block: .*"
                          r"|the block's earliest clock-to-output delay .*|.* against .*"
-                         r"|every figure compared is listed in .*)")
+                         r"|every figure compared is listed in .*|by edge at the clock pins and the data inputs \(ps\))")
     faults = sorted(line[prefix.match(line).end():] for line in open(args.result).read().splitlines()
                     if prefix.match(line) and not general.fullmatch(line[prefix.match(line).end():]))
-    if len(faults) != len(patterns) or not all(re.fullmatch(pattern, fault) for pattern, fault in zip(patterns, faults)):
+    matched = [sum(1 for fault in faults if re.fullmatch(pattern, fault)) for pattern in patterns]
+    if len(faults) != len(patterns) or matched != [1] * len(patterns):
         print(f"bad models: {args.case} should fail with exactly")
         print("\n".join(f"  {pattern}" for pattern in patterns))
         print("and failed with")
