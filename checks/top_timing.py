@@ -9,8 +9,8 @@ import sys
 # model check gives one arc against the block's own timing, a quarter of the
 # 8 ps hold uncertainty, so a top that relies on the models keeps at least
 # the rest of its margin. The top keeps the SDC's drivers and loads and
-# gives the pins the ideal clock and data edges that the models assume, so
-# a difference is the models' own. The edges' effect is measured apart.
+# puts the same clock and data edges on the block's pins in both timings,
+# so a difference is the models' own. Every run of edges must pass.
 TOLERANCE_PS = 2.0
 GROUPS = ("cmd", "hit", "sb", "cpl", "miss", "ahb", "scan")
 
@@ -25,15 +25,11 @@ stitch = commands.add_parser("stitch", help="write the block's port nets as nets
 stitch.add_argument("--spef", required=True, help="the block's extraction (zrr.spef)")
 stitch.add_argument("--ports", required=True)
 stitch.add_argument("--out", required=True)
-transition = commands.add_parser("transition", help="slack change of flat timing with slower clock or data edges")
-transition.add_argument("--edge", required=True, choices=("clock", "data"))
-transition.add_argument("--ports", required=True)
-transition.add_argument("--setup", required=True, nargs="+", help="flat setup slacks, the ideal edge first")
-transition.add_argument("--hold", required=True, nargs="+", help="flat hold slacks, the ideal edge first")
 compare = commands.add_parser("compare", help="compare the slacks of the model and flat sessions")
 compare.add_argument("--ports", required=True)
-compare.add_argument("--model", required=True, nargs=2, metavar=("SETUP", "HOLD"))
-compare.add_argument("--flat", required=True, nargs=2, metavar=("SETUP", "HOLD"))
+compare.add_argument("--run", required=True, nargs=4, action="append",
+                     metavar=("MODEL_SETUP", "MODEL_HOLD", "FLAT_SETUP", "FLAT_HOLD"),
+                     help="the four sessions at one clock and data edge, once for every edge")
 compare.add_argument("--faults", help="file for every fault, one a line")
 args = parser.parse_args()
 
@@ -347,81 +343,79 @@ def read_slacks(path, check):
     return header, slacks
 
 
-# EDGE SENSITIVITY
-# An output's slack falls by the growth of its clock-to-output arc, and an
-# input's slack moves by the change of its setup or hold arc, with the sign
-# turned. A data edge at the input pins reaches only the inputs.
-if args.command == "transition":
-    field = 3 if args.edge == "clock" else 4
-    directions = ("output", "input") if args.edge == "clock" else ("input",)
-    print(f"top timing: slack change in ps against the ideal {args.edge} edge, over every timed port")
-    print(f"{'check':6s} {'corner':6s} {'edge':>5s} {'direction':9s} {'ports':>5s} {'least':>7s} {'median':>7s} "
-          f"{'most':>7s}  {'port of the least':20s} port of the most")
-    for check, paths in (("setup", args.setup), ("hold", args.hold)):
-        base_header, base = read_slacks(paths[0], check)
-        if len(base_header) < 5 or float(base_header[3]) != 0 or float(base_header[4]) != 0:
-            stop(f"{paths[0]} is not timed with ideal clock and data edges")
-        for path in paths[1:]:
-            header, slacks = read_slacks(path, check)
-            if len(header) < 5 or float(header[7 - field]) != 0:
-                stop(f"{path} changes more than the {args.edge} edge")
-            for direction in directions:
-                changes = sorted((slacks[name] - base[name], name) for name, (port_direction, group) in ports.items()
-                                 if port_direction == direction and slacks[name] is not None
-                                 and base[name] is not None)
-                if not changes:
-                    stop(f"{path}: no timed {direction}")
-                print(f"{check:6s} {header[0]:6s} {float(header[field]):5g} {direction:9s} {len(changes):5d} "
-                      f"{changes[0][0]:7.2f} {changes[len(changes) // 2][0]:7.2f} {changes[-1][0]:7.2f}  "
-                      f"{changes[0][1]:20s} {changes[-1][1]}")
-    sys.exit(0)
+def edge_text(header):
+    return f"clock {float(header[3]):g} ps, data {float(header[4]):g} ps"
 
 
 faults = []
 rows = []
-for check, model_path, flat_path in (("setup", args.model[0], args.flat[0]), ("hold", args.model[1], args.flat[1])):
-    model_header, model = read_slacks(model_path, check)
-    flat_header, flat = read_slacks(flat_path, check)
-    for group in GROUPS:
-        names = [name for name, (direction, port_group) in ports.items() if port_group == group]
-        timed = [name for name in names if model[name] is not None and flat[name] is not None]
-        for name in names:
-            if (model[name] is None) != (flat[name] is None):
-                faults.append((float("inf"), f"{check} {name}: {'no path' if model[name] is None else 'a path'} "
-                                             f"through the model, {'no path' if flat[name] is None else 'a path'} flat"))
-        if not timed:
-            faults.append((float("inf"), f"{check} {group}: no port of the group is timed"))
-            rows.append((check, model_header[0], group, len(names), 0, None, None, None, None))
-            continue
-        worst_model = min(model[name] for name in timed)
-        worst_flat = min(flat[name] for name in timed)
-        gains = sorted((model[name] - flat[name], name) for name in timed)
-        if worst_model - worst_flat > TOLERANCE_PS:
-            faults.append((worst_model - worst_flat, f"{check} {group}: worst slack {worst_model:.2f} ps through the "
-                                                     f"model, {worst_flat:.2f} ps flat"))
-        for gain, name in reversed(gains):
-            if gain > TOLERANCE_PS:
-                faults.append((gain, f"{check} {name}: {model[name]:.2f} ps through the model, {flat[name]:.2f} ps flat"))
-        rows.append((check, model_header[0], group, len(names), len(timed), worst_flat, worst_model, gains[-1],
-                     gains[0]))
+extremes = []
+for paths in args.run:
+    edge = None
+    for check, model_path, flat_path in (("setup", paths[0], paths[2]), ("hold", paths[1], paths[3])):
+        model_header, model = read_slacks(model_path, check)
+        flat_header, flat = read_slacks(flat_path, check)
+        if len(model_header) < 5 or model_header[2] != "model" or flat_header[2] != "flat":
+            stop(f"{model_path} and {flat_path} are not a model and a flat session")
+        for header, path in ((model_header, model_path), (flat_header, flat_path)):
+            if edge is None:
+                edge = header[3:5]
+            if header[3:5] != edge:
+                stop(f"{path} is timed at {edge_text(header)}, the run at {edge_text(['', '', ''] + edge)}")
+        at = edge_text(model_header)
+        for group in GROUPS:
+            names = [name for name, (direction, port_group) in ports.items() if port_group == group]
+            timed = [name for name in names if model[name] is not None and flat[name] is not None]
+            for name in names:
+                if (model[name] is None) != (flat[name] is None):
+                    faults.append((float("inf"), f"{check} {name} at {at}: "
+                                                 f"{'no path' if model[name] is None else 'a path'} through the model, "
+                                                 f"{'no path' if flat[name] is None else 'a path'} flat"))
+            if not timed:
+                faults.append((float("inf"), f"{check} {group} at {at}: no port of the group is timed"))
+                rows.append((model_header, check, group, len(names), 0, None, None, None, None))
+                continue
+            worst_model = min(model[name] for name in timed)
+            worst_flat = min(flat[name] for name in timed)
+            gains = sorted((model[name] - flat[name], name) for name in timed)
+            if worst_model - worst_flat > TOLERANCE_PS:
+                faults.append((worst_model - worst_flat, f"{check} {group} at {at}: worst slack {worst_model:.2f} ps "
+                                                         f"through the model, {worst_flat:.2f} ps flat"))
+            for gain, name in reversed(gains):
+                if gain > TOLERANCE_PS:
+                    faults.append((gain, f"{check} {name} at {at}: {model[name]:.2f} ps through the model, "
+                                         f"{flat[name]:.2f} ps flat"))
+            rows.append((model_header, check, group, len(names), len(timed), worst_flat, worst_model, gains[-1],
+                         gains[0]))
+        gains = sorted((model[name] - flat[name], name) for name in ports
+                       if model[name] is not None and flat[name] is not None)
+        extremes.append((model_header, check, gains))
 
 print()
 print(f"top timing: slack in ps, model less flat; a positive difference reads the model as more optimistic")
-print(f"{'check':6s} {'corner':6s} {'group':6s} {'ports':>5s} {'timed':>5s} {'flat':>9s} {'model':>9s} "
-      f"{'worst':>7s} {'largest':>8s} {'smallest':>9s}  port of the largest")
-for check, corner, group, count, timed, worst_flat, worst_model, largest, smallest in rows:
+print(f"{'clock':>5s} {'data':>5s} {'check':6s} {'corner':6s} {'group':6s} {'ports':>5s} {'timed':>5s} {'flat':>9s} "
+      f"{'model':>9s} {'worst':>7s} {'largest':>8s} {'smallest':>9s}  port of the largest")
+for header, check, group, count, timed, worst_flat, worst_model, largest, smallest in rows:
+    edges = f"{float(header[3]):5g} {float(header[4]):5g}"
     if worst_flat is None:
-        print(f"{check:6s} {corner:6s} {group:6s} {count:5d} {timed:5d} {'-':>9s} {'-':>9s}")
+        print(f"{edges} {check:6s} {header[0]:6s} {group:6s} {count:5d} {timed:5d} {'-':>9s} {'-':>9s}")
         continue
-    print(f"{check:6s} {corner:6s} {group:6s} {count:5d} {timed:5d} {worst_flat:9.2f} {worst_model:9.2f} "
+    print(f"{edges} {check:6s} {header[0]:6s} {group:6s} {count:5d} {timed:5d} {worst_flat:9.2f} {worst_model:9.2f} "
           f"{worst_model - worst_flat:7.2f} {largest[0]:8.2f} {smallest[0]:9.2f}  {largest[1]}")
+print()
+print(f"top timing: port differences in ps by edge, model less flat, over every timed port")
+print(f"{'clock':>5s} {'data':>5s} {'check':6s} {'ports':>5s} {'largest':>8s} {'port':20s} {'next':>8s} {'port':20s} "
+      f"{'smallest':>8s} port")
+for header, check, gains in extremes:
+    print(f"{float(header[3]):5g} {float(header[4]):5g} {check:6s} {len(gains):5d} {gains[-1][0]:8.2f} "
+          f"{gains[-1][1]:20s} {gains[-2][0]:8.2f} {gains[-2][1]:20s} {gains[0][0]:8.2f} {gains[0][1]}")
 # Faults by optimism, the largest first
 faults = [fault for gain, fault in sorted(faults, key=lambda item: -item[0])]
 if args.faults:
     with open(args.faults, "w") as handle:
         handle.write("".join(f"{fault}\n" for fault in faults))
 print()
-print(f"top timing: {len(ports)} ports, tolerance {TOLERANCE_PS} ps of optimism")
+print(f"top timing: {len(ports)} ports, {len(args.run)} runs of edges, tolerance {TOLERANCE_PS} ps of optimism")
 for fault in faults[:40]:
     print(f"top timing: {fault}")
 if len(faults) > 40:

@@ -59,11 +59,11 @@ foreach vt $::env(VT_LIST) {
 }
 
 # DATA EDGES AT THE INPUT PINS
-# The models hold for an ideal data edge at each input pin, which the port
-# net's own wire then slows on its way to the first cells. The block alone,
-# with no driving cell on its inputs, gives that slew at every load of each
-# input, for the ideal edge and for the slower edges that are measured. The
-# top's flat sessions set these slews on the same pins.
+# The models take the data edge at each input pin, which the port net's own
+# wire then slows on its way to the first cells. The block alone, with no
+# driving cell on its inputs, gives that slew at every load of each input,
+# for each edge of the comparison. The top's flat sessions set these slews
+# on the same pins.
 if {$view eq "edges"} {
   foreach macro $::env(MACROS) {
     read_liberty $platform/lib/NLDM/$macro.lib
@@ -175,9 +175,8 @@ if {$view eq "flat"} {
 
 # CLOCKS
 # The block's clocks are propagated from a top port on the block's clock pin,
-# with no driving cell, so the edge at the pin is ideal as in the models.
-# TOP_TIMING_CLOCK_TRANSITION gives the pin a slower edge when the block's
-# sensitivity to it is measured. Each clock has an ideal neighbour of the
+# with no driving cell, and TOP_TIMING_CLOCK_TRANSITION sets the edge at the
+# pin, the same in both timings. Each clock has an ideal neighbour of the
 # same period for the registers outside, and the two pairs are asynchronous,
 # as the block's clocks are.
 set clock_transition [expr {[info exists ::env(TOP_TIMING_CLOCK_TRANSITION)] ? $::env(TOP_TIMING_CLOCK_TRANSITION) : 0}]
@@ -195,11 +194,10 @@ set_case_analysis 0 [get_ports top_scan_mode]
 
 # MEAN CLOCK ARRIVAL
 # The port budgets count from the block's mean clock arrival, which the
-# integration SDC puts at one register's clock pin. Flat timing with the
-# ideal edge reads it there and writes it for the model's session, which
-# cannot see the pin. A session with a slower edge takes it over too, so
-# that the registers outside stay where they were and the slack moves by
-# exactly the block's own change.
+# integration SDC puts at one register's clock pin. Flat timing with ideal
+# edges reads it there and writes it for the model's session, which cannot
+# see the pin. The sessions at slower edges take it over too, so that the
+# registers outside stay where they were in both timings.
 proc pin_arrival {pin side} {
   set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
   set found ""
@@ -241,7 +239,7 @@ if {$view eq "flat" && $clock_transition == 0 && !([info exists ::env(TOP_TIMING
     error "top timing: $arrivals_file gives arrivals of [dict keys $arrivals], not of [dict keys $clocks]"
   }
 }
-puts "top timing: $view $check at $corner, mean clock arrival [dict map {name arrival} $arrivals {
+puts "top timing: $view $check at $corner, $clock_transition ps clock edge at the clock pins, mean clock arrival [dict map {name arrival} $arrivals {
   format %.2f $arrival}]"
 
 # PORT REGISTERS
@@ -265,9 +263,8 @@ dict for {index port} $ports {
 
 # DATA EDGE AT THE INPUT PINS
 # The drivers keep their delay, but the edge that they deliver is replaced by
-# the models' ideal one: through the model on the model's pin, flat on each
-# first cell as the port net's wire shapes it. TOP_TIMING_DATA_TRANSITION
-# gives a slower edge when the block's sensitivity to it is measured.
+# the edge of TOP_TIMING_DATA_TRANSITION: through the model on the model's
+# pin, flat on each first cell as the port net's wire shapes it.
 set data_transition [expr {[info exists ::env(TOP_TIMING_DATA_TRANSITION)] ? $::env(TOP_TIMING_DATA_TRANSITION) : 0}]
 if {$view eq "flat"} {
   set edges {}

@@ -161,9 +161,10 @@ risk_figures:
 # TOP TIMED THROUGH THE MODELS
 # A top with a register on every port of the seven port groups, at the
 # integration SDC's port delays, driving cell and loads, is timed through the
-# models and flat, setup at SS and hold at FF, and each port's slack is
-# compared. Flat timing runs first, because it reads the mean clock arrival
-# that the model sessions take over.
+# models and flat, setup at SS and hold at FF, at several edges on the
+# block's clock and data pins, and each port's slack is compared. Flat
+# timing with ideal edges runs first, because it reads the mean clock
+# arrival that the other sessions take over.
 TOP_TIMING = $(VIEWS)/top_timing
 STA ?= sta
 STA_RUN = $(STA) -no_init -no_splash -threads 1 -exit
@@ -185,96 +186,71 @@ TOP_FLAT = TOP_TIMING_NETLIST=$(VIEWS)/$(TOP).v TOP_TIMING_SPEF=$(VIEWS)/$(TOP).
   TOP_TIMING_PORT_SPEF=$(TOP_TIMING)/ports.spef
 top_models = TOP_TIMING_LATE=$(1) TOP_TIMING_EARLY=$(2)
 
-# The models hold for an ideal data edge at the input pins, as for the clock
-# pins. Both sessions keep the drivers' delay but give the block that edge,
-# flat as the slew that the port net's wire makes of it at each first cell.
-# The block alone, without drivers, gives those slews for the ideal edge and
-# for the slower edges measured below.
-TOP_DATA_TRANSITIONS = 10 20 30
+# Each run puts one edge on the block's clock pins and one on its data
+# inputs, in both timings, named CLOCK_DATA in ps: the models' grid points
+# with both pins alike, an edge between grid points, and two runs with the
+# pins apart, so that a table read along the wrong axis shows.
+TOP_EDGES = 0_0 10_10 20_20 30_30 15_15 10_30 30_10
+top_edge = TOP_TIMING_CLOCK_TRANSITION=$(word 1,$(subst _, ,$(1))) TOP_TIMING_DATA_TRANSITION=$(word 2,$(subst _, ,$(1)))
+TOP_DATA_EDGES = $(sort $(foreach edge,$(TOP_EDGES),$(word 2,$(subst _, ,$(edge)))))
 
+# Flat, the data edge reaches the first cells through the port net's wire.
+# The block alone, without drivers, gives the slews at those cells for
+# every data edge of the runs.
 $(TOP_TIMING)/edges_%.txt: $(TOP_TIMING)/ports.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
 	CORNER=$* TOP_TIMING_VIEW=edges TOP_TIMING_PORTS=$(TOP_TIMING)/ports.txt TOP_TIMING_EDGES=$@ \
-	  TOP_TIMING_DATA_TRANSITIONS="0 $(TOP_DATA_TRANSITIONS)" $(TOP_FLAT) $(STA_RUN) checks/top_timing.tcl \
+	  TOP_TIMING_DATA_TRANSITIONS="$(TOP_DATA_EDGES)" $(TOP_FLAT) $(STA_RUN) checks/top_timing.tcl \
 	  > $(basename $@).log 2>&1 || { tail -n 5 $(basename $@).log; exit 1; }; grep "^top timing:" $(basename $@).log
 
-$(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/arrivals_ss.txt &: $(TOP_TIMING)/ports.txt $(TOP_TIMING)/ports.spef \
-  $(TOP_TIMING)/edges_ss.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
-	$(call top_session,flat,ss,setup,$(TOP_TIMING)/flat_setup.txt,$(TOP_FLAT))
-
-$(TOP_TIMING)/flat_hold.txt $(TOP_TIMING)/arrivals_ff.txt &: $(TOP_TIMING)/ports.txt $(TOP_TIMING)/ports.spef \
-  $(TOP_TIMING)/edges_ff.txt $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef checks/top_timing.tcl
-	$(call top_session,flat,ff,hold,$(TOP_TIMING)/flat_hold.txt,$(TOP_FLAT))
-
-$(TOP_TIMING)/model_setup.txt: $(TOP_TIMING)/arrivals_ss.txt $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib \
+TOP_FLAT_INPUTS = $(TOP_TIMING)/ports.txt $(TOP_TIMING)/ports.spef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef \
   checks/top_timing.tcl
-	$(call top_session,model,ss,setup,$@,$(call top_models,$(VIEWS)/$(TOP)_ss.lib,$(VIEWS)/$(TOP)_ss_early.lib))
 
-$(TOP_TIMING)/model_hold.txt: $(TOP_TIMING)/arrivals_ff.txt $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ff_early.lib \
+$(TOP_TIMING)/flat_setup_0_0.txt $(TOP_TIMING)/arrivals_ss.txt &: $(TOP_FLAT_INPUTS) $(TOP_TIMING)/edges_ss.txt
+	$(call top_session,flat,ss,setup,$(TOP_TIMING)/flat_setup_0_0.txt,$(TOP_FLAT) $(call top_edge,0_0))
+
+$(TOP_TIMING)/flat_hold_0_0.txt $(TOP_TIMING)/arrivals_ff.txt &: $(TOP_FLAT_INPUTS) $(TOP_TIMING)/edges_ff.txt
+	$(call top_session,flat,ff,hold,$(TOP_TIMING)/flat_hold_0_0.txt,$(TOP_FLAT) $(call top_edge,0_0))
+
+$(TOP_TIMING)/flat_setup_%.txt: $(TOP_FLAT_INPUTS) $(TOP_TIMING)/edges_ss.txt $(TOP_TIMING)/arrivals_ss.txt
+	$(call top_session,flat,ss,setup,$@,$(TOP_FLAT) $(call top_edge,$*))
+
+$(TOP_TIMING)/flat_hold_%.txt: $(TOP_FLAT_INPUTS) $(TOP_TIMING)/edges_ff.txt $(TOP_TIMING)/arrivals_ff.txt
+	$(call top_session,flat,ff,hold,$@,$(TOP_FLAT) $(call top_edge,$*))
+
+$(TOP_TIMING)/model_setup_%.txt: $(TOP_TIMING)/arrivals_ss.txt $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ss_early.lib \
   checks/top_timing.tcl
-	$(call top_session,model,ff,hold,$@,$(call top_models,$(VIEWS)/$(TOP)_ff.lib,$(VIEWS)/$(TOP)_ff_early.lib))
+	$(call top_session,model,ss,setup,$@,$(call top_models,$(VIEWS)/$(TOP)_ss.lib,$(VIEWS)/$(TOP)_ss_early.lib) \
+	  $(call top_edge,$*))
 
-# $(call top_compare,MODEL SETUP SLACKS,FAULTS)
-top_compare = $(PYTHON) checks/top_timing.py compare --ports $(TOP_TIMING)/ports.txt --faults $(2) \
-  --model $(1) $(TOP_TIMING)/model_hold.txt --flat $(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/flat_hold.txt
+$(TOP_TIMING)/model_hold_%.txt: $(TOP_TIMING)/arrivals_ff.txt $(VIEWS)/$(TOP)_ff.lib $(VIEWS)/$(TOP)_ff_early.lib \
+  checks/top_timing.tcl
+	$(call top_session,model,ff,hold,$@,$(call top_models,$(VIEWS)/$(TOP)_ff.lib,$(VIEWS)/$(TOP)_ff_early.lib) \
+	  $(call top_edge,$*))
 
-top_timing_compare: $(TOP_TIMING)/model_setup.txt $(TOP_TIMING)/model_hold.txt $(TOP_TIMING)/flat_setup.txt \
-  $(TOP_TIMING)/flat_hold.txt
-	$(call top_compare,$(TOP_TIMING)/model_setup.txt,$(TOP_TIMING)/faults.txt) | tee $(TOP_TIMING)/result.txt
+# $(call top_run,MODEL SETUP SLACKS,EDGE)
+top_run = --run $(1) $(TOP_TIMING)/model_hold_$(2).txt $(TOP_TIMING)/flat_setup_$(2).txt $(TOP_TIMING)/flat_hold_$(2).txt
+top_compare = $(PYTHON) checks/top_timing.py compare --ports $(TOP_TIMING)/ports.txt --faults $(2) $(1)
+TOP_SESSIONS = $(foreach edge,$(TOP_EDGES),$(foreach session,model_setup model_hold flat_setup flat_hold,\
+  $(TOP_TIMING)/$(session)_$(edge).txt))
 
-# The models hold for an ideal edge at the clock pins. This repeats flat
-# timing with slower edges, the registers outside left where the ideal edge
-# put them, so the slack moves by the block's own change. It is a
-# measurement for the integration notes, not a check.
-TOP_CLOCK_TRANSITIONS = 10 20 30
-
-$(TOP_TIMING)/transition/flat_setup_%.txt: $(TOP_TIMING)/flat_setup.txt
-	@mkdir -p $(@D)
-	$(call top_session,flat,ss,setup,$@,$(TOP_FLAT) TOP_TIMING_CLOCK_TRANSITION=$*)
-
-$(TOP_TIMING)/transition/flat_hold_%.txt: $(TOP_TIMING)/flat_hold.txt
-	@mkdir -p $(@D)
-	$(call top_session,flat,ff,hold,$@,$(TOP_FLAT) TOP_TIMING_CLOCK_TRANSITION=$*)
-
-.PHONY: top_timing_clock_transition
-top_timing_clock_transition: $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
-  $(TOP_TIMING)/transition/flat_setup_$(transition).txt $(TOP_TIMING)/transition/flat_hold_$(transition).txt)
-	$(PYTHON) checks/top_timing.py transition --edge clock --ports $(TOP_TIMING)/ports.txt \
-	  --setup $(TOP_TIMING)/flat_setup.txt $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
-	    $(TOP_TIMING)/transition/flat_setup_$(transition).txt) \
-	  --hold $(TOP_TIMING)/flat_hold.txt $(foreach transition,$(TOP_CLOCK_TRANSITIONS),\
-	    $(TOP_TIMING)/transition/flat_hold_$(transition).txt)
-
-# The same measurement for the data edge at the input pins, flat, with the
-# port nets' wire between the pin and the first cells.
-$(TOP_TIMING)/data_edge/flat_setup_%.txt: $(TOP_TIMING)/flat_setup.txt
-	@mkdir -p $(@D)
-	$(call top_session,flat,ss,setup,$@,$(TOP_FLAT) TOP_TIMING_DATA_TRANSITION=$*)
-
-$(TOP_TIMING)/data_edge/flat_hold_%.txt: $(TOP_TIMING)/flat_hold.txt
-	@mkdir -p $(@D)
-	$(call top_session,flat,ff,hold,$@,$(TOP_FLAT) TOP_TIMING_DATA_TRANSITION=$*)
-
-.PHONY: top_timing_data_transition
-top_timing_data_transition: $(foreach transition,$(TOP_DATA_TRANSITIONS),\
-  $(TOP_TIMING)/data_edge/flat_setup_$(transition).txt $(TOP_TIMING)/data_edge/flat_hold_$(transition).txt)
-	$(PYTHON) checks/top_timing.py transition --edge data --ports $(TOP_TIMING)/ports.txt \
-	  --setup $(TOP_TIMING)/flat_setup.txt $(foreach transition,$(TOP_DATA_TRANSITIONS),\
-	    $(TOP_TIMING)/data_edge/flat_setup_$(transition).txt) \
-	  --hold $(TOP_TIMING)/flat_hold.txt $(foreach transition,$(TOP_DATA_TRANSITIONS),\
-	    $(TOP_TIMING)/data_edge/flat_hold_$(transition).txt)
+top_timing_compare: $(TOP_SESSIONS)
+	$(call top_compare,$(foreach edge,$(TOP_EDGES),$(call top_run,$(TOP_TIMING)/model_setup_$(edge).txt,$(edge))),\
+	  $(TOP_TIMING)/faults.txt) | tee $(TOP_TIMING)/result.txt
 
 # A copy of the slow late model with the setup arcs of one command input
 # 25 ps smaller must fail on that input, and on its group's worst slack if
-# the input holds it, beyond whatever the unchanged model fails on.
+# the input holds it, beyond whatever the unchanged model fails on. Both
+# are timed with ideal edges.
 TOP_TIMING_BAD = $(TOP_TIMING)/bad
 TOP_BAD_MODELS = $(call top_models,$(TOP_TIMING_BAD)/smaller_setup.lib,$(VIEWS)/$(TOP)_ss_early.lib)
-top_timing_compare_bad_case: $(TOP_TIMING)/model_setup.txt $(TOP_TIMING)/model_hold.txt \
-  $(TOP_TIMING)/flat_setup.txt $(TOP_TIMING)/flat_hold.txt
+top_timing_compare_bad_case: $(foreach session,model_setup model_hold flat_setup flat_hold,$(TOP_TIMING)/$(session)_0_0.txt)
 	@mkdir -p $(TOP_TIMING_BAD)
 	$(PYTHON) tests/cases/top_timing_bad/bad_model.py write --model $(VIEWS)/$(TOP)_ss.lib --out $(TOP_TIMING_BAD)
-	$(call top_session,model,ss,setup,$(TOP_TIMING_BAD)/model_setup.txt,$(TOP_BAD_MODELS))
-	$(call top_compare,$(TOP_TIMING)/model_setup.txt,$(TOP_TIMING_BAD)/reference_faults.txt) > /dev/null || true
-	@if $(call top_compare,$(TOP_TIMING_BAD)/model_setup.txt,$(TOP_TIMING_BAD)/faults.txt) > $(TOP_TIMING_BAD)/result.txt; then \
+	$(call top_session,model,ss,setup,$(TOP_TIMING_BAD)/model_setup_0_0.txt,$(TOP_BAD_MODELS) $(call top_edge,0_0))
+	$(call top_compare,$(call top_run,$(TOP_TIMING)/model_setup_0_0.txt,0_0),$(TOP_TIMING_BAD)/reference_faults.txt) \
+	  > /dev/null || true
+	@if $(call top_compare,$(call top_run,$(TOP_TIMING_BAD)/model_setup_0_0.txt,0_0),$(TOP_TIMING_BAD)/faults.txt) \
+	    > $(TOP_TIMING_BAD)/result.txt; then \
 	  cat $(TOP_TIMING_BAD)/result.txt; echo "smaller_setup: the top timing comparison passed a bad model"; exit 1; fi
 	$(PYTHON) tests/cases/top_timing_bad/bad_model.py expect --out $(TOP_TIMING_BAD) \
 	  --reference $(TOP_TIMING_BAD)/reference_faults.txt --result $(TOP_TIMING_BAD)/faults.txt

@@ -39,8 +39,9 @@ if args.command == "write":
     name = match.group(1)
     first = match.start() + arc.start()
     last = match.start() + arc.end()
-    changed, count = re.subn(r'values\("(-?[0-9.]+)"\)',
-                             lambda value: f'values("{float(value.group(1)) - SHIFT_PS:.5f}")', text[first:last])
+    changed, count = re.subn(r"values\((.*?)\);", lambda values: "values(" + re.sub(
+        r"-?[0-9]+\.[0-9]+", lambda value: f"{float(value.group(0)) - SHIFT_PS:.5f}", values.group(1)) + ");",
+        text[first:last], flags=re.S)
     if count != 2:
         fail(f"{name}: {count} constraint tables in its setup arc, not a rise and a fall")
     os.makedirs(args.out, exist_ok=True)
@@ -54,8 +55,8 @@ else:
         return set(open(path).read().splitlines())
 
     new = sorted(faults(args.result) - faults(args.reference))
-    port_fault = re.compile(rf"setup {re.escape(name)}: .* ps through the model, .* ps flat")
-    group_fault = re.compile(r"setup cmd: worst slack .* ps through the model, .* ps flat")
+    port_fault = re.compile(rf"setup {re.escape(name)} at clock \S+ ps, data \S+ ps: .* ps through the model, .* ps flat")
+    group_fault = re.compile(r"setup cmd at clock \S+ ps, data \S+ ps: worst slack .* ps through the model, .* ps flat")
     if not any(port_fault.fullmatch(fault) for fault in new) or \
             not all(port_fault.fullmatch(fault) or group_fault.fullmatch(fault) for fault in new):
         print(f"bad top model: smaller_setup should fail on {name}, and on the cmd group's worst slack at most")
