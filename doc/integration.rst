@@ -97,9 +97,10 @@ Clocks and resets
        - 74.6 ps
 
   The clock tree arcs of the timing models come from the model writer's
-  own timing, not from this check, and differ from the table: at SS the
-  ``core_clk`` arcs of ``zrr_ss.lib`` give 225.9 ps (rise) and 247.8 ps
-  (fall) at least and 286.6 ps and 308.1 ps at most.
+  own timing, not from this check, and differ from the table: at SS and an
+  ideal edge at the pin the ``core_clk`` arcs of ``zrr_ss.lib`` give
+  225.9 ps (rise) and 247.8 ps (fall) at least and 286.6 ps and 308.1 ps at
+  most.
 - ``core_rst_n`` is asynchronous and must stay low for at least 16
   ``core_clk`` cycles. It must also reset the write-buffer controller's end
   of the stripe-buffer port.
@@ -203,7 +204,8 @@ Hand-off views
      - ``write_abstract_lef``, with the obstructions rewritten as below
    * - ``zrr_ss.lib``, ``zrr_tt.lib``, ``zrr_ff.lib``
      - setup timing of the top at each corner (the late models)
-     - ``write_timing_model``, one OpenROAD session a corner
+     - ``write_timing_model`` at a grid of clock and data edges, merged into
+       tables, one OpenROAD session a corner
    * - ``zrr_ss_early.lib``, ``zrr_tt_early.lib``, ``zrr_ff_early.lib``
      - hold timing of the top at each corner (the early models)
      - the late model with its clock-to-output tables refilled from the
@@ -324,9 +326,8 @@ supply ports are rewritten as ``pg_pin`` groups at the corner's voltage.
      -
 
 The setup, hold and clock-to-output arcs include the block's clock
-insertion delay from the clock pins. The check arcs hold for an ideal data
-edge at the input pin, so the effect of a slow driver at the top on the
-first stage inside the block is not in them (see Data edge at the inputs).
+insertion delay from the clock pins. Every arc is a table of the edges at
+the pins (see Clock and data edges at the pins).
 
 No pin has a recovery or removal arc, because no register of the block has
 an asynchronous set or reset. ``core_rst_n`` enters the reset synchronizer
@@ -381,7 +382,9 @@ delay to the pin (``to_pin`` below)::
    set_clock_latency -fall -min [expr {$to_pin + 247.82}] [get_clocks core_clk]
    set_clock_latency -fall -max [expr {$to_pin + 308.10}] [get_clocks core_clk]
 
-The figures are those of ``zrr_ss.lib``. On the trial top of ``make
+The figures are those of ``zrr_ss.lib`` at an ideal edge. A top with an
+ideal clock of some transition takes the clock tree arcs at that
+transition, as OpenSTA does. On the trial top of ``make
 top_timing_compare`` (below) this gave the same slack at ``cmd_valid`` and
 ``cmd_ready`` as the propagated clock, setup at SS and hold at FF. With the
 ideal clock and no latency, ``cmd_valid`` read 257 ps less setup slack and
@@ -389,81 +392,117 @@ ideal clock and no latency, ``cmd_valid`` read 257 ps less setup slack and
 178 ps less hold slack. One latency a clock cannot stand in for both tree
 paths, because they differ by 60.7 ps (rise) at SS.
 
-Clock edge at the pins
-~~~~~~~~~~~~~~~~~~~~~~
+Clock and data edges at the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models are written with no driving cell on ``core_clk`` and
-``fabric_clk``, so every arc assumes an ideal edge at the clock pin. The
-setup and hold arcs are scalar and the clock-to-output tables are indexed
-by load alone, so a top cannot give them its own clock transition. A slower
-edge delays the block's root buffers and so moves the whole tree later. An
-integrator must add that shift for the transition that the top's tree
-delivers at the pin: to every clock-to-output arc, and taken off every
-setup arc and added to every hold arc. We measured it flat on the finished
-block of release 1.2 with ``make top_timing_clock_transition`` (run
-top-models-1), with the top's registers left where the ideal edge put them.
-The shift is the same on every port to within 0.2 ps:
+A slower edge at a clock pin delays the block's root buffers and so moves
+the whole tree later. A slower edge at a data input delays the first cell
+behind the pin. The models carry both effects in their tables, so the rule
+for a top is simple: give the block its real clock and data edges and read
+the arcs as they stand, with no shift added. In practice this means:
 
-.. list-table::
-   :header-rows: 1
-
-   * - transition at the clock pin
-     - shift at SS, setup (ps)
-     - shift at FF, hold (ps)
-   * - 10 ps
-     - 2.50 to 2.52
-     - 1.82 to 1.86
-   * - 20 ps
-     - 4.85 to 4.93
-     - 3.48 to 3.63
-   * - 30 ps
-     - 7.06 to 7.26
-     - 4.78 to 5.01
-
-At SS the shift is a quarter of the transition. An edge within 30 ps that
-is not added makes the outputs look up to 7.3 ps better for setup and the
-inputs up to 5.0 ps better for hold. The inputs gain setup slack and the
-outputs hold slack by the same amounts, so leaving the shift out there is
-pessimistic.
-
-Data edge at the inputs
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The models are also written with no driving cell on the data inputs, so
-the setup and hold arcs of every input hold for an ideal edge at the pin.
-The port net's own wire inside the block is in the arcs, but the edge that
-the top's driver delivers is not, because the arcs are scalar. A slower
-edge delays the first cell behind the pin. An integrator must take the
-shift below off every input's setup slack and add it to its hold slack, for
-the transition that the top's driver gives at the pin. We measured it flat
-on the finished block of release 1.2 with ``make
-top_timing_data_transition`` (run top-models-1), with the top's drivers and
-registers left as they were and only the edge at the pins changed:
+- The block's clocks are propagated from the top's own tree, so the clock
+  pins see the tree's slew, and OpenSTA looks up the clock-to-output and
+  clock tree arcs at it.
+- The inputs are driven by the top's own cells, and OpenSTA looks up each
+  setup and hold arc at the clock pin's slew and the data pin's slew.
+- Edges up to 30 ps lie inside the tables. A slower edge is extrapolated
+  from the last two points, which we have not checked.
 
 .. list-table::
    :header-rows: 1
 
-   * - transition at the input pin
-     - setup slack lost at SS (ps)
-     - hold slack gained at FF (ps)
-   * - 10 ps
-     - 2.36 to 3.45 (median 2.42)
-     - 1.89 to 3.09 (median 2.72)
-   * - 20 ps
-     - 4.96 to 6.92 (median 5.09)
-     - 3.47 to 5.98 (median 5.60)
-   * - 30 ps
-     - 6.91 to 10.57 (median 8.07)
-     - 4.81 to 9.30 (median 8.86)
+   * - arcs
+     - template
+     - ``index_1``
+     - ``index_2``
+   * - ``setup_rising``, ``hold_rising``
+     - ``constraint_template``
+     - ``related_pin_transition``, the clock pin's: 0, 10, 20, 30 ps
+     - ``constrained_pin_transition``, the data pin's: 0, 10, 20, 30 ps
+   * - ``rising_edge`` (``cell_rise``, ``cell_fall``, ``rise_transition``,
+       ``fall_transition``)
+     - ``delay_template``
+     - ``input_net_transition`` of the clock pin: 0, 10, 20, 30 ps
+     - ``total_output_net_capacitance``: the output driver's seven loads,
+       2.88 to 184.32 fF
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - ``clock_tree_template``
+     - ``input_net_transition`` of the clock pin: 0, 10, 20, 30 ps
+     -
 
-The ranges cover the 423 timed inputs. The largest setup losses are at
-``sb_done_valid`` and ``sb_arready``, whose first cells are a hold buffer
-and a BUFx16f wire buffer with a large load. ``sb_rvalid`` moves least,
-because its own wire already slows the ideal edge to 67 ps at SS (66 ps at
-FF) at its first cell. An edge that is not added makes the inputs look better for setup by
-about a quarter of the transition at SS. Leaving it out for hold is
-pessimistic. The BUFx4 of ``zrr.sdc`` gives 15.4 to 24.5 ps at SS at the
-pins of the ports traced in run top-models-1.
+``write_timing_model`` itself writes scalar check arcs and tables of load
+alone for whatever edges the session puts on the pins. Each corner's
+session therefore runs it 16 times, once for every pair of a clock edge and
+a data edge, with ``set_input_transition`` on the clock ports and on every
+data input, and merges the values into the tables above. The clock-to-output
+and clock tree tables come from the runs with the ideal data edge, which
+does not reach them. The early model's clock-to-output tables are refilled
+from the earliest arrivals at each clock edge. The points are set by
+``MODEL_CLOCK_TRANSITIONS`` and ``MODEL_DATA_TRANSITIONS`` in the make
+file.
+
+The points run from the ideal edge to 30 ps, which covers the BUFx4 of
+``zrr.sdc`` (15.4 to 24.5 ps at SS at the pins traced in run top-models-1).
+The arcs are close to straight lines in the edge. At SS a 30 ps clock edge
+moves every setup arc by -7.07 to -7.26 ps and every hold and
+clock-to-output arc by +7.06 to +7.25 ps, and a 30 ps data edge moves the
+setup arcs by +6.91 to +10.91 ps and the hold arcs by -7.18 to -10.91 ps
+(FF: about 5 ps for the clock edge, 3.2 to 9.3 ps for the data edge).
+Interpolated from its neighbours 20 ps apart, no inner grid point of a
+setup, hold or clock-to-output arc misses the block's own figure by more
+than 0.36 ps at SS or FF, so a 10 ps step keeps interpolation well inside
+the 2 ps of an arc.
+
+We timed the top of Top timed through the models at every grid point with
+both pins alike, at 15 ps on both, and with 10 ps on the clock pins and
+30 ps on the data inputs and the reverse, which would show a table read
+along the wrong axis (run top-models-2). Differences are model less flat,
+in ps, over the 834 timed ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock edge, data edge
+     - setup at SS, every port
+     - hold at FF, every port but ``sb_rvalid``
+     - hold at FF, ``sb_rvalid``
+   * - 0, 0 ps
+     - -8.51 to +0.05
+     - -0.03 to +0.60
+     - +5.75
+   * - 10, 10 ps
+     - -8.51 to +0.04
+     - -0.03 to +0.60
+     - +5.75
+   * - 20, 20 ps
+     - -8.51 to +0.05
+     - -0.03 to +0.60
+     - +5.75
+   * - 30, 30 ps
+     - -8.51 to +0.04
+     - -0.03 to +0.60
+     - +5.75
+   * - 15, 15 ps
+     - -8.39 to +0.03
+     - -0.04 to +0.58
+     - +5.65
+   * - 10, 30 ps
+     - -8.51 to +0.04
+     - -0.03 to +0.60
+     - +5.75
+   * - 30, 10 ps
+     - -8.51 to +0.05
+     - -0.03 to +0.60
+     - +5.75
+
+The most negative setup difference is ``sb_rvalid``'s, which is
+pessimistic. Against the ideal edges the flat worst slack of a group moves
+by up to 7.9 ps in these runs, and the models follow it to within the
+figures above. No arc of the models stays scalar, so no shift table is
+needed.
+``sb_rvalid`` is the one exception, and it does not depend on the edge
+(see below).
 
 There is no separate model for scan shift. Liberty arcs carry no condition,
 so every model holds the arcs of both modes together: those of the scan
@@ -533,7 +572,10 @@ What is checked
   clock of the same period that launches every input and captures every
   output at 0, with paths to and from the other clock false, so that the
   SDC's exceptions from a clock stay off the port paths, as in
-  ``write_timing_model``. The setup arc of an input must equal the period
+  ``write_timing_model``. Every figure is taken at each point of the models'
+  grid, with the clock ports at 0, 10, 20 and 30 ps and the data inputs at
+  each of the same edges, and is compared with the table's value at that
+  point. The setup arc of an input must equal the period
   less its setup slack and the hold arc its hold slack negated, in both
   models. At 5, 11.52 and 23.04 fF the late clock-to-output table must
   equal the period less the output's setup slack at that load (the latest
@@ -541,9 +583,10 @@ What is checked
   arrival). At the same loads the late transition tables must equal the
   output's slowest slew and the early tables its fastest. The clock tree
   arcs must equal the earliest and latest latency
-  of ``report_clock_latency``. The check prints a table by arc type,
-  interface and clock with the largest difference for each model, and
-  lists every figure compared in
+  of ``report_clock_latency``. A table whose axes or index points are not
+  those of the grid fails, and so does a scalar arc. The check prints a
+  table by arc type, interface and clock and a table by edge, each with the
+  largest difference, for each model, and lists every figure compared in
   ``build/flow/views/liberty_check/arcs_CORNER.txt`` and
   ``arcs_CORNER_early.txt``.
 - An arc passes within 2 ps or 0.5% of the block's figure, whichever is
@@ -566,8 +609,9 @@ What is checked
   ``pg_pin`` and ``voltage_map``, a block cell with recovery or removal
   checks, and a file or line that it cannot read. ``make
   liberty_check_bad_case`` writes copies of the slow late model with one
-  AHB-Lite setup arc 25 ps later, with one ``hit_tdata`` clock-to-output arc
-  left out, with the rise transition table of one ``sb_araddr`` output
+  AHB-Lite setup arc 25 ps later at every edge, with one setup value of
+  ``sb_arready`` 25 ps later at the 20 ps clock edge and the 10 ps data edge
+  alone, with one ``hit_tdata`` clock-to-output arc left out, with the rise transition table of one ``sb_araddr`` output
   25 ps slower and with the supply pins left out, and copies of the slow early
   model with the fall table of one ``cpl_`` output 25 ps later, with one
   ``miss_`` clock-to-output arc left out and with one table line cut short.
@@ -587,6 +631,11 @@ What is checked
   6,644 figures a model. The largest transition difference is 1.43 ps at
   SS (``sb_rready``), 0.93 ps at TT and 0.66 ps at FF for the late models,
   and 0.07 ps, 0.04 ps and 0.04 ps for the early models (run top-models-1).
+- On release 1.3's block, with the tables, both models pass at every
+  corner, 47,024 figures each (run top-models-2). The setup, hold and clock
+  tree arcs agree to 0.00 ps at every point of the grid. The largest
+  clock-to-output and transition differences are those of the ideal edge
+  above, at every clock edge.
 - ``make scan_shift_sim`` reads its chains from ``zrr.scandef``. It shifts
   every chain end to end and, in each of the last 48 shift cycles, probes
   the ``QN`` of every flop in the order of the file, so every flop is seen to
@@ -610,23 +659,23 @@ port delays, the driving cell (BUFx4) and the 5 fF output loads are read
 from ``zrr.sdc``.
 
 - The block's clocks are propagated from top ports on the clock pins, with
-  no driving cell, so the edge at each pin is ideal. This is the models'
-  assumption (see Clock edge at the pins). The outside registers are on
-  ideal clocks of the same periods, asynchronous to the other pair as the
-  block's clocks are.
+  no driving cell, and each run sets the edge at the pins with
+  ``set_input_transition``. The outside registers are on ideal clocks of
+  the same periods, asynchronous to the other pair as the block's clocks
+  are.
 - An input register's clock arrives at the block's mean clock arrival plus
   the port's delay, and an output register's at the mean arrival less it.
   Their own clock-to-output, setup and hold are set to 0, so that the block
   sees exactly the SDC's port delays behind the SDC's driving cell.
-- The data inputs get the models' assumption too: an ideal edge at every
-  input pin, in both sessions, while each driver keeps its own delay into
-  its load. Through the model the edge is set on the model's pin. Flat, it
-  is set on every first cell behind the pin as the slew that the port
-  net's wire makes of an ideal edge, which a session of the block alone
-  with no driving cells gives. OpenSTA would copy a slew set on the
-  driver's output to every load unchanged, without the wire.
+- Each run also sets one data edge at every input pin, in both sessions,
+  while each driver keeps its own delay into its load. Through the model
+  the edge is set on the model's pin. Flat, it is set on every first cell
+  behind the pin as the slew that the port net's wire makes of that edge,
+  which a session of the block alone with no driving cells gives. OpenSTA
+  would copy a slew set on the driver's output to every load unchanged,
+  without the wire.
 - The mean arrival is the arrival at the SDC's reference register in the
-  flat session, and the model sessions take it over.
+  flat session with ideal edges, and every other session takes it over.
 - No derate and no clock uncertainty are applied, in either session.
 
 Setup is timed at SS through ``zrr_ss.lib`` and ``zrr_ss_early.lib``, read
@@ -640,18 +689,22 @@ on the top pin at the port and coupling capacitors grounded, and read after
 the block. The flat session stops if any driver with a load inside the
 block has no parasitics or only part of them. A port's slack is taken at its driving cell's output (inputs)
 or its register's data pin (outputs), the worst over every path through
-the port. The check fails when a port or a group reads more than 2 ps more
-slack through the model than flat, the allowance of one arc in the model
-check. It also fails on a port with a path in one timing and not in the
+the port. The runs are the seven pairs of edges of Clock and data edges at
+the pins, and each line of the check's output names its clock and data
+edge. The check fails when a port or a group reads more than 2 ps more
+slack through the model than flat in any run, the allowance of one arc in
+the model check. It also fails on a port with a path in one timing and not in the
 other, a group with no timed port, a first cell of an input without a
 slew from the block's session, and a file or line that it cannot read.
 ``make top_timing_compare_bad_case`` gives it a copy of ``zrr_ss.lib``
-with the setup arcs of ``cmd_valid`` 25 ps smaller, which must fail on that
-port, or on it and the group's worst slack, beyond the faults of the
-unchanged model.
+with the setup tables of ``cmd_valid`` 25 ps smaller, which must fail on that
+port with ideal edges, or on it and the group's worst slack, beyond the
+faults of the unchanged model.
 
-On release 1.2's views the check fails on ``sb_rvalid`` alone (run
-top-models-1). Slack in ps, with the differences model less flat:
+On release 1.3's block the check fails on ``sb_rvalid`` alone, in every
+run (run top-models-2). Slack in ps with ideal edges, which reads as on
+release 1.2's views (run top-models-1), with the differences model less
+flat:
 
 .. list-table::
    :header-rows: 1
@@ -733,6 +786,8 @@ A positive difference is slack that the models promise and flat timing
 does not give. Every timed output is within -0.85 and 0 ps for setup and
 within -0.03 and 0 ps for hold. Every timed input but ``sb_rvalid`` is
 within -0.06 and +0.05 ps for setup and within +0.11 and +0.60 ps for hold.
+The other runs stay within 0.02 ps of these ranges (Clock and data edges
+at the pins).
 
 ``sb_rvalid`` reads 5.75 ps more hold slack at FF through the model
 (79.42 ps against 73.68 ps flat) and 8.51 ps less setup slack at SS. Its
