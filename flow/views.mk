@@ -70,9 +70,10 @@ views_lef_check_bad_case: $(VIEWS)/$(TOP)_stock.lef
 
 # TIMING MODEL CHECK
 # One session a corner times the block as the models were written and lists
-# its figures. The late and the early model are then held to them, arc by
-# arc, the clock-to-output tables to the latest and the earliest arrival and
-# the transition tables to the slowest and the fastest slew.
+# its figures at every point of the models' grid of edges. The late and the
+# early model are then held to them, table point by table point, the
+# clock-to-output tables to the latest and the earliest arrival and the
+# transition tables to the slowest and the fastest slew.
 LIBERTY_CHECK = $(VIEWS)/liberty_check
 
 $(LIBERTY_CHECK)/block_%.txt: $(VIEWS)/inputs.md5 checks/liberty_check.tcl

@@ -265,13 +265,16 @@ Models built
        ``0e87bd44631b38e4d2e8c6d238a1ca10cbb6c4c8ad580c10112b2f7aa17d2e78``
 
 They come from release 1.3's marker-stage database
-(``47985d42b1d2bd56398eb4ab54251cd5f8ba91da68eb70f76025bca0b405bfe6``). The
-views are not committed, because they will be rebuilt from a changed block.
+(``47985d42b1d2bd56398eb4ab54251cd5f8ba91da68eb70f76025bca0b405bfe6``). A
+second TT session on the same inputs, run alone, wrote both TT models to
+the same SHA-256 in 353 s. The views are not committed, because they will
+be rebuilt from a changed block.
 
 Not checked
 -----------
 
 - Edges beyond 30 ps, which OpenSTA extrapolates, were not timed.
+- The SS and FF models were built once.
 - The model check compares grid points only. Interpolation between them
   was checked through the top at 15 ps alone.
 - Only two runs put different edges on the clock and data pins.
