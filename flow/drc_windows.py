@@ -11,9 +11,10 @@ import klayout.db as db
 # reaches the window. This lists the windows that each run drew and the
 # share of the die that the runs cover together. The die is split into
 # columns and rows of at most 10 um. A window is named by the column and
-# row of the centre of its V0 cuts, which end at the window's margin, and is
-# told from another by a digest of its shapes, since a window that holds
-# few cuts can take its neighbour's name.
+# row of the centre of the box that the layers' shapes share, which lies
+# within the window and its margin, and is told from another by a digest of
+# its shapes. With a listing of what
+# each window holds, the windows never drawn are counted by their contents.
 WINDOW_UM = 10.0
 OUTLINE = (235, 0)
 V0 = (18, 0)
@@ -21,6 +22,7 @@ V0 = (18, 0)
 parser = argparse.ArgumentParser()
 parser.add_argument("--runs", nargs="+", required=True, help="sign-off output folders, each with a drc folder")
 parser.add_argument("--die-windows", type=int, required=True, help="windows of the die, as the sign-off prints")
+parser.add_argument("--contents", help="what each window holds, from flow/drc_window_contents.py")
 args = parser.parse_args()
 
 
@@ -36,6 +38,26 @@ def shapes_digest(layout):
     return hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest()
 
 
+def shared_box(layout):
+    # The box that the layers' shapes share, the smallest layer first. A layer
+    # that shares nothing with the box so far (a blockage over the notch, say)
+    # is passed over.
+    layers = []
+    for index in layout.layer_indexes():
+        if (layout.get_info(index).layer, layout.get_info(index).datatype) == OUTLINE:
+            continue
+        layer = layout.top_cell().dbbox_per_layer(index)
+        if not layer.empty():
+            layers.append(layer)
+    box = None
+    for layer in sorted(layers, key=lambda layer: layer.area()):
+        if box is None:
+            box = layer
+        elif not (box & layer).empty():
+            box = box & layer
+    return box if box is not None else db.DBox()
+
+
 def layer_box(layout, key):
     index = layout.find_layer(*key)
     if index is None:
@@ -44,6 +66,7 @@ def layer_box(layout, key):
 
 
 union = set()
+names = {}
 grid = None
 for run in args.runs:
     files = sorted(Path(run, "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
@@ -54,22 +77,51 @@ for run in args.runs:
         layout = db.Layout()
         layout.read(str(path))
         die = layer_box(layout, OUTLINE)
-        cuts = layer_box(layout, V0)
-        if die.empty() or cuts.empty():
-            raise SystemExit(f"drc windows: {path} has no die outline or no V0 cut")
+        window = shared_box(layout)
+        if die.empty() or window.empty():
+            raise SystemExit(f"drc windows: {path} has no die outline or no box that its layers share")
         columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
         rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
         grid = (columns, rows)
-        centre = cuts.center()
+        centre = window.center()
         drawn[shapes_digest(layout)] = (int((centre.x - die.left) / (die.width() / columns)),
                                         int((centre.y - die.bottom) / (die.height() / rows)))
     if len(drawn) != len(files):
         raise SystemExit(f"drc windows: {run} has {len(files)} window files with {len(drawn)} contents")
     new = set(drawn) - union
     union |= set(drawn)
+    names.update(drawn)
     cells = " ".join(f"{x},{y}" for x, y in sorted(drawn.values()))
     print(f"{run}: {len(drawn)} windows, {len(new)} not drawn before; column,row: {cells}")
 if grid[0] * grid[1] != args.die_windows:
     raise SystemExit(f"drc windows: a grid of {grid[0]} by {grid[1]} is not the {args.die_windows} windows given")
 print(f"union: {len(union)} of {args.die_windows} windows ({grid[0]} columns by {grid[1]} rows), "
       f"{100.0 * len(union) / args.die_windows:.1f}% of the die")
+named = set(names[digest] for digest in union)
+if len(named) != len(union):
+    raise SystemExit(f"drc windows: {len(union)} windows drawn take only {len(named)} names")
+
+# WINDOWS NEVER DRAWN
+if args.contents:
+    kinds = {}
+    for line in Path(args.contents).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        place, kind = line.split(" ", 1)
+        column, row = (int(value) for value in place.split(","))
+        kinds[(column, row)] = kind
+    if len(kinds) != args.die_windows:
+        raise SystemExit(f"drc windows: {args.contents} lists {len(kinds)} windows, not {args.die_windows}")
+    unknown = named - set(kinds)
+    if unknown:
+        raise SystemExit(f"drc windows: drawn windows {sorted(unknown)[:3]} are not in {args.contents}")
+    by_kind = {}
+    for place, kind in sorted(kinds.items()):
+        entry = by_kind.setdefault(kind, [0, []])
+        entry[0] += 1
+        if place not in named:
+            entry[1].append(place)
+    for kind, (count, undrawn) in sorted(by_kind.items()):
+        listing = " ".join(f"{x},{y}" for x, y in undrawn)
+        print(f"{kind}: {count} windows, {count - len(undrawn)} drawn, {len(undrawn)} never drawn"
+              f"{': ' + listing if undrawn else ''}")

@@ -8,6 +8,10 @@
 # the split net are routed, around the held trunks.
 PORT_NET_BOUND_PS ?= 5
 PORT_NETS = $(OPENROAD_PYTHON) flow/port_nets.py --bound-ps $(PORT_NET_BOUND_PS)
+# The two halves of each split net, the only nets that the stage routes.
+# The router's repair may take up a neighbour in their way, and the stage
+# lists every net whose wires changed.
+PORT_ECO_NETS = $$(awk '$$1 == "split" {print $$2, $$3}' $(PORT_ECO)/eco_cells.txt)
 # $(call port_groups,DB,SPEF,REPORT,LOG)
 port_groups = PORT_GROUPS_DB=$(1) PORT_GROUPS_SPEF=$(2) PORT_GROUPS_REPORT=$(3) $(OPENROAD_RUN) -log $(4) \
   flow/port_groups.tcl > /dev/null
@@ -34,7 +38,7 @@ $(PORT_ECO)/$(TOP).odb $(PORT_ECO)/$(TOP).def $(PORT_ECO)/$(TOP).v $(PORT_ECO)/$
 	  --gate | tee $(REPORTS)/port_eco_markers.rpt
 	$(PORT_NETS) --db $(PORT_ECO)/$(TOP).odb --spef $(PORT_ECO)/$(TOP).spef --report $(REPORTS)/port_nets_after.rpt --gate
 	$(OPENROAD_PYTHON) flow/changed_nets.py --before $(MARKER_ECO)/$(TOP).odb --after $(PORT_ECO)/$(TOP).odb \
-	  --expected $$(awk '$$1 == "split" {print $$2, $$3}' $(PORT_ECO)/eco_cells.txt) | tee $(REPORTS)/port_eco_nets.rpt
+	  --expected $(PORT_ECO_NETS) | tee $(REPORTS)/port_eco_nets.rpt
 	$(call port_groups,$(MARKER_ECO)/$(TOP).odb,$(MARKER_ECO)/$(TOP).spef,$(REPORTS)/port_groups_before.rpt,\
 	  $(PORT_ECO)/port_groups_before.log)
 	$(call port_groups,$(PORT_ECO)/$(TOP).odb,$(PORT_ECO)/$(TOP).spef,$(REPORTS)/port_groups_after.rpt,\

@@ -2,7 +2,8 @@ source $::env(FLOW_DIR)/backend.tcl
 
 # NETS OF THE PIN BUFFERS
 # The trunk wires come in as special wiring with their spacing blockages,
-# and only the split port nets, without wires, are routed.
+# and only the split port nets, without wires, are routed. The router's
+# repair can still take up a signal net beside them.
 read_db $build/port_eco/held.odb
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
