@@ -43,7 +43,11 @@ if markers and args.notch_strip > 0:
     boxes.append((notch_x - round(args.notch_strip * dbu), notch_y, notch_x, die.yMax()))
 
 
-def near_any(wire):
+# The path iterator leaves out patches, so a marker on a patch alone would
+# keep its net. Patches are read from the opcodes instead, each as four
+# offsets from the last point, which the binding gives only as wire data.
+def wire_boxes(wire):
+    shapes = []
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -51,9 +55,29 @@ def near_any(wire):
     while paths.getNextPath(path):
         while paths.getNextShape(item):
             shape = item.shape
-            for x1, y1, x2, y2 in boxes:
-                if shape.xMin() <= x2 and shape.xMax() >= x1 and shape.yMin() <= y2 and shape.yMax() >= y1:
-                    return True
+            shapes.append((shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            return shapes
+        if opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()[:2]
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        elif opcode == odb.dbWireDecoder.RECT:
+            junction = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(junction + index) for index in range(4))
+            shapes.append((point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2))
+
+
+def near_any(wire):
+    for x_min, y_min, x_max, y_max in wire_boxes(wire):
+        for x1, y1, x2, y2 in boxes:
+            if x_min <= x2 and x_max >= x1 and y_min <= y2 and y_max >= y1:
+                return True
     return False
 
 
