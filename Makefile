@@ -184,7 +184,7 @@ OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_ch
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case scan_order_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
   views_lef_check_bad_case liberty_check_bad_case top_timing_compare_bad_case base_layers_check_bad_case \
-  marker_recheck_bad_case
+  marker_recheck_bad_case marker_eco_bad_case
 
 .PHONY: signoff own_checks own_bad_cases floorplan_check_final
 signoff:

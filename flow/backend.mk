@@ -17,7 +17,7 @@ KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 .PHONY: stitch cts grt repair trunks route eco markers finish trunk_eco marker_eco gds stream_check_bad_case \
-  marker_recheck_bad_case
+  marker_recheck_bad_case marker_eco_bad_case
 
 # SCAN STITCHING
 stitch: $(STITCH)/$(TOP).odb
@@ -148,33 +148,35 @@ $(TRUNK_ECO)/$(TOP).odb $(TRUNK_ECO)/$(TOP).def $(TRUNK_ECO)/$(TOP).v $(TRUNK_EC
 # routed again around the held trunks, and the stage fails if the whole
 # block then has any marker that its own box confirms.
 RECHECK_PROCESSES ?= 8
+MARKER_ECO_START ?= $(TRUNK_ECO)/$(TOP).odb
+MARKER_ECO_START_DRC ?= $(REPORTS)/trunk_eco_drc.rpt
 marker_eco: $(MARKER_ECO)/$(TOP).odb
-$(MARKER_ECO)/inputs.md5: $(TRUNK_ECO)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(REPORTS)/trunk_eco_drc.rpt $(SDC_FILES) flow/marker_recheck.sh flow/marker_recheck.tcl \
+$(MARKER_ECO)/inputs.md5: $(MARKER_ECO_START) FORCE
+	$(call stamp,$@,$< $(MARKER_ECO_START_DRC) $(SDC_FILES) flow/marker_recheck.sh flow/marker_recheck.tcl \
 	  flow/marker_summary.py flow/trunk_hold.py flow/marker_nets.py flow/marker_eco_route.tcl flow/marker_eco.tcl \
 	  flow/marker_net_figures.py $(BACKEND),)
 $(MARKER_ECO)/$(TOP).odb $(MARKER_ECO)/$(TOP).def $(MARKER_ECO)/$(TOP).v $(MARKER_ECO)/$(TOP).spef &: \
   $(MARKER_ECO)/inputs.md5
 	@mkdir -p $(MARKER_ECO) $(REPORTS)
-	flow/marker_recheck.sh $(TRUNK_ECO)/$(TOP).odb $(REPORTS)/trunk_eco_drc.rpt $(MARKER_ECO)/before $(RECHECK_PROCESSES)
-	$(PYTHON) flow/marker_summary.py --markers $(REPORTS)/trunk_eco_drc.rpt --recheck $(MARKER_ECO)/before/recheck.txt \
+	flow/marker_recheck.sh $(MARKER_ECO_START) $(MARKER_ECO_START_DRC) $(MARKER_ECO)/before $(RECHECK_PROCESSES)
+	$(PYTHON) flow/marker_summary.py --markers $(MARKER_ECO_START_DRC) --recheck $(MARKER_ECO)/before/recheck.txt \
 	  --confirmed $(MARKER_ECO)/confirmed.rpt | tee $(REPORTS)/marker_eco_before.rpt
 	if [ -s $(MARKER_ECO)/confirmed.rpt ]; then \
-	  $(TRUNK_HOLD) hold --source $(TRUNK_ECO)/$(TOP).odb --target $(TRUNK_ECO)/$(TOP).odb \
+	  $(TRUNK_HOLD) hold --source $(MARKER_ECO_START) --target $(MARKER_ECO_START) \
 	    --out $(MARKER_ECO)/trunks_held.odb | tee $(MARKER_ECO)/hold.log; \
 	  $(OPENROAD_PYTHON) flow/marker_nets.py --db $(MARKER_ECO)/trunks_held.odb --out $(MARKER_ECO)/held.odb \
 	    --markers $(MARKER_ECO)/confirmed.rpt --reach 0.0 | tee -a $(MARKER_ECO)/hold.log; \
 	  $(OPENROAD_RUN) -log $(MARKER_ECO)/route.log flow/marker_eco_route.tcl; \
-	  $(TRUNK_HOLD) release --source $(TRUNK_ECO)/$(TOP).odb --target $(MARKER_ECO)/routed.odb \
+	  $(TRUNK_HOLD) release --source $(MARKER_ECO_START) --target $(MARKER_ECO)/routed.odb \
 	    --out $(MARKER_ECO)/start.odb | tee $(MARKER_ECO)/release.log; \
 	else \
 	  echo "marker eco: no marker confirmed on its own box, the block goes on with its wires as they are"; \
-	  cp $(TRUNK_ECO)/$(TOP).odb $(MARKER_ECO)/start.odb; \
+	  cp $(MARKER_ECO_START) $(MARKER_ECO)/start.odb; \
 	fi
 	$(OPENROAD_RUN) -log $(MARKER_ECO)/marker_eco.log flow/marker_eco.tcl
 	flow/marker_recheck.sh $(MARKER_ECO)/$(TOP).odb $(REPORTS)/marker_eco_drc.rpt $(MARKER_ECO)/after $(RECHECK_PROCESSES)
-	$(OPENROAD_PYTHON) flow/marker_net_figures.py --before $(TRUNK_ECO)/$(TOP).odb --after $(MARKER_ECO)/$(TOP).odb \
-	  --markers-before $(REPORTS)/trunk_eco_drc.rpt --markers-after $(REPORTS)/marker_eco_drc.rpt \
+	$(OPENROAD_PYTHON) flow/marker_net_figures.py --before $(MARKER_ECO_START) --after $(MARKER_ECO)/$(TOP).odb \
+	  --markers-before $(MARKER_ECO_START_DRC) --markers-after $(REPORTS)/marker_eco_drc.rpt \
 	  > $(REPORTS)/marker_eco_nets.rpt
 	tail -1 $(REPORTS)/marker_eco_nets.rpt
 	$(PYTHON) flow/marker_summary.py --markers $(REPORTS)/marker_eco_drc.rpt --recheck $(MARKER_ECO)/after/recheck.txt \
@@ -198,6 +200,23 @@ marker_recheck_bad_case: $(MARKER_ECO)/$(TOP).odb
 	@if [ $$(wc -l < $(MARKER_BAD)/recheck/recheck.txt) -gt 1 ] && ! grep -q "^1 artifact " $(MARKER_BAD)/recheck/recheck.txt; then \
 	  echo "the block's artifact was confirmed"; exit 1; fi
 	@echo "marker recheck bad case: PASS (the planted fault confirmed, the block's artifact not)"
+
+# The marker stage must confirm, route again and clear one real fault of
+# each marker class, drawn in signal nets' M3 wires of the trunk ECO's block
+# and listed with one artifact of each class from the block's report. The
+# stage runs as make runs it, in a build folder of its own, so that the
+# build's own stamps stay as they are.
+MARKER_ECO_BAD = $(FLOW_BUILD)/marker_eco_bad
+marker_eco_bad_case: $(TRUNK_ECO)/$(TOP).odb
+	rm -rf $(MARKER_ECO_BAD)
+	@mkdir -p $(MARKER_ECO_BAD)
+	$(OPENROAD_PYTHON) tests/cases/router_markers_bad/plant_wires.py --db $< --artifacts $(REPORTS)/trunk_eco_drc.rpt \
+	  --out $(MARKER_ECO_BAD)/planted.odb --markers $(MARKER_ECO_BAD)/planted_drc.rpt \
+	  --planted $(MARKER_ECO_BAD)/planted.txt | tee $(MARKER_ECO_BAD)/plant.log
+	$(MAKE) --no-print-directory marker_eco FLOW_BUILD=$(MARKER_ECO_BAD)/flow MARKER_ECO_START=$(MARKER_ECO_BAD)/planted.odb \
+	  MARKER_ECO_START_DRC=$(MARKER_ECO_BAD)/planted_drc.rpt FLOW_THREADS=4 RECHECK_PROCESSES=4
+	$(OPENROAD_PYTHON) tests/cases/router_markers_bad/check_rerouted.py --planted $(MARKER_ECO_BAD)/planted.txt \
+	  --stage $(MARKER_ECO_BAD)/flow/marker_eco
 
 # The router's checker on the released block, the ECO's reference.
 $(REPORTS)/finish_check_drc.rpt: $(FINISH)/$(TOP).odb flow/check_drc.tcl
