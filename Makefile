@@ -182,6 +182,8 @@ SIGNOFF_OUT ?= build/signoff/zrr
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_check dfm_rules block_figures \
   liberty_check top_timing_compare base_layers_check
+# The marker stage's own bad case (make marker_eco_bad_case) routes a block
+# again and needs about 40 minutes and 19 GB, so it runs on its own.
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case scan_order_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
   views_lef_check_bad_case liberty_check_bad_case top_timing_compare_bad_case base_layers_check_bad_case \
