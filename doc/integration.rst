@@ -457,52 +457,50 @@ the 2 ps of an arc.
 We timed the top of Top timed through the models at every grid point with
 both pins alike, at 15 ps on both, and with 10 ps on the clock pins and
 30 ps on the data inputs and the reverse, which would show a table read
-along the wrong axis (run top-models-2). Differences are model less flat,
-in ps, over the 834 timed ports:
+along the wrong axis. Differences are model less flat, in ps, over the 834
+timed ports of release 1.4 (run port-eco-1):
 
 .. list-table::
    :header-rows: 1
 
    * - clock edge, data edge
-     - setup at SS, every port
-     - hold at FF, every port but ``sb_rvalid``
-     - hold at FF, ``sb_rvalid``
+     - setup at SS
+     - hold at FF
+     - ``sb_rvalid`` hold at FF
    * - 0, 0 ps
-     - -8.51 to +0.05
+     - -0.85 to +0.05
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
    * - 10, 10 ps
-     - -8.51 to +0.04
+     - -0.85 to +0.04
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
    * - 20, 20 ps
-     - -8.51 to +0.05
+     - -0.85 to +0.05
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
    * - 30, 30 ps
-     - -8.51 to +0.04
+     - -0.85 to +0.04
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
    * - 15, 15 ps
-     - -8.39 to +0.03
-     - -0.04 to +0.58
-     - +5.65
+     - -0.84 to +0.03
+     - -0.05 to +0.58
+     - +0.13
    * - 10, 30 ps
-     - -8.51 to +0.04
+     - -0.85 to +0.05
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
    * - 30, 10 ps
-     - -8.51 to +0.05
+     - -0.85 to +0.04
      - -0.03 to +0.60
-     - +5.75
+     - +0.11
 
-The most negative setup difference is ``sb_rvalid``'s, which is
-pessimistic. Against the ideal edges the flat worst slack of a group moves
-by up to 7.9 ps in these runs, and the models follow it to within the
-figures above. No arc of the models stays scalar, so no shift table is
-needed.
-``sb_rvalid`` is the one exception, and it does not depend on the edge
-(see below).
+The most negative setup difference is that of the output ``sb_rready``,
+which is pessimistic. Against the ideal edges the flat worst slack of a
+group moves by up to 7.1 ps in these runs, and the models follow it to
+within the figures above. No arc of the models stays scalar, so no shift
+table is needed, and no port needs a rule of its own.
 
 There is no separate model for scan shift. Liberty arcs carry no condition,
 so every model holds the arcs of both modes together: those of the scan
@@ -701,10 +699,8 @@ with the setup tables of ``cmd_valid`` 25 ps smaller, which must fail on that
 port with ideal edges, or on it and the group's worst slack, beyond the
 faults of the unchanged model.
 
-On release 1.3's block the check fails on ``sb_rvalid`` alone, in every
-run (run top-models-2). Slack in ps with ideal edges, which reads as on
-release 1.2's views (run top-models-1), with the differences model less
-flat:
+On release 1.4's block the check passes in every run (run port-eco-1).
+Slack in ps with ideal edges, with the differences model less flat:
 
 .. list-table::
    :header-rows: 1
@@ -719,48 +715,48 @@ flat:
      - difference
      - largest port difference
    * - ``cmd_``
-     - 247.67
-     - 247.66
+     - 248.09
+     - 248.07
      - -0.01
      - -0.01
-     - 67.34
-     - 67.59
-     - +0.25
+     - 68.47
+     - 68.73
+     - +0.26
      - +0.26
    * - ``hit_``
-     - 317.60
-     - 317.56
+     - 317.22
+     - 317.17
      - -0.04
      - -0.01
-     - 61.50
-     - 61.50
+     - 60.36
+     - 60.36
      - 0.00
      - +0.25
    * - ``sb_``
-     - 200.90
-     - 200.84
+     - 201.24
+     - 201.17
      - -0.06
      - +0.05
-     - 62.22
-     - 62.46
+     - 63.41
+     - 63.65
      - +0.24
-     - +5.75
+     - +0.60
    * - ``cpl_``
-     - 249.69
-     - 249.63
+     - 249.28
+     - 249.22
      - -0.06
      - -0.02
-     - 68.53
-     - 68.79
-     - +0.26
+     - 67.84
+     - 67.84
+     - 0.00
      - +0.26
    * - ``miss_``
-     - 280.43
-     - 280.38
+     - 280.01
+     - 279.97
      - -0.05
      - -0.01
-     - 68.86
-     - 68.86
+     - 67.72
+     - 67.72
      - 0.00
      - +0.26
    * - ``ahb_``
@@ -773,54 +769,28 @@ flat:
      - +0.12
      - +0.26
    * - ``scan_in``, ``scan_out``
-     - 194.88
-     - 194.90
+     - 195.30
+     - 195.31
      - +0.02
      - +0.02
-     - 82.14
-     - 82.39
+     - 83.28
+     - 83.53
      - +0.25
      - +0.25
 
 A positive difference is slack that the models promise and flat timing
-does not give. Every timed output is within -0.85 and 0 ps for setup and
-within -0.03 and 0 ps for hold. Every timed input but ``sb_rvalid`` is
-within -0.06 and +0.05 ps for setup and within +0.11 and +0.60 ps for hold.
-The other runs stay within 0.02 ps of these ranges (Clock and data edges
-at the pins).
+does not give. The largest is +0.60 ps of hold at ``sb_arready``, and the
+largest of setup +0.05 ps at ``sb_rdata[162]``. The other runs stay within
+0.03 ps of these ranges (Clock and data edges at the pins).
 
-``sb_rvalid`` reads 5.75 ps more hold slack at FF through the model
-(79.42 ps against 73.68 ps flat) and 8.51 ps less setup slack at SS. Its
-port net has 16.9 fF of wire behind a 1.70 kOhm segment next to the pin,
-and the model lumps the whole 19.11 fF into the pin's capacitance. On the
-hold path at FF:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - through the model
-     - flat
-   * - BUFx4 at the top
-     - 32.89 ps into 19.53 fF
-     - 23.14 ps into 18.87 fF, shielded by the segment
-   * - port net to the wire buffer ``u_mover/wire2796``
-     - 20.74 ps, from an ideal edge, inside the hold arc
-     - 24.75 ps, from the BUFx4's edge
-   * - sum
-     - 53.63 ps
-     - 47.89 ps
-
-The lumped load makes the BUFx4 9.75 ps slower than it is, which the
-slower wire flat gives back only in part. The wire buffer that the
-net feeds lies 91 um down the notch's west edge. Moving it to the pin, or
-an input buffer there, would remove the long segment from the pin. Both
-are cell changes, so the models stay as they are in this metal-only
-release. A top must
-therefore time hold at ``sb_rvalid`` flat, or take 5.8 ps off the model's
-hold slack at that pin. Its setup through the model is pessimistic and
-needs nothing. The other inputs need only the data edge of Data edge at
-the inputs.
+Up to release 1.3, ``sb_rvalid`` read 5.75 ps more hold slack at FF through
+the model than flat (79.42 against 73.68 ps). Its port net ran 105 um from
+the pin down the notch's west edge to a wire buffer, and the model lumped
+the net's 19.11 fF, behind 1.70 kOhm of wire, into the pin. Release 1.4
+puts a BUFx4 beside the pin (``flow/port_buffers.rst``), so the pin carries
+0.53 fF and the long net lies behind the buffer, inside the arcs. The
+difference is now +0.11 ps (84.95 against 84.84 ps), and ``sb_rvalid``
+needs no rule of its own.
 
 Known risks, measured
 ---------------------

@@ -12,19 +12,19 @@ gds = "build/flow/port_eco/zrr.gds"
 # way on release 1.1's finished block, and the marker stage routes again
 # the nets at any router marker that its own box confirms. Both leave the
 # cells, their places and the supply layers as released. The pin buffer
-# ECO on release 1.3's block then adds one buffer beside the sb_rvalid pin:
-# - pin_buffer1 is the new BUFx4 at the pin, so the netlist gains a cell
-# - FILLER_860_3100 to FILLER_860_3106 are the four fillers that made room
-#   for it, removed from the start's placement
-# - sb_rvalid and pin_buffer1_out are the port net split at the buffer and
-#   routed again, the only nets whose wires changed in this ECO
-# Because cells were added and removed, base_layers is no longer kept; the
-# project's base layer check allows differences only inside those cells.
+# ECO on release 1.3's block then adds one buffer beside the sb_rvalid pin,
+# which the netlist shows as two changes:
+# - pin_buffer1 is the new BUFx4 at the pin
+# - u_mover.wire2796, the port net's only load, is now driven by it
+# The four fillers that made room for the buffer are not in the netlist
+# or the placement that the check compares. Because cells were added and
+# removed, base_layers is no longer kept; the project's base layer check
+# allows differences only inside the cells that the ECO added or removed.
 [frozen]
 start = "build/flow/finish/zrr.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["pin_buffer1", "pin_buffer1_out", "sb_rvalid", "FILLER_860_3100", "FILLER_860_3102", "FILLER_860_3104", "FILLER_860_3106"]
+except = ["pin_buffer1", "u_mover.wire2796"]
 reason = "the trunk ECO and the marker stage change only signal and trunk wires below M8; the pin buffer ECO adds one buffer at the sb_rvalid pin on the sites of four fillers and routes only the two halves of that port net"
 
 # MODES
