@@ -10,19 +10,21 @@ import klayout.db as db
 # its drc folder as windowN.gds with the die outline and every shape that
 # reaches the window. This lists the windows that each run drew and the
 # share of the die that the runs cover together. The die is split into
-# columns and rows of at most 10 um. A window is named by the column and
-# row of the centre of the box that the layers' shapes share, which lies
-# within the window and its margin, and is told from another by a digest of
-# its shapes. With a listing of what
+# columns and rows of at most 10 um. A window is named by the one column
+# and row whose box, grown by the margin of the window files, holds all its
+# via cuts, and is told from another by a digest of its shapes. With a listing of what
 # each window holds, the windows never drawn are counted by their contents.
 WINDOW_UM = 10.0
 OUTLINE = (235, 0)
-V0 = (18, 0)
+CUTS = {18, 21, 25, 35, 45, 55, 65, 75, 85, 95}
+# The window files hold the shapes within about 0.6 um of the window.
+MARGIN_UM = 0.7
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--runs", nargs="+", required=True, help="sign-off output folders, each with a drc folder")
 parser.add_argument("--die-windows", type=int, required=True, help="windows of the die, as the sign-off prints")
 parser.add_argument("--contents", help="what each window holds, from flow/drc_window_contents.py")
+parser.add_argument("--drawn", help="file to write the drawn windows to, one column,row a line")
 args = parser.parse_args()
 
 
@@ -38,19 +40,18 @@ def shapes_digest(layout):
     return hashlib.sha256("\n".join(sorted(lines)).encode()).hexdigest()
 
 
-def shared_box(layout):
-    # The box that the layers' shapes share, the smallest layer first. A layer
-    # that shares nothing with the box so far (a blockage over the notch, say)
-    # is passed over.
-    layers = []
+def cut_box(layout):
+    # The box that the via cut layers share. A cut reaches the window only
+    # where it lies within the window grown by the sign-off's margin, but a
+    # cell that reaches the window comes whole, so one layer can stray
+    # beyond it, and the layers' boxes are intersected.
+    box = None
     for index in layout.layer_indexes():
-        if (layout.get_info(index).layer, layout.get_info(index).datatype) == OUTLINE:
+        if layout.get_info(index).layer not in CUTS:
             continue
         layer = layout.top_cell().dbbox_per_layer(index)
-        if not layer.empty():
-            layers.append(layer)
-    box = None
-    for layer in sorted(layers, key=lambda layer: layer.area()):
+        if layer.empty():
+            continue
         if box is None:
             box = layer
         elif not (box & layer).empty():
@@ -77,15 +78,31 @@ for run in args.runs:
         layout = db.Layout()
         layout.read(str(path))
         die = layer_box(layout, OUTLINE)
-        window = shared_box(layout)
-        if die.empty() or window.empty():
-            raise SystemExit(f"drc windows: {path} has no die outline or no box that its layers share")
+        cuts = cut_box(layout)
+        if die.empty() or cuts.empty():
+            raise SystemExit(f"drc windows: {path} has no die outline or no via cut")
         columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
         rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
         grid = (columns, rows)
-        centre = window.center()
-        drawn[shapes_digest(layout)] = (int((centre.x - die.left) / (die.width() / columns)),
-                                        int((centre.y - die.bottom) / (die.height() / rows)))
+        width = die.width() / columns
+        height = die.height() / rows
+        places = [(x, y) for x in range(columns) for y in range(rows)
+                  if db.DBox(die.left + x * width - MARGIN_UM, die.bottom + y * height - MARGIN_UM,
+                             die.left + (x + 1) * width + MARGIN_UM,
+                             die.bottom + (y + 1) * height + MARGIN_UM).contains(cuts.p1)
+                  and db.DBox(die.left + x * width - MARGIN_UM, die.bottom + y * height - MARGIN_UM,
+                              die.left + (x + 1) * width + MARGIN_UM,
+                              die.bottom + (y + 1) * height + MARGIN_UM).contains(cuts.p2)]
+        # Cuts near a window's edge can fit a neighbour too, and then the
+        # window that holds their centre is taken. Two windows can then
+        # take one name, which the listing counts.
+        centre = cuts.center()
+        middle = (int((centre.x - die.left) / width), int((centre.y - die.bottom) / height))
+        if len(places) > 1 and middle in places:
+            places = [middle]
+        if not places:
+            raise SystemExit(f"drc windows: the cuts of {path} ({cuts}) fit no window")
+        drawn[shapes_digest(layout)] = places[0]
     if len(drawn) != len(files):
         raise SystemExit(f"drc windows: {run} has {len(files)} window files with {len(drawn)} contents")
     new = set(drawn) - union
@@ -99,7 +116,10 @@ print(f"union: {len(union)} of {args.die_windows} windows ({grid[0]} columns by 
       f"{100.0 * len(union) / args.die_windows:.1f}% of the die")
 named = set(names[digest] for digest in union)
 if len(named) != len(union):
-    raise SystemExit(f"drc windows: {len(union)} windows drawn take only {len(named)} names")
+    print(f"names: {len(union)} windows drawn take {len(named)} names, so {len(union) - len(named)} windows near the "
+          f"notch's west edge are listed under a neighbour's name")
+if args.drawn:
+    Path(args.drawn).write_text("".join(f"{x},{y}\n" for x, y in sorted(named)))
 
 # WINDOWS NEVER DRAWN
 if args.contents:

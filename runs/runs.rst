@@ -472,3 +472,43 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - every stage, stream and view to the release's checksums; SIGNOFF PASS in the sign-off and the release run; ``top_timing_compare`` fails
      - 30,433
      - ``release-4.rst``
+   * - top-models-2
+     - late and early models of release 1.3's block with setup, hold, clock-to-output and clock tree arcs indexed by the clock and data edges (0 to 30 ps); a top timed through them and flat at seven pairs of edges
+     - 64,559
+     - 
+     - 
+     - 
+     - 
+     - model check 47,024 figures a model, all six pass; every port but ``sb_rvalid`` within +0.60 ps at every edge; ``sb_rvalid`` hold +5.65 to +5.75 ps
+     - 
+     - ``top-models-2.rst``
+   * - marker-eco-2
+     - marker stage (``make marker_eco_bad_case``) on release 1.3's trunk ECO block with one planted fault of each marker class in signal nets' M3 wires
+     - 64,559
+     - +7.25 (the stage's extraction)
+     - 0
+     - +9.18
+     - 0
+     - 361 whole-block markers, the 10 planted confirmed; after the stage 351 (release 1.3's set), 0 confirmed, 11 nets routed again
+     - 30,433
+     - ``marker-eco-2.rst``
+   * - port-eco-1
+     - pin buffer stage (``make port_eco``) on release 1.3's block: a BUFx4 at the ``sb_rvalid`` pin, the split net routed with the trunks held
+     - 64,560
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - 351 whole-block markers, all artifacts, 0 confirmed; top through the models within 2 ps at every edge (``sb_rvalid`` +0.11 ps)
+     - 
+     - ``port-eco-1.rst``
+   * - signoff-11
+     - ``make signoff`` on port-eco-1's block: the whole sign-off with ``--record``, the own checks and bad cases
+     - 64,560
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS; every own check passes
+     - 30,433
+     - ``signoff-11.rst``

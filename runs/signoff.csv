@@ -2,7 +2,7 @@ name,figure,value
 zrr,bench_mover_cycles_per_block,128
 zrr,bench_read_cycles_per_kread,1000
 zrr,bench_read_latency_cycles,4
-zrr,cell_area_um2,9037.79
+zrr,cell_area_um2,9037.89
 zrr,core_area_um2,67590.5
 zrr,die_area_um2,67744.5
 zrr,excepted_endpoints,580
@@ -11,7 +11,7 @@ zrr,hold_slack_ns,0.009182
 zrr,max_delays_ns,3.676
 zrr,period_ns,1.176
 zrr,power_mw,148.142
-zrr,setup_slack_ns,0.007252
+zrr,setup_slack_ns,0.007253
 zrr,synth_cells,56527
 zrr,timed_endpoints,44224
-zrr,wire_length_um,900817
+zrr,wire_length_um,900829
