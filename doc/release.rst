@@ -1,6 +1,163 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit titled "Release 1.4", with the block of run
+port-eco-1 (``runs/port-eco-1.rst``). The new stage ``make port_eco`` after
+the marker stage lists every port net of release 1.3's block and buffers
+every input whose port net has more than 5 ps of Elmore delay. Only
+``sb_rvalid`` (25.94 ps, 105 um down the notch's west edge) had one. It now
+has a BUFx4 3.34 um from its pin, on the sites of four fillers, and only
+its two halves were routed, with the trunks held. The timing models carry
+the clock and data edges in their tables (run top-models-2), and a top
+timed through them is within 2 ps of flat timing at every port and edge,
+so the integration notes no longer give any port a rule of its own. The
+marker stage's recheck was shown on one planted fault of each class, with
+its reroute branch run inside the stage (run marker-eco-2), and its net
+selection now counts patches.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` inside ``make signoff`` on the
+  closing block (run signoff-11, ``runs/signoff-11.rst``): ``SIGNOFF PASS
+  zrr: 30 passed; not applicable: antenna, levels, faults, record``.
+  Antenna is not applicable because the kit has no antenna rules, levels
+  because no macro is a hardened block, faults because the run lists no
+  fault, and record because ``--record`` writes the figures.
+- Own checks of the same ``make signoff``: all pass, ``top_timing_compare``
+  among them, and every bad case fails as it should. ``signoff/pending``
+  lost its ``top_timing_compare`` row.
+- ``frozen`` from release 1.1's database: every kept item holds, with the
+  new buffer ``pin_buffer1`` and its load ``u_mover.wire2796`` under
+  ``except``. ``base_layers`` is no longer kept, and the project's base
+  layer check allows differences only inside the ECO's cells: ``17
+  compared, 0 differ``.
+- Router markers: 351 on the whole block, the artifacts of release 1.3, 0
+  confirmed on their own boxes.
+- DRC: the default draw and further seeds on this stream are recorded in
+  the run record of this release's DRC draws. The windows they do not
+  reach are not checked by the sign-off.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.4
+     - release 1.3
+   * - ECO cells and nets
+     - 
+     - ``pin_buffer1`` (BUFx4_ASAP7_75t_L) added, 4 fillers removed;
+       ``sb_rvalid`` split into ``sb_rvalid`` (3.47 um) and
+       ``pin_buffer1_out`` (110.56 um); 3 neighbours taken up by the
+       router's repair
+     - 
+   * - ``sb_rvalid`` hold at FF, through the models and flat
+     - within 2 ps
+     - 84.95 and 84.84 ps (+0.11 ps)
+     - 79.42 and 73.68 ps (+5.75 ps)
+   * - top through the models, worst difference over every port and edge
+     - 2 ps
+     - +0.60 ps (``sb_arready`` hold)
+     - +5.75 ps, ideal edges only
+   * - setup at SS (0.63 V, 100 C)
+     - 1.176 ns, 35 ps uncertainty
+     - +7.25 ps (7.253)
+     - +7.25 ps (7.252)
+   * - hold at FF
+     - 8 ps uncertainty
+     - +9.18 ps
+     - +9.18 ps
+   * - worst ``sb_`` input slack, setup and hold
+     - 
+     - 148.74, 9.42 ps
+     - 148.81, 9.36 ps
+   * - core skew at SS, TT, FF
+     - 80 ps
+     - 54.5, 46.3, 42.0 ps
+     - 54.5, 46.3, 42.0 ps
+   * - core insertion delay at SS, TT, FF
+     - at most 350 ps
+     - 311.2, 252.9, 222.6 ps
+     - 311.2, 252.9, 222.6 ps
+   * - cells without taps and fill, SLVT share
+     - about 50,000; at most 25%
+     - 64,560; 18.6%
+     - 64,559; 18.6%
+   * - routed wire length, vias
+     - 
+     - 900,829 um, 789,529
+     - 900,817 um, 789,466
+   * - power at the workload (SS), IR drop VDD and VSS
+     - 3% per rail
+     - 148.1 mW, 1.09%, 1.04%
+     - 148.1 mW, 1.09%, 1.04%
+   * - DRC windows drawn by the sign-off
+     - 
+     - see the DRC draws' record
+     - 333 of 696 in five draws
+
+The five worst setup and hold endpoints are release 1.3's, within 0.04 ps
+(``runs/port-eco-1/endpoints.txt``).
+
+Views
+~~~~~
+
+SHA-256 checksums of the views of port-eco-1, as ``make views`` wrote them
+into ``build/flow/views/``. The text views are committed under ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - ``zrr.gds``
+     - ``11feec7eb567576fae534ce387b883b6dfb9c8bac59378ed09ec7253e1903f6a``
+   * - ``zrr.v``
+     - ``038d09488d090b6f5d91efa75005c427179173e445b4a7f16d08662911860c38``
+   * - ``zrr.spef``
+     - ``e9f1cbac34ff6cb59fcbd8acf3ca9d8b4f6e65dfed2e3e2222e420b3a0db233a``
+   * - ``zrr.lef``
+     - ``3f5f8bb4cf0eddd008b700e3789813185d5caa911a02971bed78e3d7753916d2`` (release 1.3's)
+   * - ``zrr.sdc``
+     - ``b191ee1e98863c2af1044e38dee14ac4dcdbae4b01ce52a3153537d22015ee97``
+   * - ``zrr.scandef``
+     - ``8b0a2ead8b8a392aee152c3165204400bdd68f23e31e1cd7c19dff98e764b4a2`` (release 1.3's)
+   * - ``dfm_rules.rpt``
+     - ``eff2e51f0b1fb316e43fe3d8a02c2b5fde61ce28651062058c70f8e874973547``
+   * - ``zrr_ss.lib``, ``zrr_ss_early.lib``
+     - ``7e2396ecb0dc21c9ab138a027d0c8e2a9ef72a22ac90196ca788e8523f4f89c3``, ``abc2a642ef230b24433e7ee90ecae0a74d687c11b4e1d628019e2ce389136132``
+   * - ``zrr_tt.lib``, ``zrr_tt_early.lib``
+     - ``b65f64ecb07553a0d3dfe5e85040d06d5b4118500543cd03232f0d4873821922``, ``e64240324201f2509804785aa76fc930a2da589ef050e9697a40c0afbb404b62``
+   * - ``zrr_ff.lib``, ``zrr_ff_early.lib``
+     - ``cdf4d716621926442dfc5f8aa3789de4a7eea08982aa8095a606da16176f0e2c``, ``dd4f7c06422e512075b6ecdae9cd5e33fc94e9e8608b8a120a4054360ef7cb79``
+
+The finished database is ``port_eco/zrr.odb`` ``169d213a10d180561b6ca394962476f04ddb48e80f493eff599290fd40d8006f``; the stages up
+to the marker stage are release 1.3's (``marker_eco/zrr.odb``
+``47985d42...``). ``zrr.sdc`` differs from release 1.3's in the reference
+register that the port budgets name, which the sign-off's mean-arrival
+helper picks again on the new block.
+
+Open rows and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- DRC is sampled by window, and the windows that the draws do not reach
+  are listed with what they hold in the DRC draws' record.
+- The router's whole-block count stays at 351 artifacts, and the stage's
+  bar is the recheck's 0 confirmed. The recheck was shown on M3 faults of
+  every class, not on other layers.
+- The fix for the next full build (port buffers at the pins before global
+  placement) is written in ``flow/port_buffers.rst`` and not applied.
+- The marker stage's DRT-1231 guard has still not met a real stop.
+- The kit's M4 and M5 keep-out side extension (0.02425 um) lies below the
+  LEF's grid.
+
 Release 1.3
 -----------
 

@@ -8,77 +8,74 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/trunk-eco-1/layout.png)
+![Routed block](runs/port-eco-1/layout.png)
 
-The picture is the finished block of release 1.3 (M1 to M7): half 0's leaf
-and payload banks along the north edge, half 1's in the east arm, the two
-roots and pointer files facing each other in the hub, the stripe table
-under the notch, and the notch for the write-buffer controller at the
-northeast corner. It was drawn from the trunk ECO's stream in trunk-eco-1,
-and the marker stage's stream and picture are the same to the byte. The box
+The picture is the finished block of release 1.4 (M1 to M7), drawn from the
+pin buffer stage's stream in port-eco-1: half 0's leaf and payload banks
+along the north edge, half 1's in the east arm, the two roots and pointer
+files facing each other in the hub, the stripe table under the notch, and
+the notch for the write-buffer controller at the northeast corner. The box
 is 285.12 x 237.60 um (67,745 um2) with a notch of 114.05 x 95.04 um, so
 the L covers 56,906 um2.
 
-**Status: not signed off, one own check open.** The closing block is that
-of marker-eco-1 (`runs/marker-eco-1.rst`): release 1.2's block (trunk-eco-1)
-through the new marker stage `make marker_eco`, which checks every marker
-of the router's whole-block check again on its own box. All 351 markers are
-artifacts of the checker's tiles (`runs/router-markers-1.rst`), none was
-confirmed, and the stage kept every wire, so the stream, netlist and
-parasitics are release 1.2's. Its whole sign-off gave `SIGNOFF PASS`
-(signoff-10, `runs/signoff-10.rst`), and so did the release run. Of the
-own checks, the new `top_timing_compare` fails: a top timed through the
-timing models reads 5.75 ps more hold slack at `sb_rvalid` than flat timing
-(2 ps allowed), because a Liberty pin lumps that port's RC net
-(`runs/top-models-1.rst`). It stands in `signoff/pending`, and
-`doc/integration.rst` gives the rule a top must follow there. Every other
-own check and every bad case passes.
+**Sign-off: `SIGNOFF PASS`.** `make signoff` on the closing block of
+port-eco-1 (`runs/port-eco-1.rst`) gave `SIGNOFF PASS zrr: 30 passed; not
+applicable: antenna, levels, faults, record` (signoff-11,
+`runs/signoff-11.rst`, commit `af87f00`). Antenna is not applicable because
+the kit has no antenna rules, levels because no macro is a hardened block,
+faults because the run lists none, and record because `--record` writes the
+figures rather than comparing them.
 
-The current release is 1.3 (`doc/release.rst`), the commit titled "Release
-1.3" (`11ce8af`). A clean clone of it with an empty build folder rebuilt
-every stage, stream and view to the release's checksums in one `make signoff
-FLOW_THREADS=14` (198 minutes), which exited 2 on `top_timing_compare`
-alone; its sign-off and the release run (`signoff run signoff/zrr.toml
---release`) both gave `SIGNOFF PASS` (`runs/release-4.rst`). CI (`bash
-.ci/run`) passed in another clean clone of it with an empty `HOME`, 5 of 5
-steps in 11 minutes at eight threads. The figures below are those of
-marker-eco-1 and signoff-10 (commit `a6169fe`), which that rebuild repeated,
-and of its own checks. The RTL is frozen at commit `3bc8ae3` (see
-`doc/plan.rst`, RTL freeze).
+**Own checks: all pass** in the same `make signoff`: the floorplan check,
+the scan shift and four-state reset simulations, the clock tree check, DFM
+rules 1, 2 and 3, the block figures, the model check of the six models,
+`top_timing_compare` at seven pairs of clock and data edges, and the base
+layer check, with every bad case failing as it should. The DRC of the
+sign-off is sampled by window, and what its draws reach and what stands
+in for the rest is under Open below.
+
+The closing block is release 1.3's with a BUFx4 at the `sb_rvalid` pin
+(`make port_eco`, `flow/port_buffers.rst`), whose 105 um port net the
+timing model had lumped into the pin. A top timed through the models now
+reads within 0.60 ps of flat timing at every port and edge, and
+`sb_rvalid` within 0.11 ps (run port-eco-1). The models carry the clock and
+data edges in their tables (`runs/top-models-2.rst`). The release is 1.4
+(`doc/release.rst`), the commit titled "Release 1.4". The RTL is frozen at
+commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | marker-eco-1, signoff-10 |
-| hold at FF | no negative slack | +9.18 ps | marker-eco-1, signoff-10 |
-| slew, capacitance, fanout | no violation | none | signoff-10 (electrical) |
+| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | port-eco-1, signoff-11 |
+| hold at FF | no negative slack | +9.18 ps | port-eco-1, signoff-11 |
+| slew, capacitance, fanout | no violation | none | signoff-11 (electrical) |
 | placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
 | global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-8 (as route-6) |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-10 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-10 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-10 (bench workload) |
-| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECO) | `make block_figures` on marker-eco-1 |
-| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,559 cells) | `make block_figures` on marker-eco-1 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-10 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,559 after the ECO without taps and macros; the trunk ECO changed none | synth-3, route-8, signoff-10 (frozen) |
-| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (release 1.1: 54.9, 46.6, 42.4) | `make clock_tree_check` on marker-eco-1 |
-| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (release 1.1: 311.8, 253.5, 223.1) | `make clock_tree_check` on marker-eco-1 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-10 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-10 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69; route-5: 783, route-4: 3,097) | `make dfm_rules` on marker-eco-1 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` on marker-eco-1 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` on marker-eco-1 |
-| metal-only ECO | base layers unchanged | the stream's 17 base layers as release 1.2's (the same stream); from release 1.1's database 0 cells added, removed, resized or moved, 20 trunk nets rerouted | `make base_layers_check`, signoff-10 (frozen) |
-| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk (route-6: 465) | `build/flow/reports/trunk_neighbours.rpt` on marker-eco-1 |
-| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | marker-eco-1, signoff-10 |
-| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-10 drew, and none in the 333 (47.8%) that five draws on release 1.3's rebuilt stream reached; the other 363 not checked; LVS clean | signoff-10, release-4 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` on marker-eco-1 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` on marker-eco-1 |
-| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 6,644 figures each | `make liberty_check` on marker-eco-1 |
-| top timed through the models | within 2 ps of flat timing | **open**: 884 of 885 ports within 0.6 ps; `sb_rvalid` hold +5.75 ps through the model (79.42 against 73.68 ps) | `make top_timing_compare`, top-models-1 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-10 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed, the base layers frozen to release 1.1 | signoff-10 |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-11 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-11 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-11 (bench workload) |
+| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECOs) | `make block_figures` in signoff-11 |
+| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,560 cells) | `make block_figures` in signoff-11 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-11 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,560 in the finished block without taps and macros (the pin buffer added one) | synth-3, port-eco-1, signoff-11 (frozen) |
+| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (as release 1.3) | `make clock_tree_check` in signoff-11 |
+| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (as release 1.3) | `make clock_tree_check` in signoff-11 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-11 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-11 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69) | `make dfm_rules` in signoff-11 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-11 |
+| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` in signoff-11 |
+| ECOs on the released block | the frozen design as released, changes only where the ECO names them | from release 1.1's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the 17 base layers as release 1.3's outside the ECO's cells | signoff-11 (frozen), `make base_layers_check` |
+| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk | `build/flow/reports/trunk_neighbours.rpt` on port-eco-1 |
+| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | port-eco-1, signoff-11 |
+| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um that signoff-11 drew; the further draws on this stream are in Open below; LVS clean | signoff-11 |
+| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-11 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-11 |
+| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each, every table point at 0 to 30 ps clock and data edges | `make liberty_check`, top-models-2, port-eco-1 |
+| top timed through the models | within 2 ps of flat timing | pass at seven pairs of clock and data edges: every port within +0.60 ps; `sb_rvalid` +0.11 ps (release 1.3: +5.75 ps) | `make top_timing_compare`, port-eco-1 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-11 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed | signoff-11 |
 
 ## What is closed and what is open
 
@@ -107,16 +104,27 @@ Closed:
   views`) and their abstract check. The text views are committed under
   `views/` and the sign-off compares them with the rebuilt ones.
 
+Closed since release 1.3: the timing models at the ports. A top timed
+through the models read 5.75 ps more hold slack at `sb_rvalid` than flat
+timing, because its 105 um port net was lumped into the pin. The pin buffer
+stage (`make port_eco`, `runs/port-eco-1.rst`) lists every port net,
+buffers every input beyond 5 ps of Elmore delay (`sb_rvalid` alone) beside
+its pin and routes only the split net; the models are now tables of the
+clock and data edges (`runs/top-models-2.rst`), and the top is within
+0.60 ps of flat at every port and edge. Also closed: the marker stage's
+recheck on one planted fault of each class, with its reroute branch run
+inside the stage and a fault of its net selection fixed
+(`make marker_eco_bad_case`, `runs/marker-eco-2.rst`, about 40 minutes and
+19 GB, so it runs on its own and not inside `make signoff`).
+
 Closed since release 1.2: the router's 351 whole-block markers. Each was
 checked again by the same checker on its own box, and none was found there:
 they come from the checker's tiles, whose margins load a via without the
 wire beyond it, and the stream's merged metal meets the rules at every
 marker measured (`runs/router-markers-1.rst`). The marker stage
-(`make marker_eco`, `runs/marker-eco-1.rst`) now runs that recheck on the
+(`make marker_eco`, `runs/marker-eco-1.rst`) runs that recheck on the
 finished block, routes again the nets of any confirmed marker and fails on
-any left. Also closed: the timing models' transition tables are compared
-with the block's STA, and a top has been timed through the models and flat
-(`runs/top-models-1.rst`, one port open below).
+any left.
 
 Closed since release 1.1: DFM rule 1. The trunk router had taken 23
 short links below M6 inside other trunk nets' pin-access windows, where the
@@ -150,38 +158,29 @@ rebuild differed in the GDS and SPEF dates and the SDC's line order
 (`runs/release-1.rst`), and release 1.0.1's rebuilt every view to the
 same bytes (`runs/release-2.rst`).
 
-Open (`signoff/pending` holds one row):
-- `top_timing_compare`: a top timed through the timing models reads 5.75
-  ps more hold slack at `sb_rvalid` at FF than flat timing (79.42 against
-  73.68 ps; 2 ps allowed), because a Liberty pin lumps the port net's 19.11
-  fF behind its 1.70 kOhm segment. Every other port is within 0.6 ps. The
-  net runs 91 um on M5 down the notch's west edge to a wire buffer, and only
-  a cell change (that buffer moved to the pin, or an input buffer there)
-  takes the segment off the pin, which this metal-only release does not
-  make; `doc/integration.rst` gives the top's rule there.
-  The block is not signed off while this row stands.
-- DRC is sampled. The sign-off's deck runs on a fifth of the die's 696
-  windows of 10 um in each draw. Five draws on release 1.3's rebuilt
-  stream together ran it on 333 of the 696 windows (47.8%) and found nothing
-  beyond the stock rules; the other 363 windows were not checked
-  (`runs/release-4.rst`).
+Open:
+- DRC is sampled. The sign-off's deck runs on 140 of the die's 696 windows
+  of 10 um in each draw, and the draws on release 1.4's stream and the
+  windows they never reach are recorded in the DRC draws' run record.
 - The router's whole-block check still reports 351 markers (210
   end-of-line keep-outs, 50 spacing, 49 corner spacing, 33 end-of-line
   spacing, 9 minimum width). All are checker artifacts and stay counted;
-  the marker stage's bar is the recheck's 0 confirmed. The kit's M4 and M5
-  keep-out side extension (0.02425 um) lies below the LEF's 0.001 um grid,
-  so line ends 0.024 um apart meet only the rounded value.
-- The marker stage's reroute of confirmed markers has run only in a trial
-  on 264 nets (`runs/router-markers-1.rst`), since the release block has
-  none.
+  the marker stage's bar is the recheck's 0 confirmed. Its ability to
+  confirm a real fault was shown on M3 for every class, not on other
+  layers. The kit's M4 and M5 keep-out side extension (0.02425 um) lies
+  below the LEF's 0.001 um grid, so line ends 0.024 um apart meet only the
+  rounded value.
+- The pin buffer stage's router took up three neighbouring nets of the new
+  wires in its repair (listed in `runs/port-eco-1.rst`); holding them made
+  the router leave a short and crash. The fix for the next full build, port
+  buffers at the pins before global placement, is written in
+  `flow/port_buffers.rst` and not applied.
 - The markers stage's guard against a DRT-1231 stop (the router finding
   no access point on an untouched pin, which ended route-7) routes the
   named pin's net again. No run has stopped there since, so the guard has
-  not run on a real stop; its pin lookup was tried on the pin that stopped
-  route-7.
-- The timing models assume ideal clock and data edges at the ports. The
-  shift for real edges is tabled in `doc/integration.rst` from flat timing
-  and is not written into the models.
+  not run on a real stop.
+- The timing models' tables reach 30 ps edges; a slower edge is
+  extrapolated, which has not been checked.
 
 Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
 reset in the first cycle of an ERROR response keeps it low to the next edge
@@ -225,8 +224,10 @@ models.
 | `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
 | `make trunk_eco` | the metal-only trunk ECO on release 1.1's finished block (`build/flow/trunk_eco`) |
+| `make port_eco` | the pin buffer stage after the marker stage: port net listing, a buffer beside every input pin beyond the bound, the split nets routed (`build/flow/port_eco`) |
 | `make marker_eco` | the marker stage after the trunk ECO: the router's whole-block check, each marker checked again on its own box (`build/flow/marker_eco`) |
-| `make gds views` | every stage to the finished block, the trunk ECO and the marker stage, the GDS and the hand-off views |
+| `make gds views` | every stage to the finished block, the trunk ECO, the marker stage and the pin buffer stage, the GDS and the hand-off views |
+| `make marker_eco_bad_case` | the marker stage on one planted fault of each marker class, in a build folder of its own (about 40 minutes, 19 GB) |
 | `make views_commit` | copies the text views of the finished block to `views/` |
 | `make risk_figures` | the known-risk figures and pictures of `doc/integration.rst` |
 | `make signoff` | from a clean checkout: GDS and views, `signoff run signoff/zrr.toml`, and the own checks with their bad cases (hours) |
