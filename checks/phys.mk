@@ -201,3 +201,39 @@ base_layers_check_bad_case:
 	  || { cat $(BASE_BAD)/base_layers.rpt; echo "the moved register $$(cat $(BASE_BAD)/moved.txt) is not named"; exit 1; }
 	@if grep -q "not checked:" $(BASE_BAD)/base_layers.rpt; then echo "the check failed for another reason"; exit 1; fi
 	@echo "base layer check bad case: PASS (failed on $$(grep -c DIFFERENT $(BASE_BAD)/base_layers.rpt) layers, the moved $$(cat $(BASE_BAD)/moved.txt) named)"
+
+# DRC WINDOWS THE SIGN-OFF'S DRAWS DO NOT REACH
+# The sign-off runs its deck on a sample of the die's windows in each draw.
+# The windows that none of the recorded draws reached, and that hold cells
+# or signal metal, get the flow's KLayout deck, and every rule that it
+# reports there must be one that the draws report as stock on this block.
+DRC_DRAWS ?= build/signoff/zrr $(sort $(wildcard build/signoff/drc/seed_*))
+DRC_WINDOWS = build/signoff/drc
+# $(call drc_window_deck,GDS)
+drc_window_deck = $(KLAYOUT_PYTHON) flow/drc_window_deck.py --gds $(1) \
+  --deck $(PLATFORM_DIR)/drc/asap7.lydrc --contents $(DRC_WINDOWS)/window_contents.txt \
+  --drawn $(DRC_WINDOWS)/drawn.txt --stock $(addsuffix /drc/violations.txt,$(DRC_DRAWS))
+
+.PHONY: drc_window_deck drc_window_deck_bad_case
+drc_window_deck:
+	@mkdir -p $(DRC_WINDOWS)
+	$(OPENROAD_PYTHON) flow/drc_window_contents.py --db $(PHYS_FINAL)/$(TOP).odb \
+	  --out $(DRC_WINDOWS)/window_contents.txt | $(PHYS_QUIET)
+	$(KLAYOUT_PYTHON) flow/drc_windows.py --runs $(DRC_DRAWS) --die-windows 696 \
+	  --contents $(DRC_WINDOWS)/window_contents.txt --drawn $(DRC_WINDOWS)/drawn.txt | tee $(DRC_WINDOWS)/windows.txt
+	$(call drc_window_deck,$(PHYS_FINAL)/$(TOP).gds) --out $(DRC_WINDOWS)/deck --processes $(PHYS_THREADS)
+
+# One window with an M2 bar 0.010 um beside a wire: the stand-in must fail
+# on it and name a rule beyond the stock ones.
+DRC_WINDOW_BAD = $(DRC_WINDOWS)/bad
+drc_window_deck_bad_case:
+	@mkdir -p $(DRC_WINDOW_BAD)
+	$(KLAYOUT_PYTHON) tests/cases/drc_windows_bad/plant.py --gds $(PHYS_FINAL)/$(TOP).gds --window 0,0 \
+	  --out $(DRC_WINDOW_BAD)/planted.gds
+	@if $(call drc_window_deck,$(DRC_WINDOW_BAD)/planted.gds) \
+	  --out $(DRC_WINDOW_BAD)/deck --processes 1 --only 0,0 > /dev/null; then \
+	  cat $(DRC_WINDOW_BAD)/deck/result.txt; echo "the DRC window stand-in passed a planted M2 spacing fault"; exit 1; fi
+	@grep -q "^0,0 .*BEYOND STOCK: .*M2" $(DRC_WINDOW_BAD)/deck/result.txt \
+	  || { cat $(DRC_WINDOW_BAD)/deck/result.txt; echo "the planted fault is not named"; exit 1; }
+	@grep "BEYOND STOCK" $(DRC_WINDOW_BAD)/deck/result.txt
+	@echo "drc window deck bad case: PASS (the planted M2 fault failed the window)"
