@@ -37,9 +37,19 @@ Verdict
   compared, 0 differ``.
 - Router markers: 351 on the whole block, the artifacts of release 1.3, 0
   confirmed on their own boxes.
-- DRC: the default draw and further seeds on this stream are recorded in
-  the run record of this release's DRC draws. The windows they do not
-  reach are not checked by the sign-off.
+- DRC: the default draw and ``--seed 1`` to ``--seed 9`` on this stream
+  ran the sign-off's deck on 391 of the die's 696 windows (56.2%) and found
+  nothing beyond the stock rules (``runs/drc-draws-1.rst``). The windows
+  never drawn that hold cells or signal metal (76 and 26) are covered only
+  by the project's stand-in, ``make drc_window_deck``, which fails on
+  markers not yet judged (``ACTIVE.LUP.1`` in 10 windows, ``M4.W.5`` in 8),
+  and stand as a ``tool:`` row in ``signoff/pending``.
+- Clean-clone rebuild of this commit: started at once, still running when
+  its record (``runs/release-5.rst``) was written; every stage it had
+  finished, to the route, matches.
+- ``signoff run signoff/zrr.toml --release`` on the main build at this
+  commit: ``SIGNOFF PASS zrr: 31 passed; not applicable: antenna, levels,
+  faults``, 18 of 18 recorded figures the same (``runs/release-5.rst``).
 
 Figures
 ~~~~~~~
@@ -100,7 +110,7 @@ Figures
      - 148.1 mW, 1.09%, 1.04%
    * - DRC windows drawn by the sign-off
      - 
-     - see the DRC draws' record
+     - 391 of 696 in ten draws
      - 333 of 696 in five draws
 
 The five worst setup and hold endpoints are release 1.3's, within 0.04 ps
@@ -147,8 +157,9 @@ helper picks again on the new block.
 Open rows and known weaknesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- DRC is sampled by window, and the windows that the draws do not reach
-  are listed with what they hold in the DRC draws' record.
+- DRC is sampled by window (``drc_window_coverage`` in
+  ``signoff/pending``), and the windows that the draws do not reach are
+  listed with what they hold in ``runs/drc-draws-1/windows.txt``.
 - The router's whole-block count stays at 351 artifacts, and the stage's
   bar is the recheck's 0 confirmed. The recheck was shown on M3 faults of
   every class, not on other layers.

@@ -68,6 +68,7 @@ def layer_box(layout, key):
 
 union = set()
 names = {}
+ambiguous = set()
 grid = None
 for run in args.runs:
     files = sorted(Path(run, "drc").glob("window*.gds"), key=lambda path: int(path.stem[6:]))
@@ -100,6 +101,7 @@ for run in args.runs:
         middle = (int((centre.x - die.left) / width), int((centre.y - die.bottom) / height))
         if len(places) > 1 and middle in places:
             places = [middle]
+            ambiguous.add(places[0])
         if not places:
             raise SystemExit(f"drc windows: the cuts of {path} ({cuts}) fit no window")
         drawn[shapes_digest(layout)] = places[0]
@@ -118,8 +120,10 @@ named = set(names[digest] for digest in union)
 if len(named) != len(union):
     print(f"names: {len(union)} windows drawn take {len(named)} names, so {len(union) - len(named)} windows near the "
           f"notch's west edge are listed under a neighbour's name")
+# A name taken by the centre of its cuts alone is left out of the drawn
+# list, so that a stand-in checks that window too.
 if args.drawn:
-    Path(args.drawn).write_text("".join(f"{x},{y}\n" for x, y in sorted(named)))
+    Path(args.drawn).write_text("".join(f"{x},{y}\n" for x, y in sorted(named - ambiguous)))
 
 # WINDOWS NEVER DRAWN
 if args.contents:

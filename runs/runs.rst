@@ -512,3 +512,23 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS; every own check passes
      - 30,433
      - ``signoff-11.rst``
+   * - drc-draws-1
+     - DRC draws on release 1.4's stream (default and ``--seed 1`` to ``9``), and the project's stand-in on the windows never drawn
+     - 64,560
+     - 
+     - 
+     - 
+     - 
+     - 391 of 696 windows drawn, nothing beyond the stock rules; the stand-in on 118 windows fails (``ACTIVE.LUP.1`` in 10, ``M4.W.5`` in 8, unread names in 15), not yet judged
+     - 
+     - ``drc-draws-1.rst``
+   * - release-5
+     - release 1.4: clean-clone rebuild (still running at the record, matching through the route), the release run, CI
+     - 64,560
+     - +7.25
+     - 0
+     - +9.18
+     - 0
+     - SIGNOFF PASS in the release run (31 passed); CI 5 of 5 in 16.5 minutes
+     - 30,433
+     - ``release-5.rst``
