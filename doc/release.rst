@@ -41,12 +41,12 @@ Verdict
   ran the sign-off's deck on 391 of the die's 696 windows (56.2%) and found
   nothing beyond the stock rules (``runs/drc-draws-1.rst``). The windows
   never drawn that hold cells or signal metal (76 and 26) are covered only
-  by the project's stand-in, ``make drc_window_deck``, which fails on
-  markers not yet judged (``ACTIVE.LUP.1`` in 10 windows, ``M4.W.5`` in 8),
-  and stand as a ``tool:`` row in ``signoff/pending``.
+  by the project's stand-in, ``make drc_window_deck``, which passes after
+  fixes of its own (``runs/drc-draws-1.rst``), and stand as a ``tool:`` row
+  in ``signoff/pending``.
 - Clean-clone rebuild of this commit: started at once, still running when
   its record (``runs/release-5.rst``) was written; every stage it had
-  finished, to the route, matches.
+  finished, to the marker stage, matches.
 - ``signoff run signoff/zrr.toml --release`` on the main build at this
   commit: ``SIGNOFF PASS zrr: 31 passed; not applicable: antenna, levels,
   faults``, 18 of 18 recorded figures the same (``runs/release-5.rst``).

@@ -112,31 +112,40 @@ failed on it::
 A thinner bar, 0.018 um, was not reported: the deck's M2 spacing rules
 skip edges of 36 nm or less, so the case uses a block.
 
-On release 1.4's stream the stand-in ran on 118 windows (the 102 never
-drawn with cells or signal metal, and the windows whose drawn name was
-shared) in four processes, and it failed (``drc-draws-1/deck_result.txt``)::
+The first run on release 1.4's stream, on 118 windows (the 102 never drawn
+with cells or signal metal, and the windows whose drawn name was shared),
+failed::
 
    drc window deck: 118 windows, 33 with a rule beyond the stock rules, 0 not checked
    drc window deck: FAIL
 
-- ``ACTIVE.LUP.1`` (26 markers) in 10 windows: 1,0 1,1 1,9 3,8 6,2 8,2 9,1
-  23,14 24,14 26,14.
-- ``M4.W.5`` (17 markers) in 8 windows: 7,2 7,7 16,15 16,18 16,19 16,23
-  17,15 17,16.
-- In the other 15 windows only category names that the script reads as
-  empty or run together (a sub-category of ``LIG.LISD.S.7`` among them),
-  which it counts as rules beyond the stock ones.
+It reported ``ACTIVE.LUP.1`` (26 markers) in 10 windows, ``M4.W.5`` (17)
+in 8, and in 15 windows only category names that it read as empty or run
+together. Three faults of the stand-in itself were behind them:
 
-We have not judged these markers. ``ACTIVE.LUP.1`` asks for a tap within a
-distance of every active area, and the stand-in writes each window with
-the shapes that touch it, without the 0.6 um margin of the sign-off's
-window files, so a tap just outside the window is missing from its file.
-The ``M4.W.5`` windows lie along the notch's west edge and near macro
-edges. Either may be an artifact of the stand-in's windows or a real
-fault that no draw reached, and the name parsing is a fault of the
-stand-in itself. The next step is to give the windows the sign-off's
-margin, read the report's categories by their path, and look at each
-marker left.
+- It wrote each window with the shapes that touch it, without the 0.6 um
+  margin of the sign-off's window files, so wires cut at the window's
+  edge read as ``M4.W.5``. With the margin the rule reported nothing.
+- The kit's deck names ``M1.S.2`` with two blanks, and a few rules with
+  the rule run into its description. The stand-in now takes the name as
+  the sign-off's marker lists give it.
+- ``ACTIVE.LUP.1`` asks for a tap within 30 um of every active area, so a
+  10 um window without a tap column of its own reports every device. A
+  window in which it reports is written again with a 30 um margin and the
+  five layers that the rule reads, and the rule is taken from that run. In
+  all 10 windows (1,0 1,1 1,9 3,8 6,2 8,2 9,1 23,14 24,14 26,14) it then
+  reported none.
+
+The second run, with these fixes, passed (``drc-draws-1/deck_result.txt``)::
+
+   drc window deck: 118 windows, 0 with a rule beyond the stock rules, 0 not checked
+   drc window deck: PASS
+
+Every rule it reported there is one of the draws' stock rules (for
+example ``V4.M5.AUX.2`` 17,971, ``LIG.S.4-5`` 246, ``M1.S.2`` 234,
+``M4.S.5`` 205 markers). The bad case failed again on its planted fault
+with the fixed script. The run took 34 minutes in five processes beside
+the clean-clone rebuild.
 
 Not checked
 -----------

@@ -36,14 +36,27 @@ had finished matches the release's main build, database for database
    * - trunks, route
      - ``bdb53aa462962ece``, ``40e274cafdd5dfb1``
      - the same
+   * - ECO, markers
+     - ``3038213c8bfe528d``, ``861811bbe5b2bdf1``
+     - the same
+   * - finish, its stream
+     - ``22a3f1ba7d265760``, ``df29677bddf56bc1``
+     - the same (release 1.1's)
+   * - trunk ECO, its stream
+     - ``47985d42b1d2bd56``, ``e6c612273b88d851``
+     - the same (release 1.2's)
+   * - marker stage
+     - ``47985d42b1d2bd56``
+     - the same (release 1.3's)
 
-At 16:35 the rebuild had finished the route stage (16:29) and was in the
-ECO stage. In release-4, with nothing beside it, the whole run took 198
-minutes, and this release adds the pin buffer stage, the views of 16
+At 17:48 the rebuild had finished the marker stage (17:44) and was in the
+pin buffer stage. In release-4, with nothing beside it, the whole run took
+198 minutes, and this release adds the pin buffer stage, the views of 16
 edges a corner and the top at seven edges. With the draws, the release
-run and CI beside it the stages took longer (the trunk route 27 minutes),
-so the rebuild was still running when this record was written, and its
-later stages, views, sign-off and own checks are not compared here.
+run, CI and the DRC stand-in beside it the stages took longer (the trunk
+route 27 minutes), so the rebuild was still running when this record was
+written. The pin buffer stage, the streams and views of release 1.4, its
+sign-off and own checks are not compared here.
 
 Release run
 -----------

@@ -519,11 +519,11 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 
      - 
      - 
-     - 391 of 696 windows drawn, nothing beyond the stock rules; the stand-in on 118 windows fails (``ACTIVE.LUP.1`` in 10, ``M4.W.5`` in 8, unread names in 15), not yet judged
+     - 391 of 696 windows drawn, nothing beyond the stock rules; the stand-in on 118 undrawn windows failed on its own faults, then passed
      - 
      - ``drc-draws-1.rst``
    * - release-5
-     - release 1.4: clean-clone rebuild (still running at the record, matching through the route), the release run, CI
+     - release 1.4: clean-clone rebuild (still running at the record, matching through the marker stage), the release run, CI
      - 64,560
      - +7.25
      - 0

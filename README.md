@@ -32,9 +32,9 @@ rules 1, 2 and 3, the block figures, the model check of the six models,
 `top_timing_compare` at seven pairs of clock and data edges, and the base
 layer check, with every bad case failing as it should. The DRC of the
 sign-off is sampled by window; its draws reached 56.2% of the die, and the
-project's stand-in for the windows they never reached fails on markers not
-yet judged (Open below, and the `tool:` row in `signoff/pending`). The
-block is therefore not signed off in full.
+project's stand-in passes on the windows they never reached that hold
+cells or signal metal. That coverage is the one open item (the `tool:` row
+in `signoff/pending`).
 
 The closing block is release 1.3's with a BUFx4 at the `sb_rvalid` pin
 (`make port_eco`, `flow/port_buffers.rst`), whose 105 um port net the
@@ -73,7 +73,7 @@ The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
 | ECOs on the released block | the frozen design as released, changes only where the ECO names them | from release 1.1's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the 17 base layers as release 1.3's outside the ECO's cells | signoff-11 (frozen), `make base_layers_check` |
 | clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk | `build/flow/reports/trunk_neighbours.rpt` on port-eco-1 |
 | routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | port-eco-1, signoff-11 |
-| DRC | no class beyond a stock block's | none in the 391 of 696 windows of 10 um (56.2%) that the default draw and nine seeds reached on this stream; the stand-in on the 102 undrawn windows with cells or signal metal in Open below; LVS clean | signoff-11, drc-draws-1 |
+| DRC | no class beyond a stock block's | none in the 391 of 696 windows of 10 um (56.2%) that the default draw and nine seeds reached on this stream; the project's stand-in passes on the 102 undrawn windows with cells or signal metal; LVS clean | signoff-11, drc-draws-1 |
 | scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-11 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-11 |
 | timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each, every table point at 0 to 30 ps clock and data edges | `make liberty_check`, top-models-2, port-eco-1 |
@@ -170,11 +170,11 @@ Open:
   last seeds still added 9 to 11 windows each (`runs/drc-draws-1.rst`).
   Never drawn were 76 windows with standard cells and 26 with signal metal
   over macros. `make drc_window_deck`, the flow's KLayout deck run by the
-  project on those windows, stands in for them, and it **fails**:
-  `ACTIVE.LUP.1` in 10 windows, `M4.W.5` in 8, and category names that the
-  script cannot read in 15. These markers are not yet judged, and the
-  stand-in's windows lack the sign-off's 0.6 um margin. 115 macro windows
-  without signal metal and the 99 notch windows were not checked.
+  project on those windows, stands in for them and passes: every rule it
+  reports there is a stock rule of the draws. Its first run failed on
+  faults of its own (no window margin, rule names, the 30 um latch-up
+  rule), which were fixed. 115 macro windows without signal metal and the
+  99 notch windows were not checked.
 - The router's whole-block check still reports 351 markers (210
   end-of-line keep-outs, 50 spacing, 49 corner spacing, 33 end-of-line
   spacing, 9 minimum width). All are checker artifacts and stay counted;
