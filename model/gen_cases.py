@@ -382,6 +382,14 @@ class Case:
     def fabric_reset(self, delay, length=4):
         self.reset(RESET_FABRIC, delay, length)
 
+    def both_resets(self, fabric_length=12, core_length=30, phase=0):
+        """Both resets low together, ahb_hresetn released first and core_rst_n 1 to 3 core cycles later."""
+        # Start on a fabric edge, so that only the phase of core_clk moves the
+        # rise of core_rst_n, by less than one core cycle.
+        self.wait(W_FABRIC_CYCLES, 1)
+        self.fabric_reset(0, length=fabric_length)
+        self.core_reset(0, length=core_length, phase=phase)
+
     def mark(self, which, waiting=0, spacing=0):
         self.emit(K_MARK, [(120, 4, which), (112, 8, waiting), (104, 8, spacing)])
 
@@ -1511,7 +1519,37 @@ def case_reset_min(case):
         case.after_core_reset()
         case.settle()
         case.ahb_read(REG_CONTROL, CONTROL_RESET)
+    first_event_after_both_resets(case, zones[2])
     case.finish()
+
+
+def first_event_after_both_resets(case, zone):
+    """The first counted error after both resets sets its IRQ_STATUS bit and raises ahb_irq."""
+    case.traffic(gap=0, r_latency=1)
+    for kind in (REG_COMMAND_ERRORS, REG_CRC_ERRORS):
+        case.both_resets()
+        case.after_core_reset()
+        case.ahb_write(REG_CONTROL, 0x00000027)
+        case.settle()
+        # about 20 us, so that no crossing of the resets is still under way
+        case.cycles(17000)
+        if kind == REG_COMMAND_ERRORS:
+            case.undefined(zone)
+            case.wait(W_RESULTS)
+            irq = 0x4
+        else:
+            case.append(zone, 1, buffer=(ERROR_CRC << 16) | 0x80, expect=OK)
+            case.read(zone, case.zone(zone).write - 1, 1)
+            case.drain()
+            irq = 0x1
+
+        # counters and interrupt bits reach the register side within 32 fabric cycles
+        case.wait(W_FABRIC_CYCLES, 32)
+        case.ahb_read(kind, 1)
+        case.ahb_read(REG_IRQ, irq)
+        case.ahb_check()
+        case.ahb_write(REG_IRQ, irq)
+        case.release_all(zone)
 
 
 def case_reset_ones(case):
