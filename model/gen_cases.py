@@ -919,6 +919,8 @@ def case_release(case):
     done_behind_notices(case)
     refused_stripe(case, 112)
     fenced_stripe(case, 113)
+    empty_stripe_behind_fence(case, 114, [40, 41, 42, 43], 104)
+    empty_stripe_behind_fence(case, 115, list(range(40, 48)), 104)
     case.finish()
 
 
@@ -1023,6 +1025,36 @@ def fenced_stripe(case, zone):
     case.wait(W_RESULTS)
     case.done(filler)
     case.wait_free(filler)
+
+
+def empty_stripe_behind_fence(case, zone, held, empty):
+    """A done stripe with no inserted blocks comes back at once while done stripes wait for their hit blocks."""
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    for tag in held + [empty]:
+        assert tag not in case.model.stripes and tag not in case.blocked, f"{case.name}: stripe {tag} is in use"
+    case.traffic(gap=0, r_latency=3)
+    case.zone_set(zone, 0, expect=OK)
+    for tag in held:
+        case.append(zone, 2, stripe=tag, expect=OK)
+    case.wait(W_RESULTS)
+    case.traffic(gap=0, hit_ready=0, r_latency=3)
+    for index in range(len(held)):
+        case.read(zone, 2 * index, 2)
+    case.cycles(200)
+    for tag in held:
+        case.done(tag)
+    case.cycles(300)
+    case.done(empty)
+    if len(held) > 4:
+        # With eight stripes waiting the done of the empty one must still be
+        # taken, so its return is awaited with the stream still stalled.
+        case.wait_free(empty, timeout=500)
+    else:
+        case.cycles(100)
+    case.traffic(gap=0, r_latency=3)
+    case.wait_returnable()
+    case.read(zone, 0, 2 * len(held))
 
 
 def case_errors(case):

@@ -58,6 +58,10 @@ module zrr_tb_scoreboard #(
   localparam int DONE = 2;
   localparam int LOST = 3;  // held when the core reset, waiting for the repeated done
 
+  // A done stripe with no inserted blocks is returned within this many cycles
+  // of sb_free_ready high after its sb_done.
+  localparam int EMPTY_FREE_CYCLES = 32;
+
   logic [127:0] case_mem [CASE_SIZE];
 
   // PER COMMAND, BY CASE INDEX
@@ -88,6 +92,9 @@ module zrr_tb_scoreboard #(
   int tag_instance [256];
   int tag_zone [256];
   bit tag_redone [256];
+  int empty_tags [$];  // done with no inserted blocks, not yet returned
+  int empty_done [$];
+  int empty_ready [$];
 
   // PER ZONE
   int zone_epoch [128];
@@ -190,6 +197,7 @@ module zrr_tb_scoreboard #(
   int completions_checked;
   int blocks_checked;
   int frees_checked;
+  int empty_frees;
   int window_checks;
   int slot_checks;
   int ready_checks;
@@ -273,6 +281,7 @@ module zrr_tb_scoreboard #(
     completions_checked = 0;
     blocks_checked = 0;
     frees_checked = 0;
+    empty_frees = 0;
     window_checks = 0;
     slot_checks = 0;
     ready_checks = 0;
@@ -323,6 +332,9 @@ module zrr_tb_scoreboard #(
     done_tags.delete();
     done_after.delete();
     done_again.delete();
+    empty_tags.delete();
+    empty_done.delete();
+    empty_ready.delete();
     crc_count = '0;
     axi_count = '0;
     command_count = '0;
@@ -512,9 +524,9 @@ module zrr_tb_scoreboard #(
   endfunction
 
   function automatic void report();
-    $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees, %0d reset-window cycles, %0d first-cycle commands",
+    $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees (%0d of empty stripes), %0d reset-window cycles, %0d first-cycle commands",
              checks, commands_accepted, completions_checked, descriptors_checked, blocks_checked,
-             frees_checked, window_checks, first_cycle_commands);
+             frees_checked, empty_frees, window_checks, first_cycle_commands);
     $display("cmd_ready: %0d second slots, %0d lane cycles checked exactly, %0d reads and refusals with completions waiting",
              slot_checks, ready_checks, spacing_checks);
     if (latency_reads > 0) $display("read latency: largest %0d cycles over %0d reads", latency_max, latency_reads);
@@ -898,6 +910,11 @@ module zrr_tb_scoreboard #(
     if (done_again.size() > 0 && done_again[0]) begin
       expect_true(tag_state[tag] == DONE, $sformatf("second sb_done of stripe %0d taken after its sb_free (state %0d)", tag, tag_state[tag]));
     end
+    if (tag_state[tag] == IDLE || tag_state[tag] == LOST) begin
+      empty_tags.push_back(tag);
+      empty_done.push_back(cycle);
+      empty_ready.push_back(0);
+    end
     tag_state[tag] = DONE;
   endfunction
 
@@ -926,12 +943,38 @@ module zrr_tb_scoreboard #(
       expect_true(tag_instance[range_tag] != range_instance || tag_state[range_tag] == DONE,
                   $sformatf("sb_free of stripe %0d while range %0d of zone %0d (stripe %0d) is held", tag, position, zone, range_tag));
     end
+    foreach (empty_tags[position]) begin
+      if (empty_tags[position] == tag) begin
+        empty_frees = empty_frees + 1;
+        empty_tags.delete(position);
+        empty_done.delete(position);
+        empty_ready.delete(position);
+        break;
+      end
+    end
     tag_instance[tag] = instance_now + 1;
     tag_state[tag] = IDLE;
     tag_redone[tag] = 1'b0;
     while (zone_ranges[zone].size() > 0
            && tag_instance[zone_ranges[zone][0][63:56]] > int'(zone_ranges[zone][0][55:32])) begin
       void'(zone_ranges[zone].pop_front());
+    end
+  endfunction
+
+  function automatic void empty_wait();
+    int position;
+    position = 0;
+    while (position < empty_tags.size()) begin
+      if (sb_free_ready && empty_done[position] < cycle) empty_ready[position] = empty_ready[position] + 1;
+      if (empty_ready[position] >= EMPTY_FREE_CYCLES) begin
+        fail($sformatf("sb_free of stripe %0d, done with no inserted blocks in cycle %0d, not taken in %0d cycles of sb_free_ready",
+                       empty_tags[position], empty_done[position], empty_ready[position]));
+        empty_tags.delete(position);
+        empty_done.delete(position);
+        empty_ready.delete(position);
+      end else begin
+        position = position + 1;
+      end
     end
   endfunction
 
@@ -1037,6 +1080,7 @@ module zrr_tb_scoreboard #(
       if (sb_arvalid && sb_arready) burst_issued();
       if (sb_rvalid && sb_rready) beat_read();
       if (sb_free_valid && sb_free_ready) free_taken(int'(sb_free_stripe));
+      empty_wait();
 
       // outputs hold until taken
       for (int lane = 0; lane < LANES; lane++) begin
