@@ -485,3 +485,10 @@ compare outputs as they were before the rising edge.
        interrupts and W1C, reads during a core reset, each reset alone in
        mid-traffic, and 40 rounds of either or both resets at random points
        of a ``CONTROL`` transfer
+   * - ``zrr_cfg_sync_tb``
+     - a fabric reset of 4 ``fabric_clk`` cycles starting in each of 16
+       cycles of a ``CONTROL`` transfer, at 24 phases of ``core_clk`` over one
+       fabric period: the held word changes only while request and
+       acknowledge are low and stays as captured until the shadow loads, and
+       the shadow holds only written values; the first counted event after
+       both resets, released in either order, sets its ``irq_events`` bit

@@ -36,5 +36,6 @@ run zrr_crc32c_tb "$CRC_ARGS" tb/unit/zrr_crc32c_tb.sv rtl/zrr_crc32c.sv $GATE
 run zrr_mover_tb "" tb/unit/zrr_mover_tb.sv rtl/zrr_mover.sv rtl/zrr_skid.sv rtl/zrr_fifo.sv rtl/zrr_crc32c.sv $GATE
 run zrr_release_tb "" tb/unit/zrr_release_tb.sv rtl/zrr_release.sv rtl/zrr_skid.sv rtl/zrr_fifo.sv rtl/zrr_sram_256x64.sv sim/fakeram_256x64.v $GATE
 run zrr_ahb_regs_tb "" tb/unit/zrr_ahb_regs_tb.sv rtl/zrr_ahb_regs.sv rtl/zrr_cfg_sync.sv rtl/zrr_sync.sv rtl/zrr_reset_sync.sv $GATE
+run zrr_cfg_sync_tb "" tb/unit/zrr_cfg_sync_tb.sv rtl/zrr_cfg_sync.sv rtl/zrr_sync.sv $GATE
 
 exit $status
