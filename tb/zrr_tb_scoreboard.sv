@@ -59,8 +59,8 @@ module zrr_tb_scoreboard #(
   localparam int LOST = 3;  // held when the core reset, waiting for the repeated done
 
   // A done stripe with no inserted blocks is returned within this many cycles
-  // of sb_free_ready high after its sb_done.
-  localparam int EMPTY_FREE_CYCLES = 32;
+  // after its sb_done, not counting cycles in which sb_free stalls.
+  localparam int EMPTY_FREE_CYCLES = 96;
 
   logic [127:0] case_mem [CASE_SIZE];
 
@@ -198,6 +198,7 @@ module zrr_tb_scoreboard #(
   int blocks_checked;
   int frees_checked;
   int empty_frees;
+  int empty_longest;
   int window_checks;
   int slot_checks;
   int ready_checks;
@@ -282,6 +283,7 @@ module zrr_tb_scoreboard #(
     blocks_checked = 0;
     frees_checked = 0;
     empty_frees = 0;
+    empty_longest = 0;
     window_checks = 0;
     slot_checks = 0;
     ready_checks = 0;
@@ -524,9 +526,9 @@ module zrr_tb_scoreboard #(
   endfunction
 
   function automatic void report();
-    $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees (%0d of empty stripes), %0d reset-window cycles, %0d first-cycle commands",
+    $display("checks %0d: %0d commands, %0d completions, %0d descriptors, %0d hit blocks, %0d frees (%0d of empty stripes, longest %0d cycles), %0d reset-window cycles, %0d first-cycle commands",
              checks, commands_accepted, completions_checked, descriptors_checked, blocks_checked,
-             frees_checked, empty_frees, window_checks, first_cycle_commands);
+             frees_checked, empty_frees, empty_longest, window_checks, first_cycle_commands);
     $display("cmd_ready: %0d second slots, %0d lane cycles checked exactly, %0d reads and refusals with completions waiting",
              slot_checks, ready_checks, spacing_checks);
     if (latency_reads > 0) $display("read latency: largest %0d cycles over %0d reads", latency_max, latency_reads);
@@ -946,6 +948,7 @@ module zrr_tb_scoreboard #(
     foreach (empty_tags[position]) begin
       if (empty_tags[position] == tag) begin
         empty_frees = empty_frees + 1;
+        if (empty_ready[position] > empty_longest) empty_longest = empty_ready[position];
         empty_tags.delete(position);
         empty_done.delete(position);
         empty_ready.delete(position);
@@ -965,9 +968,9 @@ module zrr_tb_scoreboard #(
     int position;
     position = 0;
     while (position < empty_tags.size()) begin
-      if (sb_free_ready && empty_done[position] < cycle) empty_ready[position] = empty_ready[position] + 1;
+      if (!(sb_free_valid && !sb_free_ready) && empty_done[position] < cycle) empty_ready[position] = empty_ready[position] + 1;
       if (empty_ready[position] >= EMPTY_FREE_CYCLES) begin
-        fail($sformatf("sb_free of stripe %0d, done with no inserted blocks in cycle %0d, not taken in %0d cycles of sb_free_ready",
+        fail($sformatf("sb_free of stripe %0d, done with no inserted blocks in cycle %0d, not taken in %0d cycles without a stall",
                        empty_tags[position], empty_done[position], empty_ready[position]));
         empty_tags.delete(position);
         empty_done.delete(position);
