@@ -91,8 +91,10 @@ module zrr_cfg_sync #(
   logic [2:0] held_arprot;
 
   // A core reset marks the configuration dirty, so the core takes it again
-  // once the fabric sees the reset end.
-  assign config_start = config_dirty && !config_request && !config_acknowledge_fabric && !core_in_reset;
+  // once the fabric sees the reset end. No transfer starts during a fabric
+  // reset, because the core may still sample the request that the reset cut
+  // short, and the held word must not change under it.
+  assign config_start = ahb_hresetn && config_dirty && !config_request && !config_acknowledge_fabric && !core_in_reset;
   assign config_pending = config_dirty || config_request;
 
   always_ff @(posedge fabric_clk) begin
@@ -240,7 +242,9 @@ module zrr_cfg_sync #(
         status_acknowledge <= 1'b0;
       end
 
-      if (status_capture) begin
+      // A core reset clears every status transfer, so after resets of both
+      // sides no stale capture is left to skip and no empty one will come.
+      if (status_capture || core_in_reset) begin
         skip_events <= 1'b0;
       end
 
