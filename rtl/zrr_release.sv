@@ -45,7 +45,10 @@ module zrr_release #(
 
   localparam int P = LOOKUP_PIPES;
   localparam int LANE_BITS = (P > 1) ? $clog2(P) : 1;
-  localparam int SOURCE_BITS = $clog2(P + 1);
+  localparam int SOURCES = P + 2;
+  localparam int SOURCE_BITS = $clog2(SOURCES);
+  localparam int RELEASE_SOURCE = P;
+  localparam int DONE_SOURCE = P + 1;
   localparam int DONE_DEPTH = 4;
   localparam int FENCE_DEPTH = 4;
 
@@ -185,16 +188,21 @@ module zrr_release #(
   // TABLE PORT
   // Reads issue on even cycles and writes land three cycles later on odd
   // ones, so a read-modify-write takes two port cycles and one issue slot in two.
+  // Notices, release operations and done events take slots in turn, so a done
+  // event never waits for the release loop.
   logic                   issue_slot;
-  logic [P:0]             request;
-  logic [P:0]             grant;
+  logic [SOURCES-1:0]     request;
+  logic [SOURCES-1:0]     grant;
   logic [SOURCE_BITS-1:0] last_source;
-  logic                   engine_request;
-  operation_t             engine_operation;
+  logic                   release_request;
+  logic                   done_request;
+  operation_t             release_operation;
+  operation_t             done_operation;
   operation_t             issue_operation;
   logic                   issue;
 
-  assign request[P] = engine_request;
+  assign request[RELEASE_SOURCE] = release_request;
+  assign request[DONE_SOURCE] = done_request;
   for (genvar pipe = 0; pipe < P; pipe++) begin : gen_request
     assign request[pipe] = notice_valid[pipe];
   end
@@ -203,19 +211,20 @@ module zrr_release #(
     logic found;
     found = 1'b0;
     grant = '0;
-    for (int offset = 1; offset <= P + 1; offset++) begin
-      if (!found && issue_slot && request[(32'(last_source) + offset) % (P + 1)]) begin
+    for (int offset = 1; offset <= SOURCES; offset++) begin
+      if (!found && issue_slot && request[(32'(last_source) + offset) % SOURCES]) begin
         found = 1'b1;
-        grant[(32'(last_source) + offset) % (P + 1)] = 1'b1;
+        grant[(32'(last_source) + offset) % SOURCES] = 1'b1;
       end
     end
   end
 
   assign issue = |grant;
   assign notice_pop = grant[P-1:0];
+  assign done_pop = grant[DONE_SOURCE];
 
   always_comb begin
-    issue_operation = engine_operation;
+    issue_operation = grant[DONE_SOURCE] ? done_operation : release_operation;
     for (int pipe = 0; pipe < P; pipe++) begin
       if (grant[pipe]) begin
         issue_operation = '0;
@@ -233,7 +242,7 @@ module zrr_release #(
       last_source <= '0;
     end else begin
       issue_slot <= !issue_slot;
-      for (int source = 0; source <= P; source++) begin
+      for (int source = 0; source < SOURCES; source++) begin
         if (grant[source]) begin
           last_source <= SOURCE_BITS'(source);
         end
@@ -386,7 +395,6 @@ module zrr_release #(
   // RELEASE LOOP
   typedef enum logic [2:0] {
     LOOP_IDLE,
-    LOOP_WAIT_DONE,
     LOOP_PROBE,
     LOOP_WAIT_PROBE,
     LOOP_EVALUATE,
@@ -401,9 +409,61 @@ module zrr_release #(
   logic [7:0]           loop_snapshot;
   logic [$clog2(FENCE_DEPTH+1)-1:0] fence_free;
   logic                 immediate_room;
-  logic [6:0]           start_zone;
 
-  assign start_zone = merge_record.zone;
+  // ZONES WAITING FOR THE LOOP
+  // A done stripe with inserted blocks marks its zone, and the loop takes the
+  // marked zones in turn. The mark is cleared as the loop takes the zone, so a
+  // done event that lands during the zone's pass brings another pass.
+  logic [127:0] zone_waiting;
+  logic [127:0] zone_later;
+  logic [6:0]   zone_last;
+  logic         zone_next_valid;
+  logic [6:0]   zone_next;
+  logic         loop_take;
+
+  function automatic logic [6:0] lowest_set(logic [127:0] bits);
+    logic [63:0] bits64;
+    logic [31:0] bits32;
+    logic [15:0] bits16;
+    logic [7:0]  bits8;
+    logic [3:0]  bits4;
+    logic [1:0]  bits2;
+    lowest_set[6] = !(|bits[63:0]);
+    bits64 = lowest_set[6] ? bits[127:64] : bits[63:0];
+    lowest_set[5] = !(|bits64[31:0]);
+    bits32 = lowest_set[5] ? bits64[63:32] : bits64[31:0];
+    lowest_set[4] = !(|bits32[15:0]);
+    bits16 = lowest_set[4] ? bits32[31:16] : bits32[15:0];
+    lowest_set[3] = !(|bits16[7:0]);
+    bits8 = lowest_set[3] ? bits16[15:8] : bits16[7:0];
+    lowest_set[2] = !(|bits8[3:0]);
+    bits4 = lowest_set[2] ? bits8[7:4] : bits8[3:0];
+    lowest_set[1] = !(|bits4[1:0]);
+    bits2 = lowest_set[1] ? bits4[3:2] : bits4[1:0];
+    lowest_set[0] = !bits2[0];
+  endfunction
+
+  assign zone_later = zone_waiting & ((~128'd1) << zone_last);
+  assign loop_take = (loop_state == LOOP_IDLE) && zone_next_valid;
+
+  // The pick is registered. A pass lasts at least four cycles, so the loop
+  // never sees a pick made before its previous take was cleared.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      zone_waiting <= '0;
+      zone_last <= '0;
+      zone_next_valid <= 1'b0;
+    end else begin
+      zone_waiting <= (zone_waiting & ~(loop_take ? (128'd1 << zone_next) : 128'd0))
+                    | (done_start_loop ? (128'd1 << merge_record.zone) : 128'd0);
+      zone_next_valid <= |zone_waiting;
+      if (loop_take) begin
+        zone_last <= zone_next;
+      end
+    end
+
+    zone_next <= (|zone_later) ? lowest_set(zone_later) : lowest_set(zone_waiting);
+  end
 
   // Probe result
   logic                 probe_capture;
@@ -477,26 +537,23 @@ module zrr_release #(
 
   assign rel_ranges = commit_ranges;
 
-  // Engine requests to the table port
-  always_comb begin
-    engine_request = 1'b0;
-    engine_operation = '0;
-    engine_operation.lane = loop_pipe;
-    engine_operation.snapshot = loop_snapshot;
-    if ((loop_state == LOOP_IDLE) && done_eligible && immediate_room) begin
-      engine_request = 1'b1;
-      engine_operation.kind = KIND_DONE;
-      engine_operation.stripe = done_stripe[done_head];
-      engine_operation.stale = done_stale[done_head];
-    end else if ((loop_state == LOOP_UPDATE) && (32'(fence_free) >= 2)) begin
-      engine_request = 1'b1;
-      engine_operation.kind = KIND_RELEASE;
-      engine_operation.stripe = held_stripe[loop_range];
-      engine_operation.blocks = commit_blocks[loop_range];
-    end
-  end
+  // Requests to the table port
+  assign done_request = done_eligible && immediate_room;
+  assign release_request = (loop_state == LOOP_UPDATE) && (32'(fence_free) >= 2);
 
-  assign done_pop = grant[P] && (loop_state == LOOP_IDLE);
+  always_comb begin
+    done_operation = '0;
+    done_operation.kind = KIND_DONE;
+    done_operation.stripe = done_stripe[done_head];
+    done_operation.stale = done_stale[done_head];
+
+    release_operation = '0;
+    release_operation.kind = KIND_RELEASE;
+    release_operation.stripe = held_stripe[loop_range];
+    release_operation.blocks = commit_blocks[loop_range];
+    release_operation.lane = loop_pipe;
+    release_operation.snapshot = loop_snapshot;
+  end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -506,19 +563,10 @@ module zrr_release #(
     end else begin
       case (loop_state)
         LOOP_IDLE: begin
-          if (grant[P]) begin
-            loop_state <= LOOP_WAIT_DONE;
-          end
-        end
-        LOOP_WAIT_DONE: begin
-          if (merge_valid && (merge_operation.kind == KIND_DONE)) begin
-            if (done_start_loop) begin
-              loop_state <= LOOP_PROBE;
-              rel_valid <= P'(1) << (32'(start_zone) % P);
-              rel_op <= 1'b0;
-            end else begin
-              loop_state <= LOOP_IDLE;
-            end
+          if (loop_take) begin
+            loop_state <= LOOP_PROBE;
+            rel_valid <= P'(1) << (32'(zone_next) % P);
+            rel_op <= 1'b0;
           end
         end
         LOOP_PROBE: begin
@@ -553,7 +601,7 @@ module zrr_release #(
           end
         end
         default: begin
-          if (grant[P] && (loop_range == commit_ranges - 3'd1)) begin
+          if (grant[RELEASE_SOURCE] && (loop_range == commit_ranges - 3'd1)) begin
             if ((commit_ranges == 3'd4) && (held_ranges > 7'd4)) begin
               loop_state <= LOOP_PROBE;
               rel_valid <= P'(1) << loop_pipe;
@@ -568,15 +616,15 @@ module zrr_release #(
   end
 
   always_ff @(posedge clk) begin
-    if (done_start_loop) begin
-      loop_pipe <= LANE_BITS'(32'(start_zone) % P);
-      rel_zone_local <= ZONE_BITS'(32'(start_zone) / P);
+    if (loop_take) begin
+      loop_pipe <= LANE_BITS'(32'(zone_next) % P);
+      rel_zone_local <= ZONE_BITS'(32'(zone_next) / P);
     end
 
     if (commit_done[loop_pipe] && (loop_state == LOOP_WAIT_COMMIT)) begin
       loop_snapshot <= lane_pushed_blocks[loop_pipe*8 +: 8];
       loop_range <= 3'd0;
-    end else if (grant[P] && (loop_state == LOOP_UPDATE)) begin
+    end else if (grant[RELEASE_SOURCE] && (loop_state == LOOP_UPDATE)) begin
       loop_range <= loop_range + 3'd1;
     end
   end
@@ -634,7 +682,9 @@ module zrr_release #(
     .free_count(immediate_free)
   );
 
-  assign immediate_room = (immediate_free != 2'd0);
+  // A done event issued in the slot before may still push, so room is
+  // counted with it.
+  assign immediate_room = 32'(immediate_free) > 32'(merge_valid && (merge_operation.kind == KIND_DONE));
 
   // FENCE
   // An entry waits until its lane's arrived-block count reaches the count of
