@@ -69,9 +69,10 @@ set_false_path -hold -from [get_ports core_rst_n] -to $reset_first_stage
 # CLOCK CROSSINGS
 # The clocks are asynchronous. Every crossing lands either on a zrr_sync first
 # stage or, under a four-phase handshake, on a register that loads a held word
-# only after the request has passed such a synchronizer. Each is bounded to one
-# period of its launching clock, which keeps the bits of a word within one
-# source cycle of each other. Hold has no meaning between the clocks.
+# only after the request has passed such a synchronizer. Synchronizer inputs
+# are bounded to one period of their launching clock, which keeps the bits of
+# a word within one source cycle of each other. Hold has no meaning between
+# the clocks.
 set sync_first_stages [get_pins -hierarchical */u_*_sync/first_stage*/D]
 # Core to fabric: core reset state, configuration acknowledge, status request
 set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to $sync_first_stages
@@ -83,8 +84,12 @@ set_false_path -hold -from [get_clocks fabric_clk] -to $sync_first_stages
 # the clock tree of held_clk nor the release engine's own held registers.
 set held_config [get_cells -hierarchical {u_cfg_sync/held_arcache* u_cfg_sync/held_arprot*}]
 set held_status [get_cells -hierarchical {u_cfg_sync/held_counts* u_cfg_sync/held_events*}]
-# Held configuration word into the core shadow
-set_max_delay 2500 -ignore_clock_latency -from $held_config -to [get_clocks core_clk]
+# Held configuration word into the core shadow. The word and the request
+# leave on one fabric edge, and the shadow loads on the second core edge
+# after the request synchronizer's first stage takes the request. A fabric
+# period would pass a word that arrives after that load, so the word gets
+# one core period, which leaves a period for skew, latency and setup.
+set_max_delay 1176 -ignore_clock_latency -from $held_config -to [get_clocks core_clk]
 set_false_path -hold -from $held_config -to [get_clocks core_clk]
 # Held counters and events into the fabric copies
 set_max_delay 1176 -ignore_clock_latency -from $held_status -to [get_clocks fabric_clk]
