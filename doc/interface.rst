@@ -376,8 +376,8 @@ Zone set
   Sets both pointers of a zone that holds no range to ``cmd_offset`` and
   empties its tree, so that nothing of the zone's earlier contents can match a
   later read. A zone reset is a zone set to 0. The completion returns OK and
-  the new pointer. It returns BUSY and changes nothing while the zone holds a
-  range, and BAD on the wrong lane.
+  the new pointer. It returns BAD on the wrong lane, else BUSY and changes
+  nothing while the zone holds a range.
 
 Other commands
   A command with ``cmd_op`` 3 completes with BAD on ``cpl_`` and changes
@@ -386,7 +386,9 @@ Other commands
 The pointers after a core reset are 0 for every zone. A zone that was partly
 written before the reset must be restored with a zone set to its write
 pointer before any other command uses it, because the resolver keeps no state
-across a core reset. Its data must be in NAND by then. The write pointer to
+across a core reset. Its data must be in NAND by then. A full zone cannot
+be restored and needs no restore, because its data is in NAND. Until a zone
+set, its reads report every position as unwritten. The write pointer to
 restore is the one that the FTL's last taken completion of the zone implies
 (an append's first offset plus its count, or a zone set's pointer). A command
 whose completion was not taken before the reset is lost and must be sent
@@ -428,9 +430,13 @@ then releases, in pointer order, the ranges at the head of the stripe's zone
 whose stripes are done, which moves the zone's release pointer, and adds
 their blocks to each stripe's released count. A done stripe is returned with
 ``sb_free`` once its released blocks equal its inserted blocks and every
-block read from the buffer for a read accepted before its last release has
-received its last beat on ``sb_r``. A done stripe with no inserted blocks is
-returned at once.
+block read from the buffer for a read of its lane accepted before its last
+release has received its last beat on ``sb_r``. A done stripe with no
+inserted blocks is returned at once, whatever other stripes wait for. Its
+``sb_free`` is valid within 24 (P + 3) ``core_clk`` cycles of the ``sb_done``
+transfer, where P is ``LOOKUP_PIPES`` (96 cycles for the block as built),
+not counting cycles in which ``sb_free_valid`` is high and ``sb_free_ready``
+low. The order of ``sb_free`` between stripes is free.
 
 The controller must follow these rules:
 
@@ -526,7 +532,9 @@ reset, and reach the register side within 32 ``fabric_clk`` cycles.
      - RO
      - 0x0000_0003
      - ``[0]`` core_in_reset, ``[1]`` config_pending (a ``CONTROL`` value has
-       not reached the core yet)
+       not reached the core yet; clears within 16 ``fabric_clk`` cycles of
+       the last ``CONTROL`` write or the end of a fabric reset while the core
+       is out of reset)
    * - 0x0C
      - ``IRQ_STATUS``
      - W1C
@@ -588,10 +596,12 @@ takes ``CONTROL`` again when it leaves reset (``STATUS.config_pending`` reads
 A fabric reset alone returns ``CONTROL`` and ``IRQ_STATUS`` to their reset
 values and does not disturb traffic. The core then takes the reset value of
 ``CONTROL``. Events counted during the fabric reset set no ``IRQ_STATUS``
-bit. ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge that
+bit, and neither may an event counted within 6 ``core_clk`` cycles after
+``ahb_hresetn`` rises. Every later event sets its bit, also when the two
+resets overlap. ``ahb_hreadyout`` is high from the first ``fabric_clk`` edge that
 samples ``ahb_hresetn`` low until the reset ends, and the first address
 phase after ``ahb_hresetn`` rises is taken. Because the reset is synchronous,
-a cycle that is already in the second cycle of an ERROR response when the
+a cycle that is already in the first cycle of an ERROR response when the
 reset falls keeps ``ahb_hreadyout`` low until that edge.
 
 Rates and latency
@@ -610,6 +620,6 @@ cycle. With seven waiting it takes a read every other cycle, and with eight
 it takes no command until one is taken. Each release takes slots of its zone's
 pipeline. ``cmd_ready`` also falls while an output queue or the hit queue of
 the lane could not take the results of the commands in flight, and while the
-stripe table's event queue is short of room for the appends in flight. With
+stripe table's notice queue is short of room for the appends in flight. With
 every output ready and the buffer at full rate, the mover sends a 4 KiB block
 every 128 cycles.

@@ -352,11 +352,19 @@ keep its fanout small.
 ``sb_arvalid`` is low, and a skid would add 44 flip-flops that change
 nothing at the port.
 
-Crossings between
-``core_clk`` and ``fabric_clk`` are bounded by ``set_max_delay`` of one
-``core_clk`` period with the clock latency ignored, and their hold checks are
+Crossings between ``core_clk`` and ``fabric_clk`` are bounded by
+``set_max_delay`` with the clock latency ignored, and their hold checks are
 removed, because each one ends on a synchronizer's first stage or on data
-that a synchronized request qualifies.
+that a synchronized request qualifies:
+
+- synchronizer inputs launched by ``core_clk``: 1176 ps
+- synchronizer inputs launched by ``fabric_clk``: 2500 ps, one period of the
+  launching clock
+- the held configuration word into the core shadow: 1176 ps. The shadow
+  loads on the second core edge after the request's first stage takes the
+  request, so a fabric period would pass a word that arrives after that
+  load, and one core period leaves a period for skew, latency and setup.
+- the held status word into the fabric copies: 1176 ps
 
 The fakerams have only a typical view, so their delays get a derate of 10%,
 against 5% for cells and nets. The root's 218 ps clock-to-output (240 ps

@@ -147,7 +147,7 @@ Table port
      - done queue
      - read
      - done flag already set: no effect; valid flag clear: returned at once;
-       else the done flag is set and the release loop starts on the zone
+       else the done flag is set and the zone is marked for the release loop
    * - release
      - release loop, one per released range
      - read and write
@@ -155,13 +155,22 @@ Table port
        inserted count enters the fence
 
 Port budget
-  The issue slot, one in two cycles, goes round-robin to the notice queue
-  and the release loop. Alone, the notice queue drains one notice every two
-  cycles. With the release loop busy too it still drains one in four, and
-  its credits stop acceptance instead of letting it overflow. The lane
-  issues at most one append in two cycles, so only appends at full rate
-  together with release work make the notice credits bind. The release loop
-  needs one slot per done event and one per released range.
+  The issue slot, one in two cycles, goes round-robin to the notice queue of
+  each lane, the release loop and the done queue. Alone, the notice queue drains one
+  notice every two cycles. With the other two busy it still drains one in
+  six, and its credits stop acceptance instead of letting it overflow. The
+  lane issues at most one append in two cycles, so only appends at full rate
+  together with done events and release work make the notice credits bind.
+  Each done event takes one slot and each released range one more.
+
+  With P lanes a turn takes P + 2 slots. A done event waits for at most the
+  eight notices queued ahead of it in each lane and the three done events
+  ahead of it, each a turn, so it is issued within 24 (P + 2) + 1 cycles of
+  its transfer (73 with one lane). An empty stripe's ``sb_free`` is valid
+  four cycles after the issue, or up to two cycles later behind the free
+  register and the queue of immediate returns. The specification's bound of
+  24 (P + 3) cycles leaves at least 17 cycles. A full fence holds only the
+  release loop.
 
 Ordering of done events
   ``sb_done`` enters a done queue of four entries (``sb_done_ready`` is
@@ -175,8 +184,12 @@ Ordering of done events
   has no effect.
 
 Release loop
-  The loop serves one zone at a time and takes the next done event only when
-  it is idle:
+  A done event whose stripe holds inserted blocks marks its zone in a
+  register of 128 bits. The loop serves one zone at a time and, when idle,
+  takes the next marked zone round-robin from a registered pick, which it
+  clears as it takes it. A done event that lands during the zone's pass marks
+  it again and brings another pass, so no done flag is missed. A pass lasts
+  at least four cycles, longer than the pick's one cycle of delay.
 
   1. A probe goes to the zone's pipeline (``rel_valid``, ``rel_op`` 0), which
      returns the release pointer, the range count and the first four ranges
@@ -216,7 +229,10 @@ Return
   once it has passed, and reaches ``sb_free`` through a port stage. Both
   flags of the tag clear one cycle after the return is taken, when the port
   stage shows the transfer. The done flag is also set for an empty stripe,
-  so a repeat before its return has no effect.
+  so a repeat before its return has no effect. A done event is issued only
+  while the queue of immediate returns has room for it and for a done event
+  still in the merge stage, so the queue never overflows while
+  ``sb_free_ready`` is low.
 
   A done event taken up to the cycle of its stripe's return is a repeat and
   has no effect. Because the return shows one cycle late, an event taken in
@@ -336,7 +352,11 @@ Both crossings are four-phase handshakes through ``zrr_sync``. Request and
 acknowledge are levels, and the held word under a request changes only while
 both are low. A side starts a transfer only when it sees the other side's
 acknowledge low, so a transfer that a reset cuts short is repeated, never
-captured half changed.
+captured half changed. The fabric side starts no configuration transfer
+while ``ahb_hresetn`` is low, because the core can still sample a request
+that the reset cut short. The minimum fabric reset of 10 ns outlasts that
+sample (at most 2.5 ns of path and three core cycles), so the held word is
+stable under every request that the core can take.
 
 .. list-table::
    :header-rows: 1
@@ -380,20 +400,33 @@ Resets
      - ``CONTROL`` and ``IRQ_STATUS`` reset; the first status capture after
        the reset sets no ``IRQ_STATUS`` bit; the reset value of ``CONTROL``
        is sent
+   * - both, overlapping
+     - as ``core_rst_n`` alone; an empty status transfer is sent only if the
+       core leaves reset while it still sees the fabric reset
+     - as each reset alone; in addition, ``core_in_reset`` seen after its own
+       reset ends clears the skip of the first capture, because the core
+       reset has cleared every status transfer
 
 The empty status transfer ends up under the request while the fabric side is
 still in reset, so the capture whose event bits the fabric skips holds only
-events counted before or during its reset. Events counted after the core has
-seen the reset end go into the next transfer.
+events counted before or during its reset. The core drops event bits in
+every cycle in which it sees the fabric reset, up to 2.5 ns of path and two
+core cycles after ``ahb_hresetn`` rises. Events counted after the core has
+seen the reset end go into the next transfer. ``core_in_reset`` on the
+fabric side is the synchronizer's output, which has no reset, so a fabric
+reset alone never sees it high and keeps its skip. The held configuration
+word has no reset either, so a fabric reset cannot change it under a request
+that the core can still take.
 
 Minimum lengths
   The core needs two cycles for the reset synchronizer and one to clear, and
-  the fabric side then needs up to three ``fabric_clk`` cycles (7.5 ns, 6.4
-  core cycles) to see the reset and act on it, so the core must stay in reset
-  for at least 10 cycles. The specification's 16 cycles leave about 7 ns of
-  margin. A fabric reset of 4 ``fabric_clk`` cycles (10 ns) is 8.5 core cycles,
-  which covers the core's synchronizer (up to three cycles) and the empty
-  status transfer being loaded.
+  the fabric side then needs up to 1176 ps of path and three ``fabric_clk``
+  cycles (8.7 ns, 7.4 core cycles) to see the reset and act on it, so the
+  core must stay in reset for at least 11 cycles. The specification's 16
+  cycles leave about 6 ns of margin. A fabric reset of 4 ``fabric_clk``
+  cycles (10 ns) covers the core's synchronizer with its 2.5 ns path (up to
+  6.0 ns to the last sample of a request that the reset cut short) and the
+  empty status transfer being loaded.
 
 During a core reset ``cmd_ready`` is low from the second edge (it is forced by
 ``core_reset``), and ``sb_arvalid``, ``sb_rready`` and ``sb_done_ready`` are
