@@ -921,6 +921,8 @@ def case_release(case):
     fenced_stripe(case, 113)
     empty_stripe_behind_fence(case, 114, [40, 41, 42, 43], 104)
     empty_stripe_behind_fence(case, 115, list(range(40, 48)), 104)
+    empty_dones_while_free_stalls(case, [116], 10, 0)
+    empty_dones_while_free_stalls(case, [116, 117, 118], 8, 4)
     case.finish()
 
 
@@ -1055,6 +1057,45 @@ def empty_stripe_behind_fence(case, zone, held, empty):
     case.traffic(gap=0, r_latency=3)
     case.wait_returnable()
     case.read(zone, 0, 2 * len(held))
+
+
+def empty_dones_while_free_stalls(case, zones, empty_count, held_count):
+    """Done events of unused stripes one a cycle while sb_free_ready is low, with done stripes of inserted blocks among them.
+
+    The stalled port, the free register and the queue of immediate returns fill,
+    and then the done queue. Once sb_free_ready rises every stripe must come back
+    exactly once, the empty ones within their bound.
+    """
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    held = []
+    for index in range(held_count):
+        zone = zones[index % len(zones)]
+        stripe = case.alloc_stripe()
+        held.append(stripe)
+        case.append(zone, 1 + index, stripe=stripe, expect=OK)
+    case.wait(W_RESULTS)
+    empty = [case.alloc_stripe() for _ in range(empty_count)]
+
+    # in reverse, so that the second stripe of the first zone is done ahead of its head
+    order = list(empty)
+    for position, stripe in enumerate(reversed(held)):
+        order.insert(2 + 3 * position, stripe)
+    case.traffic(gap=0, r_latency=1, free_ready=0)
+    case.cycles(2)
+    for stripe in order:
+        case.done(stripe)
+    case.cycles(300)
+    case.traffic(gap=0, r_latency=1)
+    for stripe in order:
+        case.wait_free(stripe, timeout=400)
+    # time for a second sb_free to show
+    case.cycles(200)
+    for zone in zones:
+        state = case.zone(zone)
+        case.read(zone, max(0, state.write - 8), 8)
 
 
 def case_errors(case):

@@ -575,6 +575,7 @@ module zrr_tb;
                              && u_scoreboard.window_checks > 0 && ahb_transfers > 0,
                              "bench: the run checked too little");
     u_scoreboard.expect_true(u_scoreboard.drained() && issued(), "bench: results missing at the end");
+    u_scoreboard.empty_all_returned();
     if (u_scoreboard.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

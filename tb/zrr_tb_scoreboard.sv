@@ -981,6 +981,15 @@ module zrr_tb_scoreboard #(
     end
   endfunction
 
+  // A return that never came shows here if the run ends inside its bound.
+  function automatic void empty_all_returned();
+    foreach (empty_tags[position]) begin
+      fail($sformatf("sb_free of stripe %0d, done with no inserted blocks in cycle %0d, never came",
+                     empty_tags[position], empty_done[position]));
+    end
+    checks = checks + 1;
+  endfunction
+
   // EVERY CORE EDGE
   always @(posedge core_clk) begin
     bit window_end;
