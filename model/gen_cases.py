@@ -1593,6 +1593,7 @@ def case_reset_min(case):
         case.settle()
         case.ahb_read(REG_CONTROL, CONTROL_RESET)
     first_event_after_both_resets(case, zones[2])
+    exact_ready_after_core_reset(case, zones)
     case.finish()
 
 
@@ -1623,6 +1624,31 @@ def first_event_after_both_resets(case, zone):
         case.ahb_check()
         case.ahb_write(REG_IRQ, irq)
         case.release_all(zone)
+
+
+def exact_ready_after_core_reset(case, zones):
+    """cmd_ready checked in every cycle from its first rise after a core reset, with a read offered in every cycle.
+
+    With reads only, no done event and every output ready, no slot of the lane
+    may go to anything else, so cmd_ready must stay high.
+    """
+    rng = case.rng
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    for trial in range(4):
+        case.core_reset(0, length=16 + 4 * trial, phase=rng.randint(0, 9))
+        # The mark falls well inside the reset, after the edges that still
+        # count as traffic, and the reads then wait in the lane, so the first
+        # is offered in the cycle in which cmd_ready first rises.
+        case.cycles(5)
+        case.mark(MARK_EXACT_READY_START)
+        case.exact_ready = True
+        for _ in range(40):
+            case.read(rng.choice(zones), rng.randint(0, 65535), rng.randint(1, 8))
+        case.exact_ready_end()
+        case.after_core_reset()
 
 
 def case_reset_ones(case):
