@@ -921,6 +921,8 @@ def case_release(case):
     fenced_stripe(case, 113)
     empty_stripe_behind_fence(case, 114, [40, 41, 42, 43], 104)
     empty_stripe_behind_fence(case, 115, list(range(40, 48)), 104)
+    empty_dones_while_free_stalls(case, [116], 10, 0)
+    empty_dones_while_free_stalls(case, [116, 117, 118], 8, 4)
     case.finish()
 
 
@@ -1055,6 +1057,45 @@ def empty_stripe_behind_fence(case, zone, held, empty):
     case.traffic(gap=0, r_latency=3)
     case.wait_returnable()
     case.read(zone, 0, 2 * len(held))
+
+
+def empty_dones_while_free_stalls(case, zones, empty_count, held_count):
+    """Done events of unused stripes one a cycle while sb_free_ready is low, with done stripes of inserted blocks among them.
+
+    The stalled port, the free register and the queue of immediate returns fill,
+    and then the done queue. Once sb_free_ready rises every stripe must come back
+    exactly once, the empty ones within their bound.
+    """
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    held = []
+    for index in range(held_count):
+        zone = zones[index % len(zones)]
+        stripe = case.alloc_stripe()
+        held.append(stripe)
+        case.append(zone, 1 + index, stripe=stripe, expect=OK)
+    case.wait(W_RESULTS)
+    empty = [case.alloc_stripe() for _ in range(empty_count)]
+
+    # in reverse, so that the second stripe of the first zone is done ahead of its head
+    order = list(empty)
+    for position, stripe in enumerate(reversed(held)):
+        order.insert(2 + 3 * position, stripe)
+    case.traffic(gap=0, r_latency=1, free_ready=0)
+    case.cycles(2)
+    for stripe in order:
+        case.done(stripe)
+    case.cycles(300)
+    case.traffic(gap=0, r_latency=1)
+    for stripe in order:
+        case.wait_free(stripe, timeout=400)
+    # time for a second sb_free to show
+    case.cycles(200)
+    for zone in zones:
+        state = case.zone(zone)
+        case.read(zone, max(0, state.write - 8), 8)
 
 
 def case_errors(case):
@@ -1552,6 +1593,7 @@ def case_reset_min(case):
         case.settle()
         case.ahb_read(REG_CONTROL, CONTROL_RESET)
     first_event_after_both_resets(case, zones[2])
+    exact_ready_after_core_reset(case, zones)
     case.finish()
 
 
@@ -1582,6 +1624,31 @@ def first_event_after_both_resets(case, zone):
         case.ahb_check()
         case.ahb_write(REG_IRQ, irq)
         case.release_all(zone)
+
+
+def exact_ready_after_core_reset(case, zones):
+    """cmd_ready checked in every cycle from its first rise after a core reset, with a read offered in every cycle.
+
+    With reads only, no done event and every output ready, no slot of the lane
+    may go to anything else, so cmd_ready must stay high.
+    """
+    rng = case.rng
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    for trial in range(4):
+        case.core_reset(0, length=16 + 4 * trial, phase=rng.randint(0, 9))
+        # The mark falls well inside the reset, after the edges that still
+        # count as traffic, and the reads then wait in the lane, so the first
+        # is offered in the cycle in which cmd_ready first rises.
+        case.cycles(5)
+        case.mark(MARK_EXACT_READY_START)
+        case.exact_ready = True
+        for _ in range(40):
+            case.read(rng.choice(zones), rng.randint(0, 65535), rng.randint(1, 8))
+        case.exact_ready_end()
+        case.after_core_reset()
 
 
 def case_reset_ones(case):
