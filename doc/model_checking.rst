@@ -13,22 +13,25 @@ word.
 ``make model`` runs the five passing configurations below, and
 ``make model-faults`` runs each fault switch and passes only when the checks
 catch the fault with an error trace. Neither runs in CI. The runner
-(``model/murphi/run_model.py``) generates the verifier with 2 threads,
+(``model/murphi/run_model.py``) generates the verifier with 4 threads,
 compiles it with ``cc -O2 -mcx16 -lpthread``, and fails on a missing tool, a
 crash, a run longer than 300 s, or a log without a state size or a status
 line that it understands. Every model carries cover statements for the
-cases it must reach. rumur reports a cover that is never reached as an
-error, and each configuration lists the covers that its size cannot reach,
-by name or by a shell pattern. A listed pattern that matches no unreached
-cover fails the run. Outputs go to ``build/model`` unless ``MODEL_OUT`` is
-set.
+cases it must reach, and rumur reports a cover that is never reached as an
+error. Each configuration lists the covers that its size cannot reach, by
+name or by a shell pattern, and the runner takes them out of the model
+before it generates the verifier. This is needed because rumur skips its
+liveness pass after any error, unreached covers included. A listed pattern
+that matches no cover fails the run, and so does a model with a liveness
+property whose log does not show the liveness pass. Outputs go to
+``build/model`` unless ``MODEL_OUT`` is set.
 
 Message model
 -------------
 
 Each process holds its own state and talks to the others only through the
 queues of the design. A message that arrives in a state that does not expect
-it is an error, as is a queue that overruns.
+it is an error, as is a push into a full queue.
 
 .. list-table::
    :header-rows: 1
@@ -40,28 +43,60 @@ it is an error, as is a queue that overruns.
      - per stripe tag: free, open (zone), closed, done sent; appends without a
        taken completion; the FTL's write pointer per zone; restore state after
        a core reset
-     - commands into the lane, completions, ``sb_done`` into the event queue,
-       ``sb_free``
+     - commands into the lane, completions, ``sb_done`` into the done queue
+       while it has room, ``sb_free`` whenever it chooses to take it
    * - lane and pipeline
      - lane register; the zone's pointers, head index and ring of ranges (end
        and stripe tag per slot)
      - accepts a command only when every queue it feeds has room; an inserted
        append queues its notice and its completion in the same step
    * - stripe table
-     - per tag: empty, open, done, fenced; zone, blocks inserted and released,
-       fence count
-     - applies notices and done events in queue order; returns a stripe
-   * - release engine
-     - per zone: idle, probe wanted, commit wanted; the probed head ranges
-     - probe and commit as pipeline operations
+     - notice queue; done queue, each entry with the count of notices queued
+       ahead of it; the operation in the merge stage; per tag: empty, open,
+       done, fenced, empty and done; zone, blocks inserted and released, hit
+       reads to wait for
+     - issues a notice, a done event whose count is 0, or a release; applies
+       a notice at issue, and a done event or a release at the next issue or
+       on its own
+   * - release loop
+     - one loop: idle, probe wanted, commit wanted, releases to issue; its
+       zone and the run of done head ranges; a mark per zone
+     - takes a marked zone when idle; probe and commit as pipeline
+       operations; one release per committed range
+   * - return path
+     - queue of immediate returns, fence, free register
+     - loads the free register from the immediate returns first, else from
+       the fence head once its hit reads have ended
    * - mover
      - hit reads in flight, in order
      - retires the oldest hit read at its last beat
 
 The block has one command lane, so every zone of the model sits on it, and
-the model's single event queue and single queue of hit reads are those of
-the design. The model had one lane from the start, so the move to one
-lookup pipeline changed nothing in it.
+the model's notice queue and queue of hit reads are that lane's. In the
+design the issue slot of the stripe table goes round-robin to the notice
+queue, the release loop and the done queue. The model lets any source that
+requests go first, which contains every round-robin order. A done event
+takes the number of notices in the queue as it arrives, every issued notice
+counts it down, and it is issued only at 0, so notices queued after it may
+overtake it. It is also issued only while the queue of immediate returns has
+room for it and for a done event still merging, and a release only while the
+fence has room for it and for a release still merging.
+
+The design issues one operation every second cycle, and the operation issued
+before it is then in its merge cycle. The model therefore keeps one
+operation in a merge stage, and the next issue completes that merge first.
+A notice is applied at issue, because a done event of its stripe can only
+issue after it.
+
+A done event of a stripe with inserted blocks marks its zone, whatever the
+loop is doing. The loop takes a marked zone when it is idle and clears the
+mark as it takes it. A pass probes the head ranges and looks up their done
+flags in one step, commits the longest run of done head ranges, issues one
+release per range, and probes again only when it released every probed range
+and the zone held more. The free register is loaded by its own rule, so it
+may load late, as it does behind a stalled ``sb_free``. Every push into the
+queue of immediate returns and into the fence asserts that there is room, so
+a return that would be lost is an error and not a silent wait.
 
 A read changes nothing before it is accepted, so it is issued and accepted in
 one step, and its lookup is taken as one step at acceptance. The pipeline
@@ -71,8 +106,9 @@ An observer keeps, per block of each zone, whether it is unwritten, in the
 buffer (with its stripe tag) or in NAND. A block of a stripe whose ``sb_done``
 has been sent counts as in NAND. The properties are:
 
-- at every ``sb_free`` the controller has sent ``sb_done`` for the stripe, no
-  hit read of it is in flight and no range of it is held (ownership)
+- at every ``sb_free`` the controller has sent ``sb_done`` for the stripe
+  since it last took ``sb_free`` for the tag, no hit read of it is in flight
+  and no range of it is held (ownership, one ``sb_free`` per use of a tag)
 - every hit finds a range of the stripe that holds the block, every miss is a
   block in NAND, every block at or above the write pointer is unwritten (data,
   and a read after a commit sees released blocks as misses)
@@ -81,6 +117,8 @@ has been sent counts as in NAND. The properties are:
 - a commit releases exactly the probed head ranges, all of done stripes, and
   moves the release pointer to the end of the last one (pointer order)
 - a fenced stripe has released all it inserted
+- a zone whose head range belongs to a done stripe is marked or is in its
+  pass, so no done stripe waits for a later done event of its zone
 - from every reachable state all stripes can be returned and every queue
   drained (rumur ``liveness``), and no state is a deadlock
 
@@ -116,19 +154,32 @@ zone's data is in NAND, and issues no other command to the zone before that.
    * - append, read blocks
      - 255, 8
      - 2, 2
-     - 2, 2
+     - 1, 2
    * - head ranges per probe
      - 4
      - 2
      - 1
-   * - completion queue, event queue, hit reads in flight
-     - 8, 8, 8
-     - 1, 2, 2
-     - 1, 2, 1
+   * - completion queue, hit reads in flight
+     - 8, 8
+     - 1, 2
+     - 1, 1
+   * - notice queue of the lane, done queue
+     - 8, 4
+     - 2, 2
+     - 2, 2
+   * - immediate returns, fence entries
+     - 2, 4
+     - 1, 1
+     - 1, 1
    * - appends of one tag without a taken completion
      -
      - 1
      - 1
+
+One immediate return and one fence entry are the least at which the room
+rules bind: a second done event of an empty stripe, or a second release
+that completes a stripe, then needs the room that the operation still
+merging will take.
 
 Pipeline model
 --------------
@@ -307,10 +358,11 @@ Results
 
 The figures below come from one run of ``make model`` and one of
 ``make model-faults`` on this revision. The passing configurations ran on
-the runner's 2 threads, and the fault runs on the threads that their table
+the runner's 4 threads, and the fault runs on the threads that their table
 gives. Times are wall time, including the liveness pass of the message
-model. The whole of ``make model`` took 12 min 22 s, and
-``make model-faults`` 6 min 2 s.
+model, which runs on one thread after the search and takes about two thirds
+of each message run. The whole of ``make model`` took 14 min 2 s, and
+``make model-faults`` 11 min 8 s.
 
 .. list-table::
    :header-rows: 1
@@ -322,59 +374,99 @@ model. The whole of ``make model`` took 12 min 22 s, and
      - time
      - covers out of reach
    * - ``messages``
-     - 189
-     - 3,469,909
-     - 22,381,874
-     - 78 s
-     -
+     - 217
+     - 8,720,306
+     - 59,245,310
+     - 219 s
+     - a zone marked while the loop serves another
    * - ``messages-two-zones``
-     - 222
-     - 8,049,847
-     - 53,024,114
-     - 117 s
+     - 235
+     - 6,547,441
+     - 43,514,299
+     - 177 s
      - commit of two ranges
    * - ``pipeline-wrap``
      - 1,279
      - 8,852,106
      - 22,604,382
-     - 199 s
+     - 128 s
      - every zone reset case, a stale separator, the other half
    * - ``pipeline-zone-reset``
      - 1,091
      - 10,549,402
      - 26,881,690
-     - 162 s
+     - 109 s
      - zone full, wrapped head leaf, window's first range, the other half
    * - ``pipeline-halves``
      - 814
      - 10,128,508
      - 27,566,354
-     - 131 s
+     - 89 s
      - zone full, wrapped head leaf, window's first range, two appends in
        one leaf
 
 All five end with no error, so this run found no counterexample in the
-design's rules. At the earlier size of its zone reset configuration (6
-blocks per zone, commits of 1 or 2 ranges) this model ran past 300 s on 2
-threads, with 18.7 million states explored and 1 million queued when it was
-stopped. It was cut to 5 blocks and commits of one range, so commits of two
-ranges are covered by ``pipeline-wrap`` only.
+design's rules. The message model grew with the separate notice and done
+queues, the single release loop with its marks and the return path.
+
+.. list-table:: Message model before and after
+   :header-rows: 1
+
+   * - configuration
+     - before (one event queue, a loop per zone)
+     - after
+   * - ``messages``
+     - 189 bits, 3,469,909 states, 78 s on 2 threads
+     - 217 bits, 8,720,306 states, 219 s on 4 threads
+   * - ``messages-two-zones``
+     - 222 bits, 8,049,847 states, 117 s on 2 threads, liveness not checked
+     - 235 bits, 6,547,441 states, 177 s on 4 threads
+
+At its earlier size (appends of two blocks) the two-zone configuration
+explored 19,684,334 states in 256 s on 3 threads before its liveness pass,
+and it was cut to appends of one block. With one notice entry and one done
+entry instead it still ran past 300 s on one thread, so the queue depths
+were kept and the appends cut. At the earlier size of its zone reset
+configuration (6 blocks per zone, commits of 1 or 2 ranges) the pipeline
+model ran past 300 s on 2 threads, with 18.7 million states explored and 1
+million queued when it was stopped. It was cut to 5 blocks and commits of
+one range, so commits of two ranges are covered by ``pipeline-wrap`` only.
 
 What the models leave out
 -------------------------
 
-- Notice merging in the event queue, the two port cycles of a stripe table
-  update, and the credit counts of the output queues (queues are one or two
-  deep and acceptance waits for room).
+- The stripe table's port cycles: the read, register, merge and write of
+  each operation, the forwarding from the write register, and the issue slot
+  every second cycle. The model applies a notice at issue, and a done event
+  or a release at the next issue or later.
+- The round-robin order of the issue slot and of the zone pick, and the
+  pick's registered cycle. Any requester may go first in the model, so it
+  shows no deadlock and no lost release, but not the design's bound of
+  24 (P + 3) cycles for an empty stripe's return.
+- Stale marking of a done event whose stripe is returned while it waits, and
+  the cycle by which the flags follow a return. The controller repeats
+  ``sb_done`` only after a core reset, which empties every queue, so the
+  passing runs never need it (see ``REPEAT_DONE``).
+- Notice counts of more than one lane. The block is built with one lookup
+  pipeline, and the model has one notice queue.
+- The fence's 8-bit counts of pushed and arrived blocks and their wrap. The
+  model records the hit reads in flight at the commit and counts them down
+  in order. It counts the release still merging against the fence, where the
+  design issues a release only while two entries are free. Both rules agree
+  at one issue every second cycle.
+- Credit counts of the completion and hit queues. Acceptance waits for room
+  in them, as ``cmd_ready`` does.
 - The miss descriptor as a port; the message model checks the hit window at
   acceptance and the pipeline model checks it through the pointers at C3.
 - CRC, AXI errors, the port stages and the hit stream; the mover retires
   whole hit reads in order.
-- AHB-Lite, configuration and the fabric reset.
+- AHB-Lite, configuration, the fabric reset and the crossings between the
+  two clocks.
 - Core reset in the pipeline model, and zone sets to a value other than 0 in
   it (the message model restores zones to their write pointer).
-- Probes as pipeline operations, and the release engine's own timing; the
-  commit's slot is free in the model, where the RTL engine puts it.
+- Timing in general. Neither model counts cycles of the release engine, the
+  mover or the ports, and the pipeline model puts the commit in any free
+  slot, where the RTL engine puts it.
 - Stripe tags in the payload words, and the 24-bit address sum of each hit
   block; the model checks the matched range and its first block.
 - Commands with a count of 0 or op 3 (BAD); they write nothing and take one
@@ -382,9 +474,12 @@ What the models leave out
 - Two zones of one half at different words. The two-zone run places its
   zones at one word of the two halves, the only pair that an incomplete
   zone compare could confuse.
-- Zone resets and full zones in one run, ring wraps after a zone reset, and
-  two zones with a wrapped ring or appends of two blocks, which would need
-  more than five minutes.
+- Zone resets and full zones in one run, and ring wraps after a zone reset,
+  in the pipeline model. Two zones with appends of two blocks, deeper
+  queues of immediate returns and fence entries, and a third stripe tag in
+  the message model. Each would take it past five minutes, and a third tag
+  is what a full queue of immediate returns behind a held free register
+  needs at these depths.
 
 What the writer had to decide
 -----------------------------
@@ -421,6 +516,18 @@ What the writer had to decide
   completion that it took, and repeats a zone set whose completion it did not
   take. Appends without a taken completion are abandoned and written again
   later above the restored pointer.
+- A done event waits for every notice queued ahead of it, whatever its
+  stripe, and for none queued after it. Its own stripe's notices are all
+  ahead of it because the controller sends ``sb_done`` only after taking
+  the completions, and the lane queues a notice before its completion.
+- The mark is cleared when the loop takes the zone, and a done event marks
+  its zone in every loop state. A done event that lands during the zone's
+  pass then brings another pass, which finds its stripe's range at the head
+  if the first pass did not release it.
+- Both room checks on the return path count the operation that is still
+  merging, because it was issued before the check and pushes after it.
+- The free register may load late and the controller may hold ``sb_free``,
+  so neither queue on the return path relies on being drained.
 
 Counterexamples
 ---------------
@@ -437,16 +544,30 @@ Lost zone reset at a core reset
   nothing there. rumur reported it as a deadlock. The rule above (repeat a
   zone set whose completion was not taken) removes it.
 
+Liveness never checked with a cover out of reach
+  Found in the runner while the message model was reworked. The runner used
+  to accept unreached covers as the only errors of a passing run, but rumur
+  runs its liveness pass only when it has found no error, and an unreached
+  cover counts as one. Every configuration with a cover out of reach
+  (``messages-two-zones`` until now) therefore passed without its liveness
+  property being checked. The runner now takes the listed covers out of the
+  model before it generates the verifier, and fails a model with a liveness
+  property whose log does not show the pass. With the old handling,
+  ``LATE_MARK_CLEAR`` without the invariant on marks ended with three
+  unreached covers and no liveness check, and with the new handling it
+  breaks the liveness property.
+
 Second ``sb_done`` of a stripe (fault ``REPEAT_DONE``)
   The interface specification says that a second ``sb_done`` of a stripe that
   is done and not yet returned has no effect. That holds only while the
   second one is applied before the return. Trace: an append of stripe 1
-  completes and its notice is applied, ``sb_done`` is sent twice, the first
-  marks the stripe done, the release commits the range and the stripe is
-  returned, and the second done event then finds an empty record and returns
-  the stripe a second time. The controller has no stripe done at that
-  point, and had it reused the tag, the second ``sb_free`` would free the
-  new stripe. The controller must send ``sb_done`` once for each use of a
+  completes, ``sb_done`` is sent twice, the first marks the stripe done, and
+  the pass commits and releases its range. The second done event issues as
+  the release merges and is still merging when the stripe is returned. The
+  controller reuses the tag for a new append, the second done event then
+  finds an empty record and queues an immediate return, and the new
+  append's notice meets a done stripe. Had the notice come later, the
+  second ``sb_free`` would have freed the new stripe. The controller must send ``sb_done`` once for each use of a
   tag, and repeat it only after a core reset, for the stripes not yet
   returned. The interface specification states both: the controller's rule,
   and that a second done event still queued when the stripe is returned is
@@ -466,26 +587,57 @@ the specification is needed and that the checks fail when it is broken.
      - trace
    * - ``EARLY_DONE``
      - ``sb_done`` only after the append completions are taken
-     - a returned stripe holds a range
-     - append of stripe 1 waits in the lane while ``sb_done`` is sent; the
-       append is accepted and its notice queued behind the done event, which
-       finds the record empty and returns the stripe
+     - an insert notice meets a done stripe
+     - append of stripe 1 waits in the lane while ``sb_done`` is sent with no
+       notice ahead of it; the append is accepted, the done event issues,
+       finds the record empty and queues an immediate return, and the notice
+       then reaches the table
    * - ``LATE_NOTICE``
      - notice queued no later than the completion
-     - ``sb_free`` while the stripe holds a range
+     - an insert notice meets a done stripe
      - the append is accepted with its notice held back; the controller takes
-       the completion and sends ``sb_done``, which reaches the table first and
-       returns the stripe
+       the completion and sends ``sb_done``, which counts no notice ahead of
+       it, issues first and queues an immediate return
    * - ``NO_FENCE``
      - ``sb_free`` waits for the hit reads accepted before the commit
      - ``sb_free`` while a hit read of the stripe is in flight
-     - append of stripe 1, a read hits it, ``sb_done``, probe and commit; the
-       stripe is returned while the read has not had its last beat
+     - append of stripe 1, a read hits it, ``sb_done``, probe, commit and
+       release; the stripe is returned while the read has not had its last
+       beat
    * - ``EARLY_RESTORE``
      - a zone is restored only once its data is in NAND
      - a miss of a block that is not in NAND
      - an append completes, a core reset follows, the restore is accepted at
        once and a read of offset 0 misses on a stripe not yet done
+   * - ``DONE_OVERTAKES``
+     - a done event issues only after the notices queued ahead of it
+     - an insert notice meets a done stripe
+     - append of stripe 1 accepted, its completion taken, ``sb_done`` sent
+       with the notice still queued; the done event issues first, finds the
+       record empty and queues an immediate return, and the notice follows
+   * - ``LATE_MARK_CLEAR``
+     - the zone mark is cleared when the loop takes the zone
+     - a zone with a done head range is neither marked nor in its pass
+     - one-block appends of stripes 1 and 0, both done; the done event of
+       stripe 1 marks the zone, the loop takes it and probes while the done
+       event of stripe 0 is still merging, so it commits stripe 1's range
+       alone; stripe 0's done event then lands during the pass on a mark
+       still set, and the end of the pass clears it, so stripe 0's range
+       waits for a done event that may never come
+   * - ``NO_RETURN_ROOM``
+     - a done event issues only with room for a done event still merging
+     - push into a full queue of immediate returns
+     - stripe 1 holds blocks 0 to 3 and stripe 0's append is refused at the
+       end of the zone; stripe 1 is released and returned while stripe 0's
+       done event merges; stripe 1 is reused for a refused append and its
+       done event issues against the one free entry, which stripe 0 then
+       takes before the free register loads
+   * - ``NO_FENCE_ROOM``
+     - a release issues only with room for a release still merging
+     - push into a full fence
+     - one-block appends of stripes 1 and 0, both done, one commit of both
+       ranges; the second release issues while the first still merges, and
+       both complete their stripes into the one fence entry
    * - ``NO_FORWARD_C5_COMMIT``
      - C2 forwarding takes a commit at C5
      - read sees the wrong release pointer
@@ -532,9 +684,15 @@ zone reset.
 
 Every fault run but ``HEAD_LEAF_FIRST`` uses one thread, so that its
 breadth-first search returns the shortest trace, the same in every run.
-``HEAD_LEAF_FIRST`` uses 2 threads to stay well inside the time limit, and
-its counts and trace can vary between runs, because the verifier stops at
-the first error that either thread finds.
+``HEAD_LEAF_FIRST`` uses the runner's 4 threads to stay well inside the time
+limit, and its counts and trace can vary between runs, because the verifier
+stops at the first error that any thread finds.
+
+``LATE_MARK_CLEAR`` is caught by the invariant on marks, which gives the
+short trace above. With that invariant taken out of the model, the same
+fault breaks the liveness property instead (3,577,567 states, 107 s on 4
+threads). Once both tags are done and hold ranges behind the unmarked head,
+no tag can be reused, so no later done event can come.
 
 .. list-table:: Fault runs
    :header-rows: 1
@@ -546,29 +704,49 @@ the first error that either thread finds.
      - time
    * - ``EARLY_DONE``
      - 1
-     - 86
-     - 232
+     - 228
+     - 665
      - 0.0 s
    * - ``LATE_NOTICE``
      - 1
-     - 206
-     - 626
+     - 704
+     - 2,319
      - 0.0 s
    * - ``NO_FENCE``
      - 1
-     - 11,876
-     - 41,980
-     - 0.2 s
+     - 89,619
+     - 350,903
+     - 1.5 s
    * - ``EARLY_RESTORE``
      - 1
-     - 1,513
-     - 4,928
+     - 1,592
+     - 5,074
      - 0.0 s
    * - ``REPEAT_DONE``
      - 1
-     - 21,042
-     - 75,967
-     - 0.3 s
+     - 471,030
+     - 2,095,251
+     - 9.7 s
+   * - ``DONE_OVERTAKES``
+     - 1
+     - 413
+     - 1,248
+     - 0.0 s
+   * - ``LATE_MARK_CLEAR``
+     - 1
+     - 243,199
+     - 1,016,489
+     - 4.7 s
+   * - ``NO_RETURN_ROOM``
+     - 1
+     - 1,902,261
+     - 9,524,558
+     - 45 s
+   * - ``NO_FENCE_ROOM``
+     - 1
+     - 408,381
+     - 1,778,286
+     - 8.4 s
    * - ``NO_FORWARD_C5_COMMIT``
      - 1
      - 11,044
@@ -578,7 +756,7 @@ the first error that either thread finds.
      - 1
      - 59,562
      - 77,887
-     - 0.8 s
+     - 1.0 s
    * - ``HALF_BLIND``
      - 1
      - 2,103
@@ -590,10 +768,10 @@ the first error that either thread finds.
      - 9,633
      - 0.1 s
    * - ``HEAD_LEAF_FIRST``
-     - 2
-     - 5,930,425
-     - 13,286,359
-     - 133 s
+     - 4
+     - 7,543,801
+     - 17,941,662
+     - 108 s
    * - ``NO_BUBBLE``
      - 1
      - 2,320
@@ -603,7 +781,7 @@ the first error that either thread finds.
      - 1
      - 4,078,430
      - 10,145,159
-     - 110 s
+     - 153 s
 
 Input sequences
 ~~~~~~~~~~~~~~~
@@ -774,3 +952,32 @@ describe, and what must hold. The bench itself was not run for this note.
      - 64 appends of 25 blocks, full release, zone reset, one append of 255
        blocks, and a read at offset 210. All of its blocks are hits with the
        new range's buffer addresses.
+   * - ``notice_overtakes_done``
+     - ``release``
+     - ``sb_done`` of a stripe with eight notices of other stripes queued
+       ahead of it, while appends of other stripes go on at full rate. The
+       stripe is returned only after its range is released, and every
+       stripe whose notice overtook the done event keeps its full count.
+   * - ``done_lands_during_pass``
+     - ``release``
+     - Two stripes with one range each at the head of one zone. The second
+       stripe's ``sb_done`` is presented 1 to 24 cycles after the first, so
+       that it lands before, during and after the pass that the first
+       starts. Both ranges are released and both stripes returned, with no
+       later ``sb_done`` for the zone.
+   * - ``empty_returns_with_free_held``
+     - ``release``
+     - ``sb_free_ready`` low while done events of empty stripes (unused
+       tags and wholly refused stripes) are presented back to back until
+       ``sb_done_ready`` falls. No return is lost, and each stripe comes
+       back exactly once after ``sb_free_ready`` rises.
+   * - ``commit_into_full_fence``
+     - ``release``
+     - Three stripes wait in the fence for stalled hit blocks, and one
+       commit then releases two ranges that each complete a stripe. No
+       return is lost, and every stripe comes back once, after its hit
+       blocks.
+
+The case generator does not drive the last four as directed cases yet.
+``empty_stripe_behind_fence`` in the ``release`` run fills the fence and
+returns an empty stripe past it, which covers part of the last two.

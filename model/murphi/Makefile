@@ -11,7 +11,9 @@ MODEL_RUNS := model-messages model-messages-two-zones model-pipeline-wrap \
               model-pipeline-zone-reset model-pipeline-halves
 MODEL_FAULTS := model-fault-early-done model-fault-late-notice \
                 model-fault-no-fence model-fault-early-restore \
-                model-fault-repeat-done model-fault-no-forward-c5-commit \
+                model-fault-repeat-done model-fault-done-overtakes \
+                model-fault-late-mark-clear model-fault-no-return-room \
+                model-fault-no-fence-room model-fault-no-forward-c5-commit \
                 model-fault-no-forward-c5-reset model-fault-no-bank-forward \
                 model-fault-head-leaf-first model-fault-no-bubble \
                 model-fault-no-mask model-fault-half-blind
@@ -24,12 +26,13 @@ model-faults: $(MODEL_FAULTS)
 
 # PASSING CONFIGURATIONS
 model-messages:
-	$(MODEL_RUN) model/murphi/messages.m $(MODEL_OUT)/messages
+	$(MODEL_RUN) model/murphi/messages.m $(MODEL_OUT)/messages \
+	  --unreachable "zone marked while the loop serves another zone"
 
 model-messages-two-zones:
 	$(MODEL_RUN) model/murphi/messages.m $(MODEL_OUT)/messages-two-zones \
-	  -D ZONES=2 -D RING=2 -D ZONE_END=3 -D HIT_DEPTH=1 -D PROBE_RANGES=1 \
-	  --unreachable "commit releases two ranges"
+	  -D ZONES=2 -D RING=2 -D ZONE_END=3 -D MAX_APPEND=1 -D HIT_DEPTH=1 \
+	  -D PROBE_RANGES=1 --unreachable "commit releases two ranges"
 
 model-pipeline-wrap:
 	$(MODEL_RUN) model/murphi/pipeline.m $(MODEL_OUT)/pipeline-wrap \
@@ -74,6 +77,22 @@ model-fault-early-restore:
 model-fault-repeat-done:
 	$(MODEL_RUN_ONE) model/murphi/messages.m $(MODEL_OUT)/fault-repeat-done \
 	  -D REPEAT_DONE=true -D CORE_RESET=false --expect error
+
+model-fault-done-overtakes:
+	$(MODEL_RUN_ONE) model/murphi/messages.m $(MODEL_OUT)/fault-done-overtakes \
+	  -D DONE_OVERTAKES=true -D CORE_RESET=false --expect error
+
+model-fault-late-mark-clear:
+	$(MODEL_RUN_ONE) model/murphi/messages.m $(MODEL_OUT)/fault-late-mark-clear \
+	  -D LATE_MARK_CLEAR=true -D CORE_RESET=false --expect error
+
+model-fault-no-return-room:
+	$(MODEL_RUN_ONE) model/murphi/messages.m $(MODEL_OUT)/fault-no-return-room \
+	  -D NO_RETURN_ROOM=true -D CORE_RESET=false --expect error
+
+model-fault-no-fence-room:
+	$(MODEL_RUN_ONE) model/murphi/messages.m $(MODEL_OUT)/fault-no-fence-room \
+	  -D NO_FENCE_ROOM=true -D CORE_RESET=false --expect error
 
 model-fault-no-forward-c5-commit:
 	$(MODEL_RUN_ONE) model/murphi/pipeline.m $(MODEL_OUT)/fault-no-forward-c5-commit \

@@ -8,7 +8,10 @@ const
   MAX_READ: 2;
   PROBE_RANGES: 2;            -- head ranges returned by one probe
   CPL_DEPTH: 1;
-  EVENT_DEPTH: 2;             -- stripe table event queue
+  NOTICE_DEPTH: 2;            -- notice queue of the lane
+  DONE_DEPTH: 2;              -- done queue
+  IMMEDIATE_DEPTH: 1;         -- queue of immediate returns
+  FENCE_DEPTH: 1;
   HIT_DEPTH: 2;               -- hit reads in flight in the mover
   MAX_OUTSTANDING: 1;         -- appends of one tag without a taken completion
   CORE_RESET: true;
@@ -21,6 +24,10 @@ const
   NO_FENCE: false;            -- sb_free without waiting for hit reads
   EARLY_RESTORE: false;       -- zone restored before its data is in NAND
   REPEAT_DONE: false;         -- controller may repeat sb_done at any time
+  DONE_OVERTAKES: false;      -- done event issued before the notices ahead of it
+  LATE_MARK_CLEAR: false;     -- zone mark cleared at the end of the pass
+  NO_RETURN_ROOM: false;      -- room check misses a done event still merging
+  NO_FENCE_ROOM: false;       -- room check misses a release still merging
 
 type
   ZoneId: scalarset(ZONES);
@@ -65,16 +72,29 @@ type
     stripe: Tag;
   end;
 
-  EventKind: enum { NOTICE, DONE };
-
-  StripeEvent: record
-    kind: EventKind;
+  -- STRIPE TABLE
+  Notice: record
     stripe: Tag;
     zone: ZoneId;
     blocks: StripeCount;
   end;
 
-  StripePhase: enum { S_EMPTY, S_OPEN, S_DONE, S_FENCE };
+  DoneEntry: record
+    stripe: Tag;
+    ahead: 0..NOTICE_DEPTH;          -- notices queued before it, not yet issued
+  end;
+
+  TableKind: enum { T_DONE, T_RELEASE };
+
+  TableOperation: record
+    kind: TableKind;
+    stripe: Tag;
+    blocks: StripeCount;
+  end;
+
+  -- S_EMPTY_DONE is an empty stripe with its done flag set, waiting for its
+  -- immediate return.
+  StripePhase: enum { S_EMPTY, S_OPEN, S_DONE, S_FENCE, S_EMPTY_DONE };
 
   StripeRecord: record
     phase: StripePhase;
@@ -84,16 +104,17 @@ type
     fence: 0..HIT_DEPTH;
   end;
 
-  EnginePhase: enum { E_IDLE, E_PROBE, E_COMMIT };
+  LoopPhase: enum { L_IDLE, L_PROBE, L_COMMIT, L_UPDATE };
 
-  Engine: record
-    phase: EnginePhase;
-    again: boolean;
+  ReleaseLoop: record
+    phase: LoopPhase;
+    zone: ZoneId;
     release_from: Pointer;
-    release_to: Pointer;
-    release_ranges: ProbeCount;
+    more: boolean;                   -- the zone held more ranges than probed
     probed_end: array[ProbeIndex] of Block;
     probed_stripe: array[ProbeIndex] of Tag;
+    release_ranges: ProbeCount;
+    issued: ProbeCount;
   end;
 
   HitRead: record
@@ -126,12 +147,25 @@ var
   lane: Command;
   completion_count: 0..CPL_DEPTH;
   completion: array[0..CPL_DEPTH-1] of Completion;
-  event_count: 0..EVENT_DEPTH;
-  event: array[0..EVENT_DEPTH-1] of StripeEvent;
   late_notice_full: boolean;
-  late_notice: StripeEvent;
+  late_notice: Notice;
+
+  notice_count: 0..NOTICE_DEPTH;
+  notice: array[0..NOTICE_DEPTH-1] of Notice;
+  done_count: 0..DONE_DEPTH;
+  done: array[0..DONE_DEPTH-1] of DoneEntry;
+  merge_full: boolean;
+  merge: TableOperation;
   stripe: array[Tag] of StripeRecord;
-  engine: array[ZoneId] of Engine;
+  marked: array[ZoneId] of boolean;
+  loop: ReleaseLoop;
+  immediate_count: 0..IMMEDIATE_DEPTH;
+  immediate: array[0..IMMEDIATE_DEPTH-1] of Tag;
+  fence_count: 0..FENCE_DEPTH;
+  fence: array[0..FENCE_DEPTH-1] of Tag;
+  free_full: boolean;                 -- free register and port stage
+  free_stripe: Tag;
+
   hit_count: 0..HIT_DEPTH;
   hit: array[0..HIT_DEPTH-1] of HitRead;
 
@@ -182,6 +216,40 @@ begin
   return false;
 end;
 
+function merging(k: TableKind): 0..1;
+begin
+  if merge_full then
+    if merge.kind = k then
+      return 1;
+    end;
+  end;
+  return 0;
+end;
+
+function return_room(): boolean;
+begin
+  if NO_RETURN_ROOM then
+    return immediate_count < IMMEDIATE_DEPTH;
+  end;
+  return immediate_count + merging(T_DONE) < IMMEDIATE_DEPTH;
+end;
+
+function fence_room(): boolean;
+begin
+  if NO_FENCE_ROOM then
+    return fence_count < FENCE_DEPTH;
+  end;
+  return fence_count + merging(T_RELEASE) < FENCE_DEPTH;
+end;
+
+function head_stripe_done(z: ZoneId): boolean;
+begin
+  if zone[z].ranges = 0 then
+    return false;
+  end;
+  return stripe[zone[z].range_stripe[zone[z].head]].phase = S_DONE;
+end;
+
 procedure clear_zone(z: ZoneId; v: Pointer);
 begin
   zone[z].write_pointer := v;
@@ -192,15 +260,24 @@ begin
   undefine zone[z].range_stripe;
 end;
 
-procedure clear_engine(z: ZoneId);
+procedure clear_loop();
 begin
-  engine[z].phase := E_IDLE;
-  engine[z].again := false;
-  undefine engine[z].release_from;
-  undefine engine[z].release_to;
-  engine[z].release_ranges := 0;
-  undefine engine[z].probed_end;
-  undefine engine[z].probed_stripe;
+  loop.phase := L_IDLE;
+  undefine loop.zone;
+  undefine loop.release_from;
+  loop.more := false;
+  undefine loop.probed_end;
+  undefine loop.probed_stripe;
+  loop.release_ranges := 0;
+  loop.issued := 0;
+end;
+
+procedure end_pass();
+begin
+  if LATE_MARK_CLEAR then
+    marked[loop.zone] := false;
+  end;
+  clear_loop();
 end;
 
 procedure clear_stripe(t: Tag);
@@ -212,6 +289,29 @@ begin
   stripe[t].fence := 0;
 end;
 
+procedure clear_release_engine();
+begin
+  notice_count := 0;
+  undefine notice;
+  done_count := 0;
+  undefine done;
+  merge_full := false;
+  undefine merge;
+  for z: ZoneId do
+    marked[z] := false;
+  end;
+  clear_loop();
+  immediate_count := 0;
+  undefine immediate;
+  fence_count := 0;
+  undefine fence;
+  free_full := false;
+  undefine free_stripe;
+  for t: Tag do
+    clear_stripe(t);
+  end;
+end;
+
 procedure push_completion(c: Completion);
 begin
   assert completion_count < CPL_DEPTH "completion queue overrun";
@@ -219,11 +319,11 @@ begin
   completion_count := completion_count + 1;
 end;
 
-procedure push_event(e: StripeEvent);
+procedure push_notice(n: Notice);
 begin
-  assert event_count < EVENT_DEPTH "event queue overrun";
-  event[event_count] := e;
-  event_count := event_count + 1;
+  assert notice_count < NOTICE_DEPTH "notice queue overrun";
+  notice[notice_count] := n;
+  notice_count := notice_count + 1;
 end;
 
 -- sb_free: the controller takes it in the same step
@@ -254,7 +354,7 @@ end;
 procedure accept_append(c: Command);
 var
   reply: Completion;
-  notice: StripeEvent;
+  entry: Notice;
   slot: Slot;
 begin
   alias zs: zone[c.zone] do
@@ -284,15 +384,14 @@ begin
         end;
       end;
       zs.write_pointer := zs.write_pointer + c.blocks;
-      notice.kind := NOTICE;
-      notice.stripe := c.stripe;
-      notice.zone := c.zone;
-      notice.blocks := c.blocks;
+      entry.stripe := c.stripe;
+      entry.zone := c.zone;
+      entry.blocks := c.blocks;
       if LATE_NOTICE then
         late_notice_full := true;
-        late_notice := notice;
+        late_notice := entry;
       else
-        push_event(notice);
+        push_notice(entry);
       end;
     end;
     push_completion(reply);
@@ -379,11 +478,63 @@ begin
   push_completion(reply);
 end;
 
+-- TABLE MERGE
+procedure merge_notice(n: Notice);
+begin
+  alias s: stripe[n.stripe] do
+    switch s.phase
+    case S_EMPTY:
+      s.phase := S_OPEN;
+      s.zone := n.zone;
+      s.inserted := n.blocks;
+    case S_OPEN:
+      assert s.zone = n.zone "stripe tag used in two zones";
+      s.inserted := s.inserted + n.blocks;
+    else
+      error "insert notice for a stripe that is done";
+    end;
+  end;
+end;
+
+procedure merge_done(o: TableOperation);
+begin
+  alias s: stripe[o.stripe] do
+    switch s.phase
+    case S_EMPTY:
+      cover "done stripe with nothing inserted returned at once" true;
+      assert immediate_count < IMMEDIATE_DEPTH "immediate return queue overrun";
+      immediate[immediate_count] := o.stripe;
+      immediate_count := immediate_count + 1;
+      s.phase := S_EMPTY_DONE;
+    case S_OPEN:
+      cover "done event lands during its zone's pass"
+        loop.phase != L_IDLE & loop.zone = s.zone;
+      s.phase := S_DONE;
+      marked[s.zone] := true;
+    else
+      -- a second sb_done has no effect
+    end;
+  end;
+end;
+
+procedure merge_release(o: TableOperation);
+begin
+  alias s: stripe[o.stripe] do
+    assert s.phase = S_DONE "release of a stripe that is not done";
+    s.released := s.released + o.blocks;
+    if s.released = s.inserted then
+      assert fence_count < FENCE_DEPTH "fence overrun";
+      fence[fence_count] := o.stripe;
+      fence_count := fence_count + 1;
+      s.phase := S_FENCE;
+    end;
+  end;
+end;
+
 startstate
 begin
   for z: ZoneId do
     clear_zone(z, 0);
-    clear_engine(z);
     ftl_pointer[z] := 0;
     zone_mode[z] := Z_NORMAL;
     set_pending[z] := false;
@@ -397,12 +548,10 @@ begin
   undefine lane;
   completion_count := 0;
   undefine completion;
-  event_count := 0;
-  undefine event;
   late_notice_full := false;
   undefine late_notice;
+  clear_release_engine();
   for t: Tag do
-    clear_stripe(t);
     host[t].phase := H_FREE;
     undefine host[t].zone;
     host[t].outstanding := 0;
@@ -492,21 +641,27 @@ ruleset t: Tag do
     host[t].phase := H_CLOSED;
   end;
 
+  -- The done event counts the notices queued ahead of it as it arrives.
   rule "controller sends sb_done"
     (host[t].phase = H_CLOSED & (host[t].outstanding = 0 | EARLY_DONE)
      | host[t].phase = H_RESEND
      | REPEAT_DONE & host[t].phase = H_DONE_SENT)
-    & event_count < EVENT_DEPTH
+    & done_count < DONE_DEPTH
   ==>
-  var
-    done: StripeEvent;
   begin
-    done.kind := DONE;
-    done.stripe := t;
-    undefine done.zone;
-    done.blocks := 0;
-    push_event(done);
+    done[done_count].stripe := t;
+    done[done_count].ahead := notice_count;
+    done_count := done_count + 1;
     host[t].phase := H_DONE_SENT;
+  end;
+
+  rule "controller takes sb_free"
+    free_full & free_stripe = t
+  ==>
+  begin
+    return_stripe(t);
+    free_full := false;
+    undefine free_stripe;
   end;
 end;
 
@@ -537,7 +692,7 @@ begin
       cover "refused append leaves its stripe empty before sb_done"
         host[c.stripe].phase = H_CLOSED & host[c.stripe].outstanding = 0
         & stripe[c.stripe].phase = S_EMPTY
-        & !exists i: 0..EVENT_DEPTH-1 do i < event_count & event[i].stripe = c.stripe end;
+        & !exists i: 0..NOTICE_DEPTH-1 do i < notice_count & notice[i].stripe = c.stripe end;
     end;
   else
     assert set_pending[c.zone] "zone set completion that the FTL does not expect";
@@ -562,7 +717,7 @@ rule "pipeline accepts command"
   lane_full
   & completion_count < CPL_DEPTH
   & (lane.operation = APPEND -> (LATE_NOTICE -> !late_notice_full)
-                                & (!LATE_NOTICE -> event_count < EVENT_DEPTH))
+                                & (!LATE_NOTICE -> notice_count < NOTICE_DEPTH))
 ==>
 begin
   switch lane.operation
@@ -576,171 +731,245 @@ begin
 end;
 
 rule "late notice reaches queue"
-  late_notice_full & event_count < EVENT_DEPTH
+  late_notice_full & notice_count < NOTICE_DEPTH
 ==>
 begin
-  push_event(late_notice);
+  push_notice(late_notice);
   late_notice_full := false;
   undefine late_notice;
 end;
 
 -- STRIPE TABLE
+-- The issue slot goes round-robin to the notice queue, the done queue and the
+-- release loop. The model lets any source that requests take it.
 
-rule "stripe table applies event"
-  event_count > 0
+-- An operation issued in a slot reads the table while the one issued in the
+-- slot before merges, so issue completes that merge, and the room checks
+-- count the operation that is merging.
+procedure finish_merge();
+begin
+  if merge_full then
+    switch merge.kind
+    case T_DONE:
+      merge_done(merge);
+    case T_RELEASE:
+      merge_release(merge);
+    end;
+    merge_full := false;
+    undefine merge;
+  end;
+end;
+
+-- A notice is applied at issue. It cannot meet a done event of its own
+-- stripe in the table, because that event waits in the done queue.
+rule "stripe table issues notice"
+  notice_count > 0
 ==>
 var
-  e: StripeEvent;
+  n: Notice;
 begin
-  e := event[0];
-  for i := 0 to EVENT_DEPTH-1 do
-    if i + 1 < EVENT_DEPTH then
-      event[i] := event[i+1];
+  cover "notice overtakes a waiting done event"
+    exists i: 0..DONE_DEPTH-1 do i < done_count & done[i].ahead = 0 end;
+  n := notice[0];
+  for i := 0 to NOTICE_DEPTH-1 do
+    if i + 1 < NOTICE_DEPTH then
+      notice[i] := notice[i+1];
     end;
   end;
-  undefine event[EVENT_DEPTH-1];
-  event_count := event_count - 1;
-
-  alias s: stripe[e.stripe] do
-    switch e.kind
-    case NOTICE:
-      switch s.phase
-      case S_EMPTY:
-        s.phase := S_OPEN;
-        s.zone := e.zone;
-        s.inserted := e.blocks;
-      case S_OPEN:
-        assert s.zone = e.zone "stripe tag used in two zones";
-        s.inserted := s.inserted + e.blocks;
-      else
-        error "insert notice for a stripe that is done";
-      end;
-    case DONE:
-      switch s.phase
-      case S_EMPTY:
-        cover "done stripe with nothing inserted returned at once" true;
-        return_stripe(e.stripe);
-      case S_OPEN:
-        s.phase := S_DONE;
-        engine[s.zone].again := true;
-      else
-        -- a second sb_done has no effect
+  undefine notice[NOTICE_DEPTH-1];
+  notice_count := notice_count - 1;
+  for i := 0 to DONE_DEPTH-1 do
+    if i < done_count then
+      if done[i].ahead > 0 then
+        done[i].ahead := done[i].ahead - 1;
       end;
     end;
   end;
+
+  finish_merge();
+  merge_notice(n);
 end;
 
-ruleset t: Tag do
-  rule "stripe table sends sb_free"
-    stripe[t].phase = S_FENCE & (stripe[t].fence = 0 | NO_FENCE)
-  ==>
-  begin
-    return_stripe(t);
+rule "stripe table issues done event"
+  done_count > 0 & (done[0].ahead = 0 | DONE_OVERTAKES) & return_room()
+==>
+var
+  o: TableOperation;
+begin
+  o.kind := T_DONE;
+  o.stripe := done[0].stripe;
+  o.blocks := 0;
+  for i := 0 to DONE_DEPTH-1 do
+    if i + 1 < DONE_DEPTH then
+      done[i] := done[i+1];
+    end;
+  end;
+  undefine done[DONE_DEPTH-1];
+  done_count := done_count - 1;
+
+  finish_merge();
+  merge_full := true;
+  merge := o;
+end;
+
+rule "stripe table issues release"
+  loop.phase = L_UPDATE & fence_room()
+==>
+var
+  o: TableOperation;
+  i: ProbeIndex;
+begin
+  i := loop.issued;
+  o.kind := T_RELEASE;
+  o.stripe := loop.probed_stripe[i];
+  if i = 0 then
+    o.blocks := loop.probed_end[0] + 1 - loop.release_from;
+  else
+    o.blocks := loop.probed_end[i] - loop.probed_end[i-1];
+  end;
+  loop.issued := loop.issued + 1;
+  if loop.issued = loop.release_ranges then
+    if loop.release_ranges = PROBE_RANGES & loop.more then
+      cover "release loop probes its zone again" true;
+      loop.phase := L_PROBE;
+      undefine loop.release_from;
+      loop.more := false;
+      undefine loop.probed_end;
+      undefine loop.probed_stripe;
+      loop.release_ranges := 0;
+      loop.issued := 0;
+    else
+      end_pass();
+    end;
+  end;
+
+  finish_merge();
+  merge_full := true;
+  merge := o;
+end;
+
+rule "stripe table merges operation"
+  merge_full
+==>
+begin
+  finish_merge();
+end;
+
+-- RETURN
+-- Immediate returns go ahead of the fence. The free register waits for the
+-- controller to take sb_free.
+
+rule "free register loads"
+  !free_full
+  & (immediate_count > 0
+     | fence_count > 0 & (stripe[fence[0]].fence = 0 | NO_FENCE))
+==>
+begin
+  free_full := true;
+  if immediate_count > 0 then
+    free_stripe := immediate[0];
+    for i := 0 to IMMEDIATE_DEPTH-1 do
+      if i + 1 < IMMEDIATE_DEPTH then
+        immediate[i] := immediate[i+1];
+      end;
+    end;
+    undefine immediate[IMMEDIATE_DEPTH-1];
+    immediate_count := immediate_count - 1;
+  else
+    free_stripe := fence[0];
+    for i := 0 to FENCE_DEPTH-1 do
+      if i + 1 < FENCE_DEPTH then
+        fence[i] := fence[i+1];
+      end;
+    end;
+    undefine fence[FENCE_DEPTH-1];
+    fence_count := fence_count - 1;
   end;
 end;
 
--- RELEASE ENGINE
+-- RELEASE LOOP
 
 ruleset z: ZoneId do
-  rule "release engine schedules probe"
-    engine[z].phase = E_IDLE & engine[z].again
+  rule "release loop takes zone"
+    loop.phase = L_IDLE & marked[z]
   ==>
   begin
-    engine[z].again := false;
-    if zone[z].ranges > 0 then
-      engine[z].phase := E_PROBE;
+    if !LATE_MARK_CLEAR then
+      marked[z] := false;
+    end;
+    loop.phase := L_PROBE;
+    loop.zone := z;
+  end;
+end;
+
+-- The probe reads the head ranges and changes nothing. The loop looks up
+-- their done flags in the same step.
+rule "pipeline accepts probe"
+  loop.phase = L_PROBE
+==>
+var
+  n: ProbeCount;
+  stop: boolean;
+  slot: Slot;
+begin
+  alias zs: zone[loop.zone] do
+    n := 0;
+    stop := false;
+    for i := 0 to PROBE_RANGES-1 do
+      if i < zs.ranges & !stop then
+        slot := (zs.head + i) % RING;
+        if stripe[zs.range_stripe[slot]].phase = S_DONE then
+          loop.probed_end[i] := zs.range_end[slot];
+          loop.probed_stripe[i] := zs.range_stripe[slot];
+          n := n + 1;
+        else
+          stop := true;
+        end;
+      end;
+    end;
+    if n = 0 then
+      end_pass();
+    else
+      loop.release_from := zs.release_pointer;
+      loop.more := zs.ranges > PROBE_RANGES;
+      loop.release_ranges := n;
+      loop.phase := L_COMMIT;
     end;
   end;
+end;
 
-  -- The probe reads the head ranges and changes nothing. The engine checks
-  -- their stripes in the same step.
-  rule "pipeline accepts probe"
-    engine[z].phase = E_PROBE
-  ==>
-  var
-    n: ProbeCount;
-    stop: boolean;
-    slot: Slot;
-  begin
-    alias e: engine[z] do
-      n := 0;
-      stop := false;
-      e.release_from := zone[z].release_pointer;
-      for i := 0 to PROBE_RANGES-1 do
-        if i < zone[z].ranges then
-          slot := (zone[z].head + i) % RING;
-          e.probed_end[i] := zone[z].range_end[slot];
-          e.probed_stripe[i] := zone[z].range_stripe[slot];
-          if !stop & stripe[e.probed_stripe[i]].phase = S_DONE then
-            n := n + 1;
-          else
-            stop := true;
+-- Reads accepted before the commit are counted into the fence of every
+-- stripe that it releases.
+rule "pipeline accepts commit"
+  loop.phase = L_COMMIT
+==>
+var
+  start: Pointer;
+begin
+  alias zs: zone[loop.zone] do
+    assert zs.release_pointer = loop.release_from "head moved between probe and commit";
+    start := zs.release_pointer;
+    for i := 0 to PROBE_RANGES-1 do
+      if i < loop.release_ranges then
+        assert zs.range_end[zs.head] = loop.probed_end[i] "commit releases a range it did not probe";
+        alias s: stripe[loop.probed_stripe[i]] do
+          assert s.phase = S_DONE "commit releases a range whose stripe is not done";
+          if !NO_FENCE then
+            s.fence := hit_count;
           end;
         end;
-      end;
-      if n = 0 then
-        stop := e.again;
-        clear_engine(z);
-        e.again := stop;
-      else
-        e.release_ranges := n;
-        e.release_to := e.probed_end[n-1] + 1;
-        e.phase := E_COMMIT;
-        -- only the ranges to release need be kept
-        for i := 0 to PROBE_RANGES-1 do
-          if i >= n then
-            undefine e.probed_end[i];
-            undefine e.probed_stripe[i];
-          end;
-        end;
+        start := loop.probed_end[i] + 1;
+        undefine zs.range_end[zs.head];
+        undefine zs.range_stripe[zs.head];
+        zs.head := (zs.head + 1) % RING;
+        zs.ranges := zs.ranges - 1;
       end;
     end;
-  end;
-
-  rule "pipeline accepts commit"
-    engine[z].phase = E_COMMIT
-  ==>
-  var
-    start: Pointer;
-    blocks: StripeCount;
-    more: boolean;
-    again: boolean;
-  begin
-    alias e: engine[z] do
-    alias zs: zone[z] do
-      assert zs.release_pointer = e.release_from "head moved between probe and commit";
-      start := zs.release_pointer;
-      for i := 0 to PROBE_RANGES-1 do
-        if i < e.release_ranges then
-          assert zs.range_end[zs.head] = e.probed_end[i] "commit releases a range it did not probe";
-          alias s: stripe[e.probed_stripe[i]] do
-            assert s.phase = S_DONE "commit releases a range whose stripe is not done";
-            blocks := e.probed_end[i] + 1 - start;
-            s.released := s.released + blocks;
-            if !NO_FENCE then
-              s.fence := hit_count;
-            end;
-            if s.released = s.inserted then
-              s.phase := S_FENCE;
-            end;
-          end;
-          start := e.probed_end[i] + 1;
-          undefine zs.range_end[zs.head];
-          undefine zs.range_stripe[zs.head];
-          zs.head := (zs.head + 1) % RING;
-          zs.ranges := zs.ranges - 1;
-        end;
-      end;
-      cover "commit releases two ranges" e.release_ranges = 2;
-      cover "commit while a hit read is in flight" hit_count > 0;
-      assert start = e.release_to "release pointer is not the end of the released ranges";
-      zs.release_pointer := e.release_to;
-      more := e.release_ranges = PROBE_RANGES & zs.ranges > 0;
-      again := e.again | more;
-      clear_engine(z);
-      e.again := again;
-    end;
-    end;
+    cover "commit releases two ranges" loop.release_ranges = 2;
+    cover "commit while a hit read is in flight" hit_count > 0;
+    zs.release_pointer := start;
+    loop.phase := L_UPDATE;
+    loop.issued := 0;
   end;
 end;
 
@@ -780,7 +1009,6 @@ begin
     exists t: Tag do host[t].phase = H_DONE_SENT end;
   for z: ZoneId do
     clear_zone(z, 0);
-    clear_engine(z);
     zone_mode[z] := Z_RESTORE;
     -- a zone set whose completion was lost is repeated as the restore
     if set_pending[z] then
@@ -793,14 +1021,12 @@ begin
   undefine lane;
   completion_count := 0;
   undefine completion;
-  event_count := 0;
-  undefine event;
   late_notice_full := false;
   undefine late_notice;
+  clear_release_engine();
   hit_count := 0;
   undefine hit;
   for t: Tag do
-    clear_stripe(t);
     host[t].outstanding := 0;
     switch host[t].phase
     case H_OPEN:
@@ -815,11 +1041,28 @@ end;
 -- PROPERTIES
 
 cover "sb_free waits for a hit read"
-  exists t: Tag do stripe[t].phase = S_FENCE & stripe[t].fence > 0 end;
+  fence_count > 0 & stripe[fence[0]].fence > 0;
 
-cover "done event queued behind a notice of its stripe"
-  event_count = 2 & event[0].kind = NOTICE & event[1].kind = DONE
-  & event[0].stripe = event[1].stripe;
+cover "done event waits for a notice of its stripe"
+  exists i: 0..DONE_DEPTH-1 do
+    i < done_count
+    & exists j: 0..NOTICE_DEPTH-1 do
+        j < done[i].ahead & notice[j].stripe = done[i].stripe
+      end
+  end;
+
+cover "done event waits for room for an immediate return"
+  done_count > 0 & done[0].ahead = 0 & !return_room();
+
+cover "release waits for room in the fence"
+  loop.phase = L_UPDATE & !fence_room();
+
+cover "immediate return waits behind a stalled sb_free"
+  free_full & immediate_count > 0;
+
+cover "zone marked while the loop serves another zone"
+  loop.phase != L_IDLE
+  & exists z: ZoneId do marked[z] & z != loop.zone end;
 
 invariant "a returned stripe holds no range and no hit read"
   forall t: Tag do
@@ -852,7 +1095,16 @@ invariant "no stripe returned with unreleased blocks"
     stripe[t].phase = S_FENCE -> stripe[t].released = stripe[t].inserted
   end;
 
+-- A done head range must bring a pass, or it waits for a later done event of
+-- its zone that the controller need never send.
+invariant "a zone with a done head range is marked or in its pass"
+  forall z: ZoneId do
+    head_stripe_done(z) -> (marked[z] | loop.phase != L_IDLE & loop.zone = z)
+  end;
+
 liveness "every stripe can be returned and every queue drained"
   forall t: Tag do host[t].phase = H_FREE end
-  & !lane_full & completion_count = 0 & event_count = 0 & hit_count = 0
-  & forall z: ZoneId do zone[z].ranges = 0 & engine[z].phase = E_IDLE end;
+  & !lane_full & completion_count = 0 & hit_count = 0
+  & notice_count = 0 & done_count = 0 & !merge_full
+  & loop.phase = L_IDLE & !free_full
+  & forall z: ZoneId do zone[z].ranges = 0 & !marked[z] end;

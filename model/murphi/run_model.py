@@ -10,9 +10,10 @@ import sys
 import time
 from pathlib import Path
 
-THREADS = 2
+THREADS = 4
 TIME_LIMIT = 300
 MEMORY_LIMIT = 12 << 30
+COVER = re.compile(r'\bcover\s+"([^"]+)"[^;]*;')
 
 
 def override(text, name, value):
@@ -21,6 +22,21 @@ def override(text, name, value):
     if count != 1:
         sys.exit(f"run_model: constant {name} found {count} times")
     return text
+
+
+def remove_covers(text, patterns):
+    names = COVER.findall(text)
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in names):
+            sys.exit(f"run_model: no cover matches {pattern!r}")
+
+    def keep(match):
+        name = match.group(1)
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            return ""
+        return match.group(0)
+
+    return COVER.sub(keep, text)
 
 
 def limit_memory():
@@ -49,6 +65,10 @@ def main():
     for define in args.defines:
         name, _, value = define.partition("=")
         text = override(text, name, value)
+    # rumur counts an unreached cover as an error and skips the liveness
+    # check after any error, so covers out of reach are taken out.
+    text = remove_covers(text, args.unreachable)
+    live = re.search(r"^\s*liveness\b", text, re.MULTILINE) is not None
     model = workdir / "model.m"
     model.write_text(text)
 
@@ -98,36 +118,21 @@ def main():
     if clean == (errors is not None):
         print(f"FAIL {label}: status line not understood ({log})")
         return 1
-    trace = re.search(r"error trace for the error:\s*\n\s*(.+)", output)
+    trace = re.search(r"error trace for the error:\s*\n\s*(.+)", output) \
+        or re.search(r"(liveness property \"[^\"]+\" violated)", output)
     missed = re.findall(r'cover "([^"]+)" not hit', output)
     reason = ""
-    expected = []
     if trace:
         reason = trace.group(1).strip()
+    elif missed:
+        reason = "not reached: " + ", ".join(missed)
     elif errors:
-        # Covers that this size cannot reach are reported by rumur as
-        # errors. The run is clean when they are the only ones. A listed
-        # name may be a shell pattern, which must match at least one cover.
-        unexpected = [pattern for pattern in args.unreachable
-                      if not any(fnmatch.fnmatchcase(name, pattern)
-                                 for name in missed)]
-        expected = [name for name in missed
-                    if any(fnmatch.fnmatchcase(name, pattern)
-                           for pattern in args.unreachable)]
-        missed = [name for name in missed if name not in expected]
-        if unexpected:
-            reason = "reached, though listed as out of reach: " \
-                + ", ".join(unexpected)
-        elif missed:
-            reason = "not reached: " + ", ".join(missed)
-        elif int(errors.group(1)) == len(expected):
-            clean = True
-        else:
-            reason = "errors without a trace"
+        reason = "errors without a trace"
+    elif live and "trying to prove remaining liveness" not in output:
+        clean = False
+        reason = "liveness not checked"
     if clean and args.expect == "pass":
-        skipped = f", {len(expected)} covers out of reach" \
-            if errors else ""
-        print(f"PASS {label}: {summary}{skipped}")
+        print(f"PASS {label}: {summary}")
         return 0
     # A fault run needs a trace. Covers left unreached do not count.
     if trace and args.expect == "error":
