@@ -5,9 +5,12 @@ The architecture plan was reviewed before design work by working concrete
 cases through it, and a second review of the plan added six more cases. Each
 row gives the failing case, its severity, the fix or the reason for none, and
 the test or run that covers it. Bench runs are named by their ``+test``
-value. Rows 1 to 12 are the first review, rows 13 to 18 the second, and
+value. Rows 1 to 12 are the first review, rows 13 to 18 the second,
 rows 19 to 22 the third, which reviewed the change to one lookup pipeline
-on the same 21 macros, the port stages and the designed clock tree.
+on the same 21 macros, the port stages and the designed clock tree, and
+rows 23 to 30 the fourth, which reviewed release 1.5: done events that no
+longer wait for the release loop, the status and configuration crossings
+under overlapping resets, and the crossing bounds.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,81 @@ on the same 21 macros, the port stages and the designed clock tree.
        floorplan keeps every other net off that column.
      - run place-4 (global-route estimate without overflow, half 1's
        channels below 50%); run route-2
+   * - 23
+     - Six done events of empty stripes, one a cycle, with
+       ``sb_free_ready`` low: the skid, the free register and the queue of
+       two immediate returns fill, and the plan gave no issue rule for that
+       queue, so the fifth return would be pushed into a full queue and
+       lost.
+     - serious
+     - A done event is issued only while the queue has room for it and for
+       a done event still in the merge stage, as the RTL does. The plan now
+       states the rule.
+     - bench ``release`` (ten done events of unused stripes, one a cycle,
+       with ``sb_free_ready`` low for 300 cycles, then eight among four
+       stripes with inserted blocks: each returned once, within the bound);
+       Murphi message model (fault switch ``NO_RETURN_ROOM``)
+   * - 24
+     - The empty-stripe bound of 96 cycles held only for one lane: with
+       four lanes at full append rate a done event can wait for 32 notices
+       and three done events, about 109 cycles.
+     - minor
+     - The bound is 24 (P + 3) cycles, 96 for the block as built, and the
+       plan derives it from the round-robin over the lanes' notice queues,
+       the release loop and the done queue.
+     - bench ``release`` and every run (``EMPTY_FREE_CYCLES`` of 96, one
+       lane); more lanes are not run at the top
+   * - 25
+     - An event counted two core cycles after ``ahb_hresetn`` rises falls
+       in the cycles in which the core still sees the fabric reset and
+       drops event bits, so "every event counted after the fabric reset sets
+       its bit" was false.
+     - minor
+     - The interface allows events within 6 core cycles after
+       ``ahb_hresetn`` rises to set no bit.
+     - not covered by a test; the window follows from the 2.5 ns path
+       bound and the two-stage synchronizer
+   * - 26
+     - ``STATUS`` resets to 0x3, so if the fabric's view of
+       ``core_in_reset`` took that reset value, a fabric reset alone would
+       clear the skip and a capture from before the reset would set a bit.
+     - minor
+     - No fault: the skip is cleared from the synchronizer's output, which
+       has no reset. The plan now says so.
+     - bench ``reset_fabric`` (fabric resets alone in mid-traffic); unit
+       bench ``zrr_cfg_sync_tb``
+   * - 27
+     - The reason given for the 1176 ps bound of the held configuration
+       word ("one core period after the first stage") left no margin; the
+       shadow in fact loads on the second core edge after the first stage.
+     - minor
+     - The reason names that edge: a fabric period would pass a word that
+       arrives after the load, and one core period leaves a period for
+       skew, latency and setup.
+     - sign-off timing of the routed block (the ``max_delay`` of 1176 ps)
+   * - 28
+     - The reset derivations left out the crossing paths: the last sample
+       of a cut request is up to 6.0 ns after the fabric reset, and the core
+       reset needs about 11 cycles, not 10.
+     - minor
+     - The sums include the path bounds. Both minimum lengths still hold,
+       with about 6 ns of margin on the core reset.
+     - unit bench ``zrr_cfg_sync_tb`` (a 4-cycle fabric reset in each
+       cycle of a transfer, 24 clock phases)
+   * - 29
+     - The reset table's row for overlapping resets left out the core-alone
+       effects on the fabric side, and no bound was given for
+       ``config_pending`` after a fabric reset alone.
+     - minor
+     - The row refers to both resets alone; ``config_pending`` clears within
+       16 fabric cycles of a ``CONTROL`` write or of the end of a fabric
+       reset.
+     - bench ``reset_min`` (overlapping resets, first event after them);
+       the 16-cycle bound is not checked by a test
+   * - 30
+     - Stale names (the stripe table's "event queue") and the new full-zone
+       sentences placed between a restore rule and the sentence that
+       refers to it.
+     - minor
+     - Renamed to the notice queue, and the paragraph reordered.
+     - 

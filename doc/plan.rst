@@ -379,10 +379,14 @@ reason from a report. The block went to one lookup pipeline because runs
 synth-1 and synth-2 counted 82,888 and 86,504 cells against the estimate of
 about 50,000. The valid/ready outputs got port stages because the placed
 worst path of run place-3 started at ``hit_tready`` (design review, round 3,
-finding 14). The RTL is frozen again at commit ``3bc8ae3``, whose RTL every run from
-synth-3 on was built from. From then on, a change of ``rtl/`` needs a reason from
-a report, a review finding or a failing test, and the commit that makes it
-names that reason. The landing checks run coverage
+finding 14). The RTL was frozen again at commit ``3bc8ae3``, whose RTL every run from
+synth-3 to release 1.4 was built from. From then on, a change of ``rtl/``
+needs a reason from a report, a review finding or a failing test, and the
+commit that makes it names that reason. Release 1.5 made two such changes,
+each with its failing test: ``2049cf8`` (``zrr_cfg_sync``, bench run
+``reset_min`` and the unit bench ``zrr_cfg_sync_tb``) and ``e635c41``
+(``zrr_release``, bench run ``release``). The RTL is frozen at ``e635c41``,
+and runs synth-4 on are built from it. The landing checks run coverage
 (at least 90% of lines and branches) from the freeze on.
 
 The weaknesses that are known and left in the frozen RTL are listed in the

@@ -176,7 +176,8 @@ Ordering of done events
   ``sb_done`` enters a done queue of four entries (``sb_done_ready`` is
   registered and low while the queue is full or the core is in reset). Each
   entry records, for every notice queue, how many notices it held when the
-  event arrived, and counts that number down as notices are issued. The event
+  event arrived, a notice pushed in the same cycle included, and counts that
+  number down as notices are issued. The event
   is issued only when every count is 0, so it never overtakes a notice queued
   before it, and its table read sees those notices through the port or the
   forwarding path. An entry also becomes stale when its stripe is returned
