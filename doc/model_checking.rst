@@ -875,7 +875,7 @@ Cases for the testbench
 Each counterexample becomes a directed case at full size. The bench checks
 every result against its reference model. The table gives the case, the
 run of the testbench (``+test=NAME``) that drives it, as the bench notes
-describe, and what must hold. The bench itself was not run for this note.
+describe, and what must hold.
 
 .. list-table::
    :header-rows: 1
@@ -954,30 +954,84 @@ describe, and what must hold. The bench itself was not run for this note.
        new range's buffer addresses.
    * - ``notice_overtakes_done``
      - ``release``
-     - ``sb_done`` of a stripe with eight notices of other stripes queued
-       ahead of it, while appends of other stripes go on at full rate. The
-       stripe is returned only after its range is released, and every
-       stripe whose notice overtook the done event keeps its full count.
+     - ``sb_done`` of a stripe in the cycle after its completion is taken,
+       while its own notice waits behind six notices of other stripes,
+       because a release of 64 ranges and done events of unused tags share
+       the issue slots. Appends of other stripes go on at full rate. The
+       stripe is returned only after its range is released, and a read
+       accepted before the ``sb_done`` hits. Each of three stripes has a
+       range ahead of the done event and one after it, with a range of a
+       stripe that is not yet done between them, so a stripe that lost
+       the count of its later range would come back too early.
    * - ``done_lands_during_pass``
      - ``release``
      - Two stripes with one range each at the head of one zone. The second
-       stripe's ``sb_done`` is presented 1 to 24 cycles after the first, so
+       stripe's ``sb_done`` is presented 1 to 32 cycles after the first, so
        that it lands before, during and after the pass that the first
-       starts. Both ranges are released and both stripes returned, with no
-       later ``sb_done`` for the zone.
+       starts. Both ranges are released and both stripes returned within
+       300 cycles, with no later ``sb_done`` for the zone.
    * - ``empty_returns_with_free_held``
      - ``release``
-     - ``sb_free_ready`` low while done events of empty stripes (unused
-       tags and wholly refused stripes) are presented back to back until
-       ``sb_done_ready`` falls. No return is lost, and each stripe comes
-       back exactly once after ``sb_free_ready`` rises.
+     - ``sb_free_ready`` low while done events of empty stripes are
+       presented back to back until ``sb_done_ready`` falls, in three
+       rounds: unused tags, the same with four done stripes of inserted
+       blocks among them, and unused tags alternating with stripes whose
+       only append was refused with END. No return is lost, and each
+       stripe comes back exactly once after ``sb_free_ready`` rises, the
+       empty ones within 96 cycles.
    * - ``commit_into_full_fence``
      - ``release``
      - Three stripes wait in the fence for stalled hit blocks, and one
-       commit then releases two ranges that each complete a stripe. No
-       return is lost, and every stripe comes back once, after its hit
-       blocks.
+       commit then releases two ranges that each complete a stripe, so
+       one fence entry is free for two releases. No return is lost, and
+       every stripe comes back once, after its hit blocks.
 
-The case generator does not drive the last four as directed cases yet.
-``empty_stripe_behind_fence`` in the ``release`` run fills the fence and
-returns an empty stripe past it, which covers part of the last two.
+The last four run at the end of the ``release`` run. We ran that run, and
+each of the four cases alone, on copies of the release engine with the rule
+of a fault switch broken. The first failure of each is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - change to the copy
+     - ``release`` run
+     - case alone
+   * - ``DONE_OVERTAKES``
+     - ``done_eligible`` ignores ``done_pending``
+     - ``done_behind_notice`` fails first: a burst reads a block of a
+       stripe after its ``sb_free``
+     - ``notice_overtakes_done``: the same, for the read accepted before
+       the ``sb_done``
+   * - ``LATE_MARK_CLEAR``
+     - the mark is cleared as the pass ends, and the pick sees the clear
+     - ``done_lands_during_pass``: no ``sb_free`` of the second stripe
+       within 300 cycles
+     - the same, at 17 cycles
+   * - ``NO_FENCE_ROOM``
+     - a release issues while one fence entry is free
+     - ``commit_into_full_fence``: the first fenced stripe is never
+       returned
+     - the same
+   * - ``NO_RETURN_ROOM``
+     - the room check of immediate returns does not count a done event
+       still merging
+     - the first round of ``empty_returns_with_free_held`` fails: an
+       ``sb_free`` of a stripe that is not done
+     - the third round alone fails the same way
+
+In ``done_lands_during_pass`` the faulty copy fails for delays of 17 to 24
+cycles. It passes for 1 to 16, where the first pass sees both done events,
+and at every delay from 25 to 48 that we tried, where the second lands
+after the pass. A copy in which only the clear is moved to the end of the
+pass passes the ``release`` run. The pick is registered, so the loop still
+sees the zone marked in its first idle cycle and makes one more pass, which
+finds the second stripe's range. The fault of the model therefore needs the
+pick to follow the clear in the same cycle.
+
+The notice counts in ``notice_overtakes_done`` were measured with a monitor
+in a separate build that is not part of the bench. In each of its four
+trials seven of the eight notice entries are in use when the ``sb_done`` is
+taken, the stripe's own notice last. The eighth stays free because the lane
+keeps room for the appends in flight, so the case does not reach a done
+event with eight notices of other stripes ahead of it while appends go on.

@@ -921,8 +921,12 @@ def case_release(case):
     fenced_stripe(case, 113)
     empty_stripe_behind_fence(case, 114, [40, 41, 42, 43], 104)
     empty_stripe_behind_fence(case, 115, list(range(40, 48)), 104)
-    empty_dones_while_free_stalls(case, [116], 10, 0)
-    empty_dones_while_free_stalls(case, [116, 117, 118], 8, 4)
+    empty_returns_with_free_held(case, [116], 10, 0)
+    empty_returns_with_free_held(case, [116, 117, 118], 8, 4)
+    notice_overtakes_done(case, 60, [61, 125], [62, 126, 63])
+    done_lands_during_pass(case, 65)
+    empty_returns_with_free_held(case, [68], 10, 0, refused_zone=68)
+    commit_into_full_fence(case, 66)
     case.finish()
 
 
@@ -1059,12 +1063,14 @@ def empty_stripe_behind_fence(case, zone, held, empty):
     case.read(zone, 0, 2 * len(held))
 
 
-def empty_dones_while_free_stalls(case, zones, empty_count, held_count):
-    """Done events of unused stripes one a cycle while sb_free_ready is low, with done stripes of inserted blocks among them.
+def empty_returns_with_free_held(case, zones, empty_count, held_count, refused_zone=None):
+    """Done events of empty stripes one a cycle while sb_free_ready is low, with done stripes of inserted blocks among them.
 
-    The stalled port, the free register and the queue of immediate returns fill,
-    and then the done queue. Once sb_free_ready rises every stripe must come back
-    exactly once, the empty ones within their bound.
+    The empty stripes are unused tags, and with a refused zone every other one
+    carries only an append refused with END. The stalled port, the free register
+    and the queue of immediate returns fill, and then the done queue. Once
+    sb_free_ready rises every stripe must come back exactly once, the empty ones
+    within their bound.
     """
     case.wait(W_RESULTS)
     case.wait_returnable()
@@ -1078,6 +1084,11 @@ def empty_dones_while_free_stalls(case, zones, empty_count, held_count):
         case.append(zone, 1 + index, stripe=stripe, expect=OK)
     case.wait(W_RESULTS)
     empty = [case.alloc_stripe() for _ in range(empty_count)]
+    if refused_zone is not None:
+        case.zone_set(refused_zone, 65536 - 4, expect=OK)
+        for stripe in empty[::2]:
+            case.append(refused_zone, 8, stripe=stripe, expect=END)
+        case.wait(W_RESULTS)
 
     # in reverse, so that the second stripe of the first zone is done ahead of its head
     order = list(empty)
@@ -1096,6 +1107,151 @@ def empty_dones_while_free_stalls(case, zones, empty_count, held_count):
     for zone in zones:
         state = case.zone(zone)
         case.read(zone, max(0, state.write - 8), 8)
+
+
+def notice_overtakes_done(case, held_zone, zones, fillers):
+    """sb_done of a stripe whose notice waits behind notices of other stripes, while appends go on at full rate.
+
+    A stripe of 64 one-block ranges is released meanwhile, and its release
+    operations and done events of unused tags take their turns at the stripe
+    table's issue slot, so the notice queue fills. Each filler zone takes a range of a stripe ahead of the done
+    event and a second range of it after the event, with a gate stripe
+    between them. Those stripes are done ahead of their gates, so a stripe
+    that lost the count of its later range comes back past a held gate.
+    """
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    for trial in range(4):
+        held = case.alloc_stripe()
+        for _ in range(RANGES_PER_ZONE):
+            case.append(held_zone, 1, stripe=held, expect=OK)
+        case.wait(W_RESULTS)
+        case.done(held)
+
+        split = []
+        gates = []
+        for filler in fillers:
+            stripe = case.alloc_stripe()
+            gate = case.alloc_stripe()
+            split.append(stripe)
+            gates.append(gate)
+            case.append(filler, 1 + trial, stripe=stripe, expect=OK)
+            case.append(filler, 1, stripe=gate, expect=OK)
+
+        # notices queued ahead of the done event, and done events of unused
+        # tags that take the third share of the issue slots
+        others = []
+        for index in range(16):
+            stripe = case.alloc_stripe()
+            others.append(stripe)
+            case.append(fillers[index % len(fillers)], 1 + index % 4, stripe=stripe, expect=OK)
+            case.done(case.alloc_stripe(), ordered=False)
+        zone = zones[trial % len(zones)]
+        stripe = case.alloc_stripe()
+        start = case.zone(zone).write
+        case.append(zone, 2 + trial, stripe=stripe, expect=OK)
+        case.read(zone, start, 8)
+        case.done(stripe, ordered=False)
+
+        # notices that overtake it
+        for filler, other in zip(fillers, split):
+            case.append(filler, 2, stripe=other, expect=OK)
+        for index in range(6):
+            other = case.alloc_stripe()
+            others.append(other)
+            case.append(fillers[index % len(fillers)], 1, stripe=other, expect=OK)
+        for _ in range(4):
+            case.read(zone, start, 8)
+        case.wait_free(stripe)
+        case.read(zone, start, 8)
+
+        case.wait(W_RESULTS)
+        for other in others + split:
+            case.done(other)
+        # time for a stripe short of its count to come back
+        case.cycles(150)
+        for filler in fillers:
+            state = case.zone(filler)
+            case.read(filler, max(0, state.write - 8), 8)
+        case.wait(W_RESULTS)
+        for gate in gates:
+            case.done(gate)
+        case.wait_returnable()
+
+
+def done_lands_during_pass(case, zone):
+    """Two one-range stripes at the head of a zone, the second done 1 to 32 cycles after the first.
+
+    The second done event lands before, during and after the pass that the
+    first one starts, and no later done event comes for the zone.
+    """
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    for delay in range(1, 33):
+        first = case.alloc_stripe()
+        second = case.alloc_stripe()
+        start = case.zone(zone).write
+        case.append(zone, 1, stripe=first, expect=OK)
+        case.append(zone, 1, stripe=second, expect=OK)
+        case.wait(W_RESULTS)
+        case.drain()
+        case.done(first)
+        case.cycles(delay)
+        case.done(second)
+        case.wait_free(first, timeout=300)
+        case.wait_free(second, timeout=300)
+        case.read(zone, start, 2)
+
+
+def commit_into_full_fence(case, zone):
+    """Three stripes held in the fence by stalled hit blocks, then one commit of two ranges that each complete a stripe.
+
+    Only one fence entry is free when the commit passes, so its release
+    operations must wait until the stream moves.
+    """
+    case.wait(W_RESULTS)
+    case.wait_returnable()
+    case.drain()
+    case.traffic(gap=0, r_latency=1)
+    for trial in range(2):
+        base = case.zone(zone).write
+        fenced = [case.alloc_stripe() for _ in range(3)]
+        pair = [case.alloc_stripe() for _ in range(2)]
+        filler = case.alloc_stripe()
+        for stripe in fenced + pair:
+            case.append(zone, 1 + trial, stripe=stripe, expect=OK)
+        case.append(zone, 10, stripe=filler, expect=OK)
+        case.wait(W_RESULTS)
+
+        # ten filler blocks ahead of the reads of the five stripes
+        case.traffic(gap=0, hit_ready=0, r_latency=1)
+        tail = base + 5 * (1 + trial)
+        case.read(zone, tail, 8)
+        case.read(zone, tail + 8, 2)
+        for index in range(5):
+            case.read(zone, base + index * (1 + trial), 1 + trial)
+        case.wait(W_RESULTS)
+        for stripe in fenced:
+            case.done(stripe)
+        case.cycles(150)
+
+        # the pair's head is done last, so that one commit takes both ranges
+        case.done(pair[1])
+        case.cycles(60)
+        case.done(pair[0])
+        case.cycles(200)
+        case.read(zone, base, 8)
+        case.traffic(gap=0, r_latency=1)
+        for stripe in fenced + pair:
+            case.wait_free(stripe, timeout=6000)
+        case.read(zone, base, 8)
+        case.wait(W_RESULTS)
+        case.done(filler)
+        case.wait_free(filler)
 
 
 def case_errors(case):
