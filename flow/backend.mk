@@ -120,9 +120,9 @@ $(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v $(FINISH)/$(TOP).sp
 	$(OPENROAD_RUN) -log $(FINISH)/finish.log flow/finish.tcl
 
 # METAL-ONLY ECO OF THE TRUNK JOGS
-# On the finished block of release 1.1: every trunk wire that the trunk
-# route took below M6 is drawn again on M6 and M7, signal nets in the way
-# are routed again around the held trunks, and the cells stay as they are.
+# On the finished block: every trunk wire that the trunk route took below
+# M6 is drawn again on M6 and M7, signal nets in the way are routed again
+# around the held trunks, and the cells stay as they are.
 trunk_eco: $(TRUNK_ECO)/$(TOP).odb
 $(TRUNK_ECO)/inputs.md5: $(FINISH)/$(TOP).odb $(REPORTS)/finish_check_drc.rpt FORCE
 	$(call stamp,$@,$< $(REPORTS)/finish_check_drc.rpt $(DFM)/reserved_m7.json $(REPORTS)/trunk_drc.rpt $(SDC_FILES) \
@@ -142,7 +142,7 @@ $(TRUNK_ECO)/$(TOP).odb $(TRUNK_ECO)/$(TOP).def $(TRUNK_ECO)/$(TOP).v $(TRUNK_EC
 	$(OPENROAD_RUN) -log $(TRUNK_ECO)/trunk_eco.log flow/trunk_eco.tcl
 
 # ROUTER MARKERS OF THE REPAIRED BLOCK
-# On release 1.2's block. The router's whole-block check reports markers
+# The router's whole-block check reports markers
 # that its checker sees only from a neighbouring tile, whose margin loads a
 # via but not the wire beyond it. Each marker is therefore checked again on
 # its own box. The nets at a marker found again lose their wires and are
@@ -225,10 +225,9 @@ $(REPORTS)/finish_check_drc.rpt: $(FINISH)/$(TOP).odb flow/check_drc.tcl
 	CHECK_DRC_DB=$< CHECK_DRC_REPORT=$@ $(OPENROAD_RUN) -log $(FINISH)/check_drc.log flow/check_drc.tcl
 
 # GDS
-# Release 1.1's stream of the finished block, the start of the trunk ECO,
-# release 1.2's stream of the trunk ECO, release 1.3's stream of the block
-# after the marker stage, the start of the base layer check, and the stream
-# of the block with its pin buffers.
+# The streams of the finished block, of the trunk ECO, of the marker stage
+# (the start of the base layer check) and of the block with its pin
+# buffers.
 gds: $(FINISH)/$(TOP).gds $(TRUNK_ECO)/$(TOP).gds $(MARKER_ECO)/$(TOP).gds $(PORT_ECO)/$(TOP).gds \
   $(REPORTS)/trunk_neighbours.rpt
 

@@ -137,7 +137,14 @@ foreach round {1 2} {
   puts "eco: slew round $round split [llength $nets] nets, $slew_buffers buffers in all"
 }
 set_max_transition 320 [current_design]
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 200 -skip_pin_swap -verbose
+# The repair times a resized cell's nets from placement, and on route-9
+# that was 23.5 ps optimistic at its worst endpoint (+5.58 ps estimated,
+# -17.96 ps routed, behind a VT swap of a buffer with 32 fF of routed
+# load), so the margin covers that error.
+# No buffer removal: it merges the global routes of the buffer's two nets,
+# and on route-9 it stopped the stage (GRT-0703) because the buffer's pin
+# lay on no end of the routed net's segments.
+repair_timing -setup -setup_margin 30 -repair_tns 10 -max_iterations 200 -skip_pin_swap -skip_buffer_removal -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 # Hold repair visits every violating endpoint, so it is bounded by its
 # buffer count instead.

@@ -64,6 +64,18 @@ proc clear_around {pin_name distance} {
   return $cleared
 }
 
+# STALE ACCESS POINTS
+# The access points that the route stage wrote stay in the database, also on
+# cells that the ECO has resized or added, and the router crashed while it
+# wrote its own back over them (route-9). They are dropped here, and the
+# router finds them again for every cell.
+set stale 0
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+  incr stale
+}
+puts "eco: $stale access points of the route stage dropped"
+
 # The router's messages are copied to a file of their own, because the
 # session log is not yet written out when the router stops.
 set log $reports/eco_route.txt

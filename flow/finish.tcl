@@ -6,6 +6,65 @@ set reports $build/reports
 set final $build/finish
 file mkdir $final
 
+# ROUTED SETUP BY THRESHOLD VOLTAGE
+# The ECO's repair times the nets of the cells it changes from placement,
+# so a few paths can miss setup once routed and extracted. The three Vt
+# flavours of an ASAP7 cell share one footprint and pin layout, so each
+# cell on such a path is swapped to its SLVT twin here, and no wire
+# changes. Hold is reported after the swap.
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_parasitic_estimates
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $final/routed.spef
+read_spef -corner ss $final/routed.spef
+read_spef -corner ff $final/routed.spef
+set db [ord::get_db]
+set swapped {}
+foreach round {1 2 3} {
+  set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.0]
+  if {[llength $ends] == 0} {
+    break
+  }
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set clock_cell 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+          set clock_cell 1
+        }
+      }
+      if {$clock_cell} {
+        continue
+      }
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $name -> base]} {
+        continue
+      }
+      set twin [$db findMaster ${base}SL]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $twin
+      lappend swapped "[$inst getName] $name"
+    }
+  }
+  puts "finish: Vt round $round, [llength $ends] setup misses, [llength $swapped] cells on SLVT so far"
+}
+set out [open $reports/finish_vt_swaps.rpt w]
+foreach entry $swapped {
+  puts $out $entry
+}
+close $out
+report_worst_slack -max
+report_worst_slack -min
+
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to
 # the wires. Each threshold voltage needs its own, since the implant of a
@@ -41,12 +100,6 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_L] $final/$top.v
 # for each corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final/$top.spef
-read_spef -corner ss $final/$top.spef
-read_spef -corner ff $final/$top.spef
-set ::scan_enable_free 1
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
-# The SDC's loads come after the first annotation, so it is read again.
 read_spef -corner ss $final/$top.spef
 read_spef -corner ff $final/$top.spef
 report_corners final

@@ -1,5 +1,5 @@
 # PIN BUFFERS ON LONG INPUT PORT NETS
-# On release 1.3's block. An input whose port net runs far from its pin to
+# After the marker stage. An input whose port net runs far from its pin to
 # its first cell is lumped into one pin capacitance by the timing model, so
 # a top times it optimistically. Every input whose port net's Elmore delay
 # exceeds the bound gets a buffer on free sites beside its pin, driving the

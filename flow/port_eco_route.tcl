@@ -7,6 +7,12 @@ source $::env(FLOW_DIR)/backend.tcl
 read_db $build/port_eco/held.odb
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Access points of the earlier routes are dropped, as in the ECO stage,
+# because the router crashes writing its own over those of edited cells.
+foreach access_point [[ord::get_db_block] getAccessPoints] {
+  odb::dbAccessPoint_destroy $access_point
+}
 detailed_route -output_drc $reports/port_eco_route_drc.rpt -droute_end_iter 16 -verbose 1
 puts "port eco: [router_markers $reports/port_eco_route_drc.rpt] markers left by the route"
 
