@@ -89,13 +89,17 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	mv $(ECO)/released.odb $@
 
 # MARKERS LEFT BY THE ECO, ROUTED AGAIN
+# The trunk wires are held and put back from the ECO's block. Those of the
+# trunk stage would bring back the wires of any trunk net that the route
+# stage routed with the signal nets because of its markers (route-9: two
+# nets, whose trunk-stage wires shorted to twelve signal pins on M2 and M3).
 markers: $(MARKERS)/$(TOP).odb
 $(MARKERS)/inputs.md5: $(ECO)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(TRUNKS)/$(TOP).odb $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl \
+	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl \
 	  $(BACKEND),)
 $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	@mkdir -p $(MARKERS) $(REPORTS)
-	$(TRUNK_HOLD) hold --source $(TRUNKS)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
+	$(TRUNK_HOLD) hold --source $(ECO)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
 	  | tee $(MARKERS)/hold.log
 	: > $(MARKERS)/no_access_pins.txt
 	for round in 1 2 3; do \
@@ -109,14 +113,15 @@ $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	  echo "markers: round $$round stopped on DRT-1231 at $$pins, its nets are routed again"; \
 	  echo "$$pins" >> $(MARKERS)/no_access_pins.txt; \
 	done
-	$(TRUNK_HOLD) release --source $(TRUNKS)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
+	$(TRUNK_HOLD) release --source $(ECO)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
 
 # FILL, VIEWS AND ROUTED TIMING
 finish: $(FINISH)/$(TOP).odb
 $(FINISH)/inputs.md5: $(MARKERS)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(SDC_FILES) flow/finish.tcl $(BACKEND),)
+	$(call stamp,$@,$< $(SDC_FILES) flow/finish_extract.tcl flow/finish.tcl $(BACKEND),)
 $(FINISH)/$(TOP).odb $(FINISH)/$(TOP).def $(FINISH)/$(TOP).v $(FINISH)/$(TOP).spef &: $(FINISH)/inputs.md5
 	@mkdir -p $(FINISH) $(REPORTS)
+	$(OPENROAD_RUN) -log $(FINISH)/finish_extract.log flow/finish_extract.tcl
 	$(OPENROAD_RUN) -log $(FINISH)/finish.log flow/finish.tcl
 
 # METAL-ONLY ECO OF THE TRUNK JOGS

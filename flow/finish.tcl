@@ -11,15 +11,14 @@ file mkdir $final
 # so a few paths can miss setup once routed and extracted. The three Vt
 # flavours of an ASAP7 cell share one footprint and pin layout, so each
 # cell on such a path is swapped to its SLVT twin here, and no wire
-# changes. Hold is reported after the swap.
+# changes. Hold is reported after the swap. The SPEF comes from a session
+# of its own, because extraction here would drop the router's patches
+# from the saved block.
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-set_parasitic_estimates
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/routed.spef
-read_spef -corner ss $final/routed.spef
-read_spef -corner ff $final/routed.spef
+read_spef -corner ss $final/markers.spef
+read_spef -corner ff $final/markers.spef
 set db [ord::get_db]
 set swapped {}
 foreach round {1 2 3} {

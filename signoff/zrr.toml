@@ -7,19 +7,14 @@ synth = "build/flow/synth/zrr.v"
 odb = "build/flow/port_eco/zrr.odb"
 gds = "build/flow/port_eco/zrr.gds"
 
-# ECOS ON THE RELEASED BLOCK
-# The trunk ECO redraws trunk wires and reroutes the signal nets in their
-# way on release 1.1's finished block, and the marker stage routes again
-# the nets at any router marker that its own box confirms. Both leave the
-# cells, their places and the supply layers as released. The pin buffer
-# ECO on release 1.3's block then adds one buffer beside the sb_rvalid pin,
-# which the netlist shows as two changes:
-# - pin_buffer1 is the new BUFx4 at the pin
-# - u_mover.wire2796, the port net's only load, is now driven by it
-# The four fillers that made room for the buffer are not in the netlist
-# or the placement that the check compares. Because cells were added and
-# removed, base_layers is no longer kept; the project's base layer check
-# allows differences only inside the cells that the ECO added or removed.
+# STAGES AFTER THE FINISHED BLOCK
+# The trunk ECO redraws trunk wires and routes again the signal nets in
+# their way, and the marker stage routes again the nets at any router
+# marker that its own box confirms. Both leave the cells, their places and
+# the supply layers as the finish stage wrote them. The pin buffer stage
+# then adds a buffer beside each input pin whose port net exceeds its
+# bound, on the sites of fillers, which the netlist shows as the new
+# buffer and the port net's loads now driven by it.
 [frozen]
 start = "build/flow/finish/zrr.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
