@@ -169,20 +169,20 @@ block_figures_bad_case:
 	@echo "block figures bad case: PASS (utilization and SLVT share both failed)"
 
 # BASE LAYERS AROUND THE PIN BUFFERS
-# The final block's stream against release 1.3's, on every layer that is
-# not a metal or a via. Only placements inside the boxes of the cells that
-# the pin buffer ECO added or removed may differ. Release 1.3's stream, the
-# marker stage's, equals release 1.2's and is named by its checksum. A
-# cell's layout reaches past its LEF box by up to 0.048 um (FILLERxp5 on its
-# east side, 0.022 um at the rails), so the boxes are taken 0.05 um larger.
+# The final block's stream against the marker stage's, on every layer that
+# is not a metal or a via. Only placements inside the boxes of the cells
+# that the pin buffer stage added or removed may differ. The marker stage's
+# stream of the release is named by its checksum. A cell's layout reaches
+# past its LEF box by up to 0.048 um (FILLERxp5 on its east side, 0.022 um
+# at the rails), so the boxes are taken 0.05 um larger.
 BASE_BEFORE ?= $(FLOW_BUILD)/marker_eco/$(TOP).gds
 BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
 BASE_ECO_CELLS ?= $(FLOW_BUILD)/port_eco/eco_cells.txt
-RELEASE_1_3_GDS_SHA256 = e6c612273b88d851f1b84d51b3f7e7936bac6b868bc47189e56dc7366fa5878f
+MARKER_STAGE_GDS_SHA256 = 9cbd70ac464c8a5df215a7be3142c9f015474dcaab16bee1018ba40a1c1ddd05
 
 # $(call base_layers_run,BEFORE,AFTER,REPORT)
 base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \
-  --before-sha256 $(RELEASE_1_3_GDS_SHA256) --eco-cells $(BASE_ECO_CELLS) --margin 0.05 --report $(3)
+  --before-sha256 $(MARKER_STAGE_GDS_SHA256) --eco-cells $(BASE_ECO_CELLS) --margin 0.05 --report $(3)
 
 base_layers_check:
 	@mkdir -p $(PHYS_BUILD)

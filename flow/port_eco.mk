@@ -48,12 +48,12 @@ $(PORT_ECO)/$(TOP).odb $(PORT_ECO)/$(TOP).def $(PORT_ECO)/$(TOP).v $(PORT_ECO)/$
 $(PORT_ECO)/$(TOP).gds: $(PORT_ECO)/$(TOP).def flow/stream_gds.py
 	$(call stream_gds,$<,$@,$(REPORTS)/route_layout.png)
 
-# The bound must stop release 1.3's block, whose sb_rvalid net it exceeds.
+# The bound must stop the marker stage's block, whose sb_rvalid net exceeds it.
 port_nets_bad_case: $(MARKER_ECO)/$(TOP).odb
 	@mkdir -p $(PORT_ECO)
 	@if $(PORT_NETS) --db $(MARKER_ECO)/$(TOP).odb --spef $(MARKER_ECO)/$(TOP).spef \
 	  --report $(PORT_ECO)/bad_case.rpt --gate > $(PORT_ECO)/bad_case.txt 2>&1; then \
-	  cat $(PORT_ECO)/bad_case.txt; echo "the port net bound passed release 1.3's block"; exit 1; fi
+	  cat $(PORT_ECO)/bad_case.txt; echo "the port net bound passed the marker stage's block"; exit 1; fi
 	@grep -q "^inputs beyond the bound of $(PORT_NET_BOUND_PS).* ps: 1: sb_rvalid$$" $(PORT_ECO)/bad_case.rpt \
 	  || { tail -n 2 $(PORT_ECO)/bad_case.rpt; echo "the bound did not stop on sb_rvalid alone"; exit 1; }
-	@echo "port net bound bad case: PASS (release 1.3's block stopped on sb_rvalid)"
+	@echo "port net bound bad case: PASS (the marker stage's block stopped on sb_rvalid)"

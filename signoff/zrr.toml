@@ -19,8 +19,8 @@ gds = "build/flow/port_eco/zrr.gds"
 start = "build/flow/finish/zrr.odb"
 keep = ["ports", "netlist", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
-except = ["pin_buffer1", "u_mover.wire2796"]
-reason = "the trunk ECO and the marker stage change only signal and trunk wires below M8; the pin buffer ECO adds one buffer at the sb_rvalid pin on the sites of four fillers and routes only the two halves of that port net"
+except = ["pin_buffer1", "u_mover.wire18447"]
+reason = "the trunk ECO and the marker stage change only signal and trunk wires below M8; the pin buffer stage adds one buffer at the sb_rvalid pin on the sites of four fillers, driving the port net's one load, and routes only the two halves of that port net"
 
 # MODES
 [[mode]]
