@@ -1,6 +1,73 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit titled "Release 1.5", with the block of run
+route-9 (``runs/route-9.rst``), built from synthesis on the RTL frozen at
+``e635c41``. It mends three faults of release 1.4's RTL and one
+constraint, each change after a test that failed on the earlier design:
+
+- ``zrr_cfg_sync``: the first error after overlapping resets of both
+  domains set no ``IRQ_STATUS`` bit. The status skip is now cleared while
+  the fabric side sees the core in reset (bench run ``reset_min``).
+- ``zrr_cfg_sync``: the held configuration word was loaded with
+  ``CONTROL``'s reset value in every cycle of a fabric reset, also while
+  the core could still sample a request that the reset had cut short. No
+  configuration transfer starts while ``ahb_hresetn`` is low (unit bench
+  ``zrr_cfg_sync_tb``).
+- ``zrr_release``: a done stripe with no inserted blocks waited behind the
+  release loop, which a full fence can hold for thousands of cycles. Done
+  events take their own turn at the stripe table, and the loop takes its
+  zones from a register of marks (bench run ``release``).
+- Constraints: the held configuration word into the core is bounded by one
+  ``core_clk`` period (1176 ps) instead of 2500 ps, because the core shadow
+  loads it on the second core edge after the request's first synchronizer
+  stage, and the hand-off SDC carries the same bound.
+
+The specification gives the new rules: an empty stripe returns within
+``P + 3`` cycles of its ``sb_done`` plus the cycles in which ``sb_free``
+stalls, the order of ``sb_free`` between stripes is free, the two resets
+together, the ``config_pending`` bound, and the crossing bounds per
+direction. The flow changed where release 1.5's block showed faults of
+its own (``runs/route-9.rst``): the ECO's setup repair runs without buffer
+removal and with a 30 ps margin, its route drops stale access points, the
+finish stage swaps the data cells of any routed path that misses setup to
+SLVT, and the markers stage takes the trunk wires from the ECO's block.
+The three metal-only stages after the finish stage all act on this
+block, so they stay in the build: the trunk ECO redrew 15 of 16 places
+(the one left fails DFM rule 1), the marker stage confirmed none of the
+429 markers, and the pin buffer stage buffered ``sb_rvalid`` again.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` on route-9's block, the steps
+  of ``make signoff`` run by hand beside the own checks (run signoff-12,
+  ``runs/signoff-12.rst``): ``SIGNOFF PASS zrr: 30 passed; not applicable:
+  antenna, levels, faults, record``.
+- Own checks: DFM rule 1 fails with 4 trunk shapes below M6 outside pin
+  access at one place on ``core_clk_trunk_0_0_3_net`` (row ``dfm_rule_1``
+  in ``signoff/pending``), so the block is not done. The floorplan check, the scan shift and
+  four-state reset simulations, the clock tree check, the block figures
+  and the timing-model check pass; the top timed through the models, the
+  base layer check and the bad cases had not finished at the release
+  commit.
+- ``frozen`` from the finish stage's database: every kept item holds, with
+  ``pin_buffer1`` and its load ``u_mover.wire18447`` under ``except``.
+- Router markers: 429 on the whole block, all checker artifacts, 0
+  confirmed on their own boxes.
+- DRC: the default draw only (140 of 696 windows). The seed draws and the
+  stand-in of ``make drc_window_deck`` were not run on this stream.
+- The held configuration word reaches the core shadow 172.63 ps after its
+  fabric edge at the latest, +974.97 ps of slack against the 1176 ps bound
+  at SS (the pin buffer stage's timing report).
+- CI (``bash .ci/run``) in a clean clone of ``c57f8ec``, whose RTL, bench
+  and constraints are this release's: 5 of 5 steps in about 12 minutes at
+  four threads, beside the flow. The release commit itself changes only
+  flow scripts after the route, records and views, which CI does not run.
+
 Release 1.4
 -----------
 

@@ -532,3 +532,33 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - SIGNOFF PASS in the release run (31 passed); CI 5 of 5 in 16.5 minutes
      - 30,433
      - ``release-5.rst``
+   * - synth-4
+     - synthesis of release 1.5 (RTL ``e635c41``)
+     - 57,821
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,075 with macros
+     - ``synth-4.rst``
+   * - route-9
+     - release 1.5 from synthesis to the pin buffer stage; ECO, finish and markers stages mended on the way
+     - 65,594
+     - +28.91 (the pin buffer stage's extraction)
+     - 0
+     - +6.43
+     - 0
+     - 0 router markers after the markers stage; 429 checker markers on the whole block, 0 confirmed; DFM rule 1 at 4
+     - 30,539
+     - ``route-9.rst``
+   * - signoff-12
+     - the sign-off and own checks on route-9's block
+     - 65,594
+     - +28.91
+     - 0
+     - +6.43
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS; DFM rule 1 fails at 4 shapes
+     - 30,539
+     - ``signoff-12.rst``

@@ -8,203 +8,171 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/port-eco-1/layout.png)
+![Routed block](runs/route-9/layout.png)
 
-The picture is the finished block of release 1.4 (M1 to M7), drawn from the
-pin buffer stage's stream in port-eco-1: half 0's leaf and payload banks
-along the north edge, half 1's in the east arm, the two roots and pointer
-files facing each other in the hub, the stripe table under the notch, and
-the notch for the write-buffer controller at the northeast corner. The box
-is 285.12 x 237.60 um (67,745 um2) with a notch of 114.05 x 95.04 um, so
-the L covers 56,906 um2.
+The picture is the finished block of release 1.5 (M1 to M7), drawn from the
+final stage's stream in route-9: half 0's leaf and payload banks along the
+north edge, half 1's in the east arm, the two roots and pointer files facing
+each other in the hub, the stripe table under the notch, and the notch for
+the write-buffer controller at the northeast corner. The box is 285.12 x
+237.60 um (67,745 um2) with a notch of 114.05 x 95.04 um, so the L covers
+56,906 um2.
 
-**Sign-off: `SIGNOFF PASS`.** `make signoff` on the closing block of
-port-eco-1 (`runs/port-eco-1.rst`) gave `SIGNOFF PASS zrr: 30 passed; not
-applicable: antenna, levels, faults, record` (signoff-11,
-`runs/signoff-11.rst`, commit `af87f00`). Antenna is not applicable because
-the kit has no antenna rules, levels because no macro is a hardened block,
-faults because the run lists none, and record because `--record` writes the
-figures rather than comparing them.
+**Sign-off: `SIGNOFF PASS`, but the block is not done.** The steps of
+`make signoff` on the block of route-9 (release 1.5, rebuilt from
+synthesis) gave `SIGNOFF PASS zrr: 30 passed; not applicable: antenna,
+levels, faults, record` (signoff-12, `runs/signoff-12.rst`, flow of commit
+`6fb57de`). Antenna is not applicable because the kit has no antenna
+rules, levels because no macro is a hardened block, faults because the run
+lists none, and record because `--record` writes the figures.
 
-**Own checks of `make signoff`: all pass** in the same run: the floorplan check,
-the scan shift and four-state reset simulations, the clock tree check, DFM
-rules 1, 2 and 3, the block figures, the model check of the six models,
-`top_timing_compare` at seven pairs of clock and data edges, and the base
-layer check, with every bad case failing as it should. The DRC of the
-sign-off is sampled by window; its draws reached 56.2% of the die, and the
-project's stand-in passes on the windows they never reached that hold
-cells or signal metal. That coverage is the one open item (the `tool:` row
-in `signoff/pending`).
+**Own checks: DFM rule 1 fails**, by 4 shapes at one place: an M4 and an
+M5 wire (0.66 um in all) with a VIA45 and a VIA56 of the trunk net
+`core_clk_trunk_0_0_3_net`, within 2 um of its own pin but outside the
+0.5 um of pin access (`make dfm_rules`, the `dfm_rule_1` row in
+`signoff/pending`). The trunk stage had left markers on that net, so the
+route stage routed it with the signal nets, and the trunk ECO cannot
+redraw a jog with only one end on M6. The block is therefore not done: the
+requirements ask for sign-off with all three rules holding. DFM rules 2
+and 3 hold. The floorplan check on the finished block, the scan shift
+and four-state reset simulations, the clock tree check, the block figures
+and the timing-model check pass. The top timed through the models, the
+base layer check and the bad cases were still running when these figures
+were written (`runs/signoff-12.rst`).
 
-The closing block is release 1.3's with a BUFx4 at the `sb_rvalid` pin
-(`make port_eco`, `flow/port_buffers.rst`), whose 105 um port net the
-timing model had lumped into the pin. A top timed through the models now
-reads within 0.60 ps of flat timing at every port and edge, and
-`sb_rvalid` within 0.11 ps (run port-eco-1). The models carry the clock and
-data edges in their tables (`runs/top-models-2.rst`). The release is 1.4
-(`doc/release.rst`), the commit titled "Release 1.4" (`f1fa2fd`). CI (`bash
-.ci/run`) passed in a clean clone of it with an empty `HOME`, 5 of 5 steps
-in 16.5 minutes at eight threads beside the release's clean-clone rebuild.
-The RTL is frozen at commit `3bc8ae3` (see `doc/plan.rst`, RTL freeze).
+DRC of the sign-off is sampled by window (the `tool:` row
+`drc_window_coverage` in `signoff/pending`). On this stream only the
+default draw of signoff-12 ran; the seed draws and the project's stand-in
+on the windows they never reach (`make drc_window_deck`) ran on release
+1.4's stream (`runs/drc-draws-1.rst`) and were not repeated here.
+
+The release is 1.5 (`doc/release.rst`). It mends three faults of release
+1.4's RTL (the first error after overlapping resets set no `IRQ_STATUS`
+bit, an empty stripe waited behind a full fence, and the held
+configuration word was reloaded during a fabric reset) and bounds the held
+word into the core by one `core_clk` period, 1176 ps, in the constraints
+and the hand-off SDC. The routed block meets it with +974.97 ps at SS: the
+word's latest arrival is 172.63 ps (`runs/route-9.rst`). CI (`bash
+.ci/run`) passed 5 of 5 steps in a clean clone of commit `c57f8ec` (the
+RTL and bench of this release) with an empty `HOME` at four threads, in
+about 12 minutes beside the flow.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +7.25 ps at SS, routed and extracted; met in both modes at SS, TT and FF | port-eco-1, signoff-11 |
-| hold at FF | no negative slack | +9.18 ps | port-eco-1, signoff-11 |
-| slew, capacitance, fanout | no violation | none | signoff-11 (electrical) |
-| placed timing before the tree | within 59 ps | +13.18 ps at SS, ideal clocks | place-4 (repeated exactly in route-3) |
-| global-route timing before repair | within 59 ps | -22.7 ps at SS, hold +2.3 ps at FF, no overflow; +6.5 ps and +9.1 ps after repair | route-8 (as route-6) |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 5 over 11,225 reads of the bench | signoff-11 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-11 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-11 (bench workload) |
-| starting utilization of the L | 52% | 51.8% (53.8% after the tree, repair and ECOs) | `make block_figures` in signoff-11 |
-| SLVT share | at most 25% of cells | 18.6% (12,031 of 64,560 cells) | `make block_figures` in signoff-11 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-11 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 56,527 at synthesis, 64,560 in the finished block without taps and macros (the pin buffer added one) | synth-3, port-eco-1, signoff-11 (frozen) |
-| core skew | 80 ps | 54.5 ps at SS, 46.3 ps at TT, 42.0 ps at FF, extracted (as release 1.3) | `make clock_tree_check` in signoff-11 |
-| insertion delay | at most 350 ps | 311.2 ps at SS, 252.9 ps at TT, 222.6 ps at FF, extracted (as release 1.3) | `make clock_tree_check` in signoff-11 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 54.2 ps; 22.3 ps at SS | signoff-11 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.1 mW) | signoff-11 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | holds: 0 trunk wires or vias below M6 outside pin access (release 1.1: 69) | `make dfm_rules` in signoff-11 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-11 |
-| DFM rule 3, padding | holds | holds: 18,973 padded cells | `make dfm_rules` in signoff-11 |
-| ECOs on the released block | the frozen design as released, changes only where the ECO names them | from release 1.1's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the 17 base layers as release 1.3's outside the ECO's cells | signoff-11 (frozen), `make base_layers_check` |
-| clock trunk rule spacing | 0.072 um (the flow's trunk rule) | 0 signal shapes on M6 and M7 within 0.072 um of a trunk | `build/flow/reports/trunk_neighbours.rpt` on port-eco-1 |
-| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 351 markers, all checker artifacts, 0 confirmed on their own boxes | port-eco-1, signoff-11 |
-| DRC | no class beyond a stock block's | none in the 391 of 696 windows of 10 um (56.2%) that the default draw and nine seeds reached on this stream; the project's stand-in passes on the 102 undrawn windows with cells or signal metal; LVS clean | signoff-11, drc-draws-1 |
-| scan chains | 16, shifting | 16 chains of 9,210 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-11 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-11 |
-| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each, every table point at 0 to 30 ps clock and data edges | `make liberty_check`, top-models-2, port-eco-1 |
-| top timed through the models | within 2 ps of flat timing | pass at seven pairs of clock and data edges: every port within +0.60 ps; `sb_rvalid` +0.11 ps (release 1.3: +5.75 ps) | `make top_timing_compare`, port-eco-1 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | pass | signoff-11 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed | signoff-11 |
+| core clock at SS | 850 MHz (1.176 ns) | +28.91 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-9, signoff-12 |
+| hold at FF | no negative slack | +6.43 ps | route-9, signoff-12 |
+| slew, capacitance, fanout | no violation | none (worst slew 318.4 ps against 320 ps, at a scan input) | signoff-12 (electrical) |
+| placed timing before the tree | within 59 ps | +0.20 ps at SS, ideal clocks | route-9 (place) |
+| global-route timing before repair | within 59 ps | -41.37 ps at SS, hold -5.23 ps at FF, no overflow; +5.72 ps and +8.75 ps after repair | route-9 (repair) |
+| held configuration word into the core | at most 1176 ps (one `core_clk` period) | 172.63 ps latest arrival, +974.97 ps of slack at SS | route-9 (pin buffer stage's timing) |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 4 over 11,546 reads of the bench | signoff-12 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-12 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-12 (bench workload) |
+| empty stripe returned | within 96 cycles of its `sb_done`, stalls of `sb_free` aside | longest 30 cycles (bench run `release`) | signoff-12 (bench) |
+| starting utilization of the L | 52% | 52.0% (53.9% after the tree, repair and ECOs) | `make block_figures` in signoff-12 |
+| SLVT share | at most 25% of cells | 17.6% (11,543 of 65,594 cells) | `make block_figures` in signoff-12 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-12 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 57,821 at synthesis, 65,594 in the finished block without taps and macros | synth-4, route-9, signoff-12 |
+| core skew | 80 ps | 70.9 ps at SS, 63.2 ps at TT, 59.7 ps at FF, extracted | `make clock_tree_check` in signoff-12 |
+| insertion delay | at most 350 ps | 335.0 ps at SS, 276.4 ps at TT, 246.4 ps at FF, extracted | `make clock_tree_check` in signoff-12 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 59.2 ps; 20.2 ps at SS | signoff-12 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.4 mW) | signoff-12 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | **fails**: 4 trunk wires and vias below M6 outside pin access, at one place | `make dfm_rules` in signoff-12 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-12 |
+| DFM rule 3, padding | holds | holds: 19,209 padded cells | `make dfm_rules` in signoff-12 |
+| stages after the finished block | cells, placement, clock tree, pins and outline as the finish stage wrote them, changes only where a stage names them | from the finish stage's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the base layers of the final stream equal the marker stage's outside the buffer's cells | signoff-12 (frozen), `make base_layers_check` |
+| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 429 markers, all checker artifacts, 0 confirmed on their own boxes | route-9, signoff-12 |
+| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um of the default draw; LVS clean (no device extraction in the kit) | signoff-12 |
+| scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-12 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-12 |
+| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-12 |
+| top timed through the models | within 2 ps of flat timing | not finished in signoff-12 (release 1.4: within +0.60 ps at every port and edge, run port-eco-1) | `make top_timing_compare` in signoff-12 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 975 lines and 363 branches; 30 of 30 mutants caught, 19 of 20 in control logic (the survivor is listed below) | signoff-12 |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed; the block is not done while DFM rule 1 fails | signoff-12 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/plan.rst`, `doc/interface.rst`), review record with
-  the third round (`doc/design_review.rst`), integration notes
-  (`doc/integration.rst`).
-- One lookup pipeline on the 21 macros, split by zone bit 6, with port
-  stages that keep each ready input to a few flip-flops (`hit_tready`: 9
-  endpoints, +450 ps placed). The bench, coverage, mutant, equivalence,
-  gate-level and crossing checks of the sign-off pass.
+- Specification (`doc/plan.rst`, `doc/interface.rst`), review record
+  (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
+- RTL frozen at commit `e635c41`. The bench, coverage (975 of 975 lines,
+  363 of 363 branches), mutant, equivalence, gate-level and crossing checks
+  of the sign-off pass.
 - Two Murphi models (`make model`, outside CI): five configurations pass,
-  each under five minutes, and twelve fault switches each give a trace.
+  each under five minutes, and sixteen fault switches each give a trace.
 - Floorplan for one pipeline from the data flow, with an even spread of
-  logic and no global-route overflow (`runs/place-4.rst`).
-- Designed clock tree: 53 gates cloned into 870 gate cells, a balanced
-  trunk of six net levels on M6 and M7 under the trunk rule, leaf buffers
-  for free registers and macros (`runs/cts-3.rst`, `runs/route-5.rst`).
-- Timing, electrical rules, clocks, IR drop, DRC and LVS pass in the
-  sign-off. The repair stage works with global-route parasitics. The ECO
-  stage on the routed database splits nets whose routed slew is near the
-  limit, repairs hold, and routes every net again from its guides, with no
-  open net (`runs/route-5.rst`); the markers stage routes again the nets
-  around any marker it leaves (`runs/route-6.rst`).
-- `make signoff` from a clean checkout, with the hand-off views (`make
-  views`) and their abstract check. The text views are committed under
-  `views/` and the sign-off compares them with the rebuilt ones.
-
-Closed since release 1.3: the timing models at the ports. A top timed
-through the models read 5.75 ps more hold slack at `sb_rvalid` than flat
-timing, because its 105 um port net was lumped into the pin. The pin buffer
-stage (`make port_eco`, `runs/port-eco-1.rst`) lists every port net,
-buffers every input beyond 5 ps of Elmore delay (`sb_rvalid` alone) beside
-its pin and routes only the split net; the models are now tables of the
-clock and data edges (`runs/top-models-2.rst`), and the top is within
-0.60 ps of flat at every port and edge. Also closed: the marker stage's
-recheck on one planted fault of each class, with its reroute branch run
-inside the stage and a fault of its net selection fixed
-(`make marker_eco_bad_case`, `runs/marker-eco-2.rst`, about 40 minutes and
-19 GB, so it runs on its own and not inside `make signoff`).
-
-Closed since release 1.2: the router's 351 whole-block markers. Each was
-checked again by the same checker on its own box, and none was found there:
-they come from the checker's tiles, whose margins load a via without the
-wire beyond it, and the stream's merged metal meets the rules at every
-marker measured (`runs/router-markers-1.rst`). The marker stage
-(`make marker_eco`, `runs/marker-eco-1.rst`) runs that recheck on the
-finished block, routes again the nets of any confirmed marker and fails on
-any left.
-
-Closed since release 1.1: DFM rule 1. The trunk router had taken 23
-short links below M6 inside other trunk nets' pin-access windows, where the
-trunk stage leaves M2 to M5 open for every trunk pin. The metal-only ECO
-stage (`make trunk_eco`, `runs/trunk-eco-1.rst`) redraws each on a
-permitted M7 track or on one M6 track, with the cells, the netlist and the
-base layers of release 1.1 kept. Also closed: one make a build folder (a
-lock), the early timing models (`zrr_CORNER_early.lib`, checked like the
-late ones), and the warning line at the head of the trunk neighbour report.
-
-Closed since route-6: spacing blockages beside the held trunks, which
-keep signal wires to the trunk rule's 0.072 um (465 signal wires sat on the
-trunks' next tracks on route-6 and 0 on route-8) and took the skew at SS
-from 67.4 to 54.9 ps, and a rebuild of the whole block by the committed
-flow in one empty build folder (route-8), which the sign-off passes.
-
-Closed since route-5: the trunk-first flow (trunk cells off the supply
-straps, the trunks routed alone and held as special wiring during the
-signal routes of the route, ECO and markers stages, `flow/clock_trunks.rst`),
-which took DFM rule 1 from 783 to 69 shapes with the sign-off still
-passing, and a markers stage that routes again the nets around what the
-ECO's route left (one M4 spacing at the notch's west edge on route-6).
-
-Closed since route-4: the routing check (the minimum-width trunk rule with
-0.072 um spacing, `runs/route-5.rst`), the clock targets at SS (skew 51.6 ps,
-insertion 309.5 ps), the M4 marker at the notch's west edge (rows end 1.5 um
-short of it), and the placed-cells row. Closed since signoff-5: the
-timing-model check, whose models had counted the 5 fF output load twice
-(`runs/views-1.rst`), and the reproduction of the release: release 1.0's
-rebuild differed in the GDS and SPEF dates and the SDC's line order
-(`runs/release-1.rst`), and release 1.0.1's rebuilt every view to the
-same bytes (`runs/release-2.rst`).
+  logic and no global-route overflow (`runs/place-4.rst`, `runs/route-9.rst`).
+- Designed clock tree: clock gates cloned into gate cells, a balanced trunk
+  of six net levels on M6 and M7 under the trunk rule, routed first and
+  held during the signal routes, with spacing blockages beside it
+  (`flow/clock_trunks.rst`).
+- Timing closure by stages: repair with global-route parasitics, an ECO
+  stage on the routed database (routed slew, bounded setup and hold repair,
+  every net routed again from its guides), a markers stage, and a finish
+  stage that swaps the data cells of any path that misses setup once
+  extracted to SLVT, which changes no wire (`runs/route-9.rst`).
+- Metal-only stages after the finish stage: the trunk ECO redraws trunk
+  wires that the router took below M6, the marker stage checks every
+  router marker again on its own box and routes again the nets of any that
+  it confirms, and the pin buffer stage buffers any input whose port net
+  has more than 5 ps of Elmore delay (`flow/port_buffers.rst`). All three
+  act on route-9's block: the trunk ECO redrew 15 of its 16 places, the
+  marker stage confirmed none of 429 markers, and the pin buffer stage
+  buffered `sb_rvalid` again.
+- `make signoff`, which rebuilds every result from a clean checkout, with
+  the hand-off views and their abstract check. The text views are
+  committed under `views/`. Release 1.4 was rebuilt so in a clean clone
+  (run release-5); release 1.5's figures come from the main build.
 
 Open:
+- DFM rule 1 fails at one place (above, and `dfm_rule_1` in
+  `signoff/pending`). The fix belongs upstream: the trunk stage must route
+  every trunk net without markers, so that none is left to the signal
+  route. It was not made in this release.
 - DRC is sampled (row `drc_window_coverage` in `signoff/pending`, a
   `tool:` row). The sign-off's deck runs on 140 of the die's 696 windows of
-  10 um a draw. The default draw and nine seeds on release 1.4's stream
-  reached 391 windows (56.2%) and found nothing beyond the stock rules; the
-  last seeds still added 9 to 11 windows each (`runs/drc-draws-1.rst`).
-  Never drawn were 76 windows with standard cells and 26 with signal metal
-  over macros. `make drc_window_deck`, the flow's KLayout deck run by the
-  project on those windows, stands in for them and passes: every rule it
-  reports there is a stock rule of the draws. Its first run failed on
-  faults of its own (no window margin, rule names, the 30 um latch-up
-  rule), which were fixed. 115 macro windows without signal metal and the
-  99 notch windows were not checked.
-- The router's whole-block check still reports 351 markers (210
-  end-of-line keep-outs, 50 spacing, 49 corner spacing, 33 end-of-line
-  spacing, 9 minimum width). All are checker artifacts and stay counted;
-  the marker stage's bar is the recheck's 0 confirmed. Its ability to
-  confirm a real fault was shown on M3 for every class, not on other
-  layers. The kit's M4 and M5 keep-out side extension (0.02425 um) lies
-  below the LEF's 0.001 um grid, so line ends 0.024 um apart meet only the
-  rounded value.
-- The pin buffer stage's router took up three neighbouring nets of the new
-  wires in its repair (listed in `runs/port-eco-1.rst`); holding them made
-  the router leave a short and crash. The fix for the next full build, port
-  buffers at the pins before global placement, is written in
-  `flow/port_buffers.rst` and not applied.
-- The markers stage's guard against a DRT-1231 stop (the router finding
-  no access point on an untouched pin, which ended route-7) routes the
-  named pin's net again. No run has stopped there since, so the guard has
-  not run on a real stop.
-- The timing models' tables reach 30 ps edges; a slower edge is
+  10 um a draw. On release 1.4's stream the default draw and nine seeds
+  reached 391 windows (56.2%) and found nothing beyond the stock rules, and
+  the project's stand-in passed on the 102 windows with cells or signal
+  metal that they never reached (`runs/drc-draws-1.rst`). On release 1.5's
+  stream only the default draw ran, so the rest of the die is not checked
+  by either.
+- The router's whole-block check reports 429 markers, all checker
+  artifacts by the recheck on their own boxes; the marker stage's bar is 0
+  confirmed. Its ability to confirm a real fault was shown on M3 for every
+  class, not on other layers. The kit's M4 and M5 keep-out side extension
+  (0.02425 um) lies below the LEF's 0.001 um grid.
+- The pin buffer stage again buffers `sb_rvalid`, whose port net runs
+  107 um from its pin. Port buffers at the pins before global placement
+  (`flow/port_buffers.rst`) would make the stage unneeded; not applied.
+- The ECO's setup repair times the nets of the cells it changes from
+  placement, which was up to 38 ps optimistic on route-9; the finish
+  stage's SLVT swaps close what is left. A repair timed from routed
+  parasitics would need neither the margin nor the swaps.
+- The markers stage's guard against a DRT-1231 stop has not run on a real
+  stop. The timing models' tables reach 30 ps edges; a slower edge is
   extrapolated, which has not been checked.
+- The integration notes' port figures and model differences were measured
+  on release 1.4's block (run port-eco-1), where they name it. On release
+  1.5's block the timing-model check passes in signoff-12; the top timed
+  through the models had not finished there.
 
-Known weaknesses left in the frozen RTL: `ahb_hreadyout` is a flop, so a
-reset in the first cycle of an ERROR response keeps it low to the next edge
-(the interface specification states this); under full load the stripe
-table drains a notice queue once per six cycles; data outputs are unknown in
-four-state simulation until their first transfer; `sb_arready` has no port
-stage because it reaches one flip-flop. The mutant of the first draw at
-`zrr_pipe` `next_probe` (it marks every commit as a probe too) was not drawn
-on this RTL; a bounded proof with sby shows two of the facts that make it
-invisible at the outputs, and the rest of the argument is by reading the
-RTL, so it is not a full equivalence proof (`tb/README.rst`).
+Known weaknesses left in the frozen RTL and its bench: `ahb_hreadyout` is
+a flop, so a reset in the first cycle of an ERROR response keeps it low to
+the next edge (the interface specification states this); under full load
+the stripe table drains a notice queue once per six cycles; data outputs
+are unknown in four-state simulation until their first transfer;
+`sb_arready` has no port stage because it reaches one flip-flop. Two
+mutants that no run can catch are described in `tb/README.rst`: the
+reset value of `zone_next_valid` in `zrr_release` (1 instead of 0), the
+survivor of signoff-12, which starts one probe of an empty zone after each
+core reset without costing the lane a slot (an argument from the RTL with
+edge counts read, not measured), and `next_probe` in `zrr_pipe` (it marks
+every commit as a probe too), not drawn on this RTL, where a bounded proof
+with sby shows two of the facts that make it invisible at the outputs and
+the rest is an argument from the RTL.
 
 ## Layout of the repository
 
@@ -217,9 +185,9 @@ RTL, so it is not a full equivalence proof (`tb/README.rst`).
 | `tests/` | pytest of the model, generated cases in `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
-| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures, timing models, a top timed through the models, base layers of the ECO |
+| `checks/` | the project's own checks: floorplan and scan targets, scan shift and reset simulations, clock tree, DFM rules, block figures, timing models, a top timed through the models, base layers of the metal-only stages |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `doc/` | specification, interface, review record, integration notes |
+| `doc/` | specification, interface, review record, integration notes, releases |
 | `runs/` | table of runs, run records, pictures and report excerpts |
 
 ## Tools
@@ -236,12 +204,11 @@ models.
 |---|---|
 | `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
-| `make trunk_eco` | the metal-only trunk ECO on release 1.1's finished block (`build/flow/trunk_eco`) |
-| `make port_eco` | the pin buffer stage after the marker stage: port net listing, a buffer beside every input pin beyond the bound, the split nets routed (`build/flow/port_eco`) |
-| `make marker_eco` | the marker stage after the trunk ECO: the router's whole-block check, each marker checked again on its own box (`build/flow/marker_eco`) |
-| `make gds views` | every stage to the finished block, the trunk ECO, the marker stage and the pin buffer stage, the GDS and the hand-off views |
+| `make gds views` | every stage to the finished block (route, ECO, markers, finish), the trunk ECO, the marker stage, the pin buffer stage, the GDS and the hand-off views |
+| `make trunk_eco`, `make marker_eco`, `make port_eco` | one of the metal-only stages after the finish stage, with the stages before it |
 | `make marker_eco_bad_case` | the marker stage on one planted fault of each marker class, in a build folder of its own (about 40 minutes, 19 GB) |
 | `make views_commit` | copies the text views of the finished block to `views/` |
+| `make drc_window_deck` | the project's DRC stand-in on the windows that the sign-off's draws did not reach |
 | `make risk_figures` | the known-risk figures and pictures of `doc/integration.rst` |
 | `make signoff` | from a clean checkout: GDS and views, `signoff run signoff/zrr.toml`, and the own checks with their bad cases (hours) |
 | `make model` | both Murphi models with rumur |
