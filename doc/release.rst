@@ -49,11 +49,9 @@ Verdict
   antenna, levels, faults, record``.
 - Own checks: DFM rule 1 fails with 4 trunk shapes below M6 outside pin
   access at one place on ``core_clk_trunk_0_0_3_net`` (row ``dfm_rule_1``
-  in ``signoff/pending``), so the block is not done. The floorplan check, the scan shift and
-  four-state reset simulations, the clock tree check, the block figures
-  and the timing-model check pass; the top timed through the models, the
-  base layer check and the bad cases had not finished at the release
-  commit.
+  in ``signoff/pending``), so the block is not done. Every other own check passes, the top timed
+  through the models within +0.28 ps of flat timing among them, and every
+  bad case fails as it should.
 - ``frozen`` from the finish stage's database: every kept item holds, with
   ``pin_buffer1`` and its load ``u_mover.wire18447`` under ``except``.
 - Router markers: 429 on the whole block, all checker artifacts, 0
@@ -63,10 +61,11 @@ Verdict
 - The held configuration word reaches the core shadow 172.63 ps after its
   fabric edge at the latest, +974.97 ps of slack against the 1176 ps bound
   at SS (the pin buffer stage's timing report).
-- CI (``bash .ci/run``) in a clean clone of ``c57f8ec``, whose RTL, bench
-  and constraints are this release's: 5 of 5 steps in about 12 minutes at
-  four threads, beside the flow. The release commit itself changes only
-  flow scripts after the route, records and views, which CI does not run.
+- CI (``bash .ci/run``) with an empty ``HOME``: 5 of 5 steps in a clean
+  clone of ``c57f8ec`` (about 12 minutes at four threads, beside the flow)
+  and of ``6fb57de`` (about 16 minutes at three threads, beside the
+  sign-off). The release commit after ``6fb57de`` changes only documents,
+  records and ``signoff/pending``.
 
 Release 1.4
 -----------

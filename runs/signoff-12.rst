@@ -82,10 +82,18 @@ clock figures are those of ``make clock_tree_check``.
 Own checks
 ----------
 
-As far as they had come when this record was written: the floorplan check
-on the finished block (22 passed), the scan shift simulation of the 16
-chains, the four-state reset simulation, the clock tree check at SS, TT and
-FF, the block figures and the timing-model check of the late and early
-models at every corner pass. ``make dfm_rules`` fails on rule 1 with 4
-shapes (``runs/route-9.rst``); rules 2 and 3 hold. ``top_timing_compare``,
-the base layer check and the bad cases were still running.
+The floorplan check on the finished block (22 passed), the scan shift
+simulation of the 16 chains, the four-state reset simulation, the clock
+tree check at SS, TT and FF, the block figures, the timing-model check of
+the late and early models at every corner, the top timed through the
+models and the base layer check (``17 compared, 0 differ``) pass.
+``make dfm_rules`` fails on rule 1 with 4 shapes (``runs/route-9.rst``);
+rules 2 and 3 hold. Every bad case failed as it should. The own checks
+took 45 minutes at four threads beside the sign-off.
+
+The top timed through the models differs from flat timing by at most
++0.28 ps (hold at ``cmd_offset[3]`` with 15 ps edges), against +0.60 ps on
+release 1.4::
+
+   clock  data check  corner group  ports timed      flat     model   worst  largest  smallest  port of the largest
+      15    15 hold   ff     cmd       75    75     66.07     66.34    0.27     0.28     -0.02  cmd_offset[3]

@@ -34,11 +34,11 @@ M5 wire (0.66 um in all) with a VIA45 and a VIA56 of the trunk net
 route stage routed it with the signal nets, and the trunk ECO cannot
 redraw a jog with only one end on M6. The block is therefore not done: the
 requirements ask for sign-off with all three rules holding. DFM rules 2
-and 3 hold. The floorplan check on the finished block, the scan shift
-and four-state reset simulations, the clock tree check, the block figures
-and the timing-model check pass. The top timed through the models, the
-base layer check and the bad cases were still running when these figures
-were written (`runs/signoff-12.rst`).
+and 3 hold. Every other own check passes: the floorplan check on the
+finished block, the scan shift and four-state reset simulations, the clock
+tree check, the block figures, the timing-model check, the top timed
+through the models at seven pairs of edges and the base layer check. Every
+bad case fails as it should (`runs/signoff-12.rst`).
 
 DRC of the sign-off is sampled by window (the `tool:` row
 `drc_window_coverage` in `signoff/pending`). On this stream only the
@@ -53,9 +53,9 @@ configuration word was reloaded during a fabric reset) and bounds the held
 word into the core by one `core_clk` period, 1176 ps, in the constraints
 and the hand-off SDC. The routed block meets it with +974.97 ps at SS: the
 word's latest arrival is 172.63 ps (`runs/route-9.rst`). CI (`bash
-.ci/run`) passed 5 of 5 steps in a clean clone of commit `c57f8ec` (the
-RTL and bench of this release) with an empty `HOME` at four threads, in
-about 12 minutes beside the flow.
+.ci/run`) passed 5 of 5 steps with an empty `HOME` in a clean clone of
+commit `6fb57de`, which holds every file that CI reads at this release, in
+about 16 minutes at three threads beside the sign-off.
 
 ## Targets and results
 
@@ -88,7 +88,7 @@ about 12 minutes beside the flow.
 | scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-12 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-12 |
 | timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-12 |
-| top timed through the models | within 2 ps of flat timing | not finished in signoff-12 (release 1.4: within +0.60 ps at every port and edge, run port-eco-1) | `make top_timing_compare` in signoff-12 |
+| top timed through the models | within 2 ps of flat timing | pass at seven pairs of clock and data edges: every port within +0.28 ps (`cmd_offset[3]` hold) | `make top_timing_compare` in signoff-12 |
 | coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 975 lines and 363 branches; 30 of 30 mutants caught, 19 of 20 in control logic (the survivor is listed below) | signoff-12 |
 | sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed; the block is not done while DFM rule 1 fails | signoff-12 |
 
@@ -155,9 +155,9 @@ Open:
   stop. The timing models' tables reach 30 ps edges; a slower edge is
   extrapolated, which has not been checked.
 - The integration notes' port figures and model differences were measured
-  on release 1.4's block (run port-eco-1), where they name it. On release
-  1.5's block the timing-model check passes in signoff-12; the top timed
-  through the models had not finished there.
+  on release 1.4's block (run port-eco-1), where they name it; on release
+  1.5's block the model and top timing checks pass (signoff-12), but the
+  notes' tables were not rewritten from it.
 
 Known weaknesses left in the frozen RTL and its bench: `ahb_hreadyout` is
 a flop, so a reset in the first cycle of an ERROR response keeps it low to
