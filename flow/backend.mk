@@ -53,12 +53,19 @@ $(REPAIR)/$(TOP).odb: $(REPAIR)/inputs.md5
 	$(OPENROAD_RUN) -log $(REPAIR)/repair.log flow/repair.tcl
 
 # CLOCK TRUNKS ROUTED ALONE
+# Trunk nets that the first route leaves with a marker against another net
+# or the supply are routed again, alone, around the other trunks held.
 trunks: $(TRUNKS)/$(TOP).odb
 $(TRUNKS)/inputs.md5: $(REPAIR)/$(TOP).odb FORCE
-	$(call stamp,$@,$< flow/trunks.tcl $(BACKEND),)
+	$(call stamp,$@,$< flow/trunks.tcl flow/trunks_again.tcl flow/trunk_windows.tcl flow/trunk_hold.py $(BACKEND),)
 $(TRUNKS)/$(TOP).odb: $(TRUNKS)/inputs.md5
 	@mkdir -p $(TRUNKS) $(REPORTS)
 	$(OPENROAD_RUN) -log $(TRUNKS)/trunks.log flow/trunks.tcl
+	$(TRUNK_HOLD) hold --source $(TRUNKS)/first.odb --target $(TRUNKS)/first.odb \
+	  --markers $(REPORTS)/trunk_first_drc.rpt --out $(TRUNKS)/held.odb | tee $(TRUNKS)/hold.log
+	$(OPENROAD_RUN) -log $(TRUNKS)/trunks_again.log flow/trunks_again.tcl
+	$(TRUNK_HOLD) release --source $(TRUNKS)/first.odb --target $(TRUNKS)/routed.odb --out $@ \
+	  | tee $(TRUNKS)/release.log
 
 # DETAILED ROUTE AROUND THE HELD TRUNKS
 route: $(ROUTE)/$(TOP).odb
