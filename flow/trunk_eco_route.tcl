@@ -20,11 +20,10 @@ proc unrouted_nets {} {
 }
 
 # PINS WITHOUT ACCESS
-# The router stopped with DRT-1231 at a scan flop's SE pin 52 um from the
-# only net it had to route (route-10), with the access points of the
-# earlier routes still in the database. They are dropped, as in the ECO
-# stage, and the router finds them again. Should it stop on DRT-1231 all the
-# same, the nets of the cells within 1.5 um of each such pin lose their
+# The access points of the earlier routes are dropped, as in the ECO stage,
+# and the router finds them again. On route-10 it stopped all the same with
+# DRT-1231 at a scan flop's SE pin 134 um from the only net it had to route.
+# The nets of the cells within 1.5 um of each such pin then lose their
 # wires and the route is run again.
 proc unreachable_pins {log} {
   set pins {}
