@@ -458,7 +458,7 @@ We timed the top of Top timed through the models at every grid point with
 both pins alike, at 15 ps on both, and with 10 ps on the clock pins and
 30 ps on the data inputs and the reverse, which would show a table read
 along the wrong axis. Differences are model less flat, in ps, over the 834
-timed ports of release 1.4 (run port-eco-1):
+timed ports of route-10's block (run signoff-13):
 
 .. list-table::
    :header-rows: 1
@@ -468,37 +468,37 @@ timed ports of release 1.4 (run port-eco-1):
      - hold at FF
      - ``sb_rvalid`` hold at FF
    * - 0, 0 ps
-     - -0.85 to +0.05
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
    * - 10, 10 ps
-     - -0.85 to +0.04
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
    * - 20, 20 ps
-     - -0.85 to +0.05
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
    * - 30, 30 ps
-     - -0.85 to +0.04
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
    * - 15, 15 ps
-     - -0.84 to +0.03
-     - -0.05 to +0.58
-     - +0.13
+     - -0.38 to +0.02
+     - -0.02 to +0.59
+     - +0.11
    * - 10, 30 ps
-     - -0.85 to +0.05
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
    * - 30, 10 ps
-     - -0.85 to +0.04
-     - -0.03 to +0.60
-     - +0.11
+     - -0.39 to +0.04
+     - -0.00 to +0.60
+     - +0.10
 
-The most negative setup difference is that of the output ``sb_rready``,
+The most negative setup difference is that of the output ``scan_out[0]``,
 which is pessimistic. Against the ideal edges the flat worst slack of a
-group moves by up to 7.1 ps in these runs, and the models follow it to
+group moves by up to 10.7 ps in these runs, and the models follow it to
 within the figures above. No arc of the models stays scalar, so no shift
 table is needed, and no port needs a rule of its own.
 
@@ -699,7 +699,7 @@ with the setup tables of ``cmd_valid`` 25 ps smaller, which must fail on that
 port with ideal edges, or on it and the group's worst slack, beyond the
 faults of the unchanged model.
 
-On release 1.4's block the check passes in every run (run port-eco-1).
+On route-10's block the check passes in every run (run signoff-13).
 Slack in ps with ideal edges, with the differences model less flat:
 
 .. list-table::
@@ -715,72 +715,72 @@ Slack in ps with ideal edges, with the differences model less flat:
      - difference
      - largest port difference
    * - ``cmd_``
-     - 248.09
-     - 248.07
+     - 281.48
+     - 281.46
      - -0.01
      - -0.01
-     - 68.47
-     - 68.73
+     - 65.08
+     - 65.33
      - +0.26
      - +0.26
    * - ``hit_``
-     - 317.22
-     - 317.17
-     - -0.04
-     - -0.01
-     - 60.36
-     - 60.36
+     - 333.40
+     - 333.36
+     - -0.05
+     - +0.01
+     - 61.73
+     - 61.73
      - 0.00
-     - +0.25
+     - +0.12
    * - ``sb_``
-     - 201.24
-     - 201.17
-     - -0.06
-     - +0.05
-     - 63.41
-     - 63.65
-     - +0.24
+     - 122.18
+     - 122.22
+     - +0.03
+     - +0.04
+     - 56.53
+     - 56.53
+     - 0.00
      - +0.60
    * - ``cpl_``
-     - 249.28
-     - 249.22
+     - 247.64
+     - 247.59
      - -0.06
-     - -0.02
-     - 67.84
-     - 67.84
+     - -0.01
+     - 72.30
+     - 72.30
      - 0.00
      - +0.26
    * - ``miss_``
-     - 280.01
-     - 279.97
-     - -0.05
+     - 307.13
+     - 307.05
+     - -0.09
      - -0.01
-     - 67.72
-     - 67.72
+     - 65.33
+     - 65.33
      - 0.00
      - +0.26
    * - ``ahb_``
-     - 788.64
-     - 788.59
-     - -0.06
+     - 832.75
+     - 832.65
+     - -0.09
      - +0.01
-     - 45.84
-     - 45.95
+     - 42.11
+     - 42.23
      - +0.12
      - +0.26
    * - ``scan_in``, ``scan_out``
-     - 195.30
-     - 195.31
+     - 211.54
+     - 211.56
      - +0.02
      - +0.02
-     - 83.28
-     - 83.53
-     - +0.25
+     - 63.20
+     - 63.31
+     - +0.11
      - +0.25
 
 A positive difference is slack that the models promise and flat timing
 does not give. The largest is +0.60 ps of hold at ``sb_arready``, and the
-largest of setup +0.05 ps at ``sb_rdata[162]``. The other runs stay within
+largest of setup +0.04 ps at ``sb_rdata[52]``. The other runs stay within
 0.03 ps of these ranges (Clock and data edges at the pins).
 
 Up to release 1.3, ``sb_rvalid`` read 5.75 ps more hold slack at FF through
@@ -789,8 +789,8 @@ the pin down the notch's west edge to a wire buffer, and the model lumped
 the net's 19.11 fF, behind 1.70 kOhm of wire, into the pin. Release 1.4
 puts a BUFx4 beside the pin (``flow/port_buffers.rst``), so the pin carries
 0.53 fF and the long net lies behind the buffer, inside the arcs. The
-difference is now +0.11 ps (84.95 against 84.84 ps), and ``sb_rvalid``
-needs no rule of its own.
+difference on route-10's block is +0.10 ps (150.16 against 150.07 ps with
+ideal edges), and ``sb_rvalid`` needs no rule of its own.
 
 Known risks, measured
 ---------------------

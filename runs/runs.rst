@@ -562,3 +562,23 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS; DFM rule 1 fails at 4 shapes
      - 30,539
      - ``signoff-12.rst``
+   * - route-10
+     - route-9's repaired block from the trunk stage to the pin buffer stage, every trunk net held in the signal route; trunk ECO mended on the way
+     - 65,604
+     - +7.12 (the pin buffer stage's extraction)
+     - 0
+     - +8.15
+     - 0
+     - 0 router markers after the markers stage; 299 checker markers on the whole block, 0 confirmed; DFM rules 1 to 3 hold
+     - 30,540
+     - ``route-10.rst``
+   * - signoff-13
+     - the sign-off and own checks on route-10's block
+     - 65,604
+     - +7.12
+     - 0
+     - +8.15
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF FAIL on slew at FF (7 pins, up to 322.2 ps); every own check passes
+     - 30,540
+     - ``signoff-13.rst``
