@@ -43,9 +43,11 @@ The ECO stage needs a slew check on its own routed and extracted block,
 with a split and route of what it finds; that change was not made here.
 
 The miss is listed as ``zrr:electrical:slew/*/FF`` in ``signoff/pending``
-after the run, with its figure, so a run on this block now ends in
-``SIGNOFF OPEN``. The row was added after signoff-13; the verdict above is
-the run's own.
+after the run, with its figure. ``signoff run signoff/zrr.toml --only
+electrical -j 3 --out build/signoff/electrical`` then reported ``OPEN
+electrical`` with the same 7 pins (``SIGNOFF PARTIAL``, since the other
+checks did not run). The verdict above is signoff-13's own, from before the
+row.
 
 Figures
 -------

@@ -8,89 +8,90 @@ a 256-bit AXI4 read port, checks their CRC-32C and streams them out on a
 256-bit AXI4-Stream. It is one L-shaped ASAP7 block with 21 SRAM macros and
 one lookup pipeline, built for 850 MHz at SS (0.63 V, 100 C).
 
-![Routed block](runs/route-9/layout.png)
+![Routed block](runs/route-10/layout.png)
 
-The picture is the finished block of release 1.5 (M1 to M7), drawn from the
-final stage's stream in route-9: half 0's leaf and payload banks along the
-north edge, half 1's in the east arm, the two roots and pointer files facing
-each other in the hub, the stripe table under the notch, and the notch for
-the write-buffer controller at the northeast corner. The box is 285.12 x
+The picture is the finished block of run route-10 (M1 to M7), drawn from
+the final stage's stream: half 0's leaf and payload banks along the north
+edge, half 1's in the east arm, the two roots and pointer files facing each
+other in the hub, the stripe table under the notch, and the notch for the
+write-buffer controller at the northeast corner. The box is 285.12 x
 237.60 um (67,745 um2) with a notch of 114.05 x 95.04 um, so the L covers
 56,906 um2.
 
-**Sign-off: `SIGNOFF PASS`, but the block is not done.** The steps of
-`make signoff` on the block of route-9 (release 1.5, rebuilt from
-synthesis) gave `SIGNOFF PASS zrr: 30 passed; not applicable: antenna,
-levels, faults, record` (signoff-12, `runs/signoff-12.rst`, flow of commit
-`6fb57de`). Antenna is not applicable because the kit has no antenna
-rules, levels because no macro is a hardened block, faults because the run
-lists none, and record because `--record` writes the figures.
+**Not signed off.** The block in the main build is route-10's: release
+1.5's RTL and constraints, rebuilt from the trunk stage after a fix that
+keeps every clock trunk net out of the signal route. Its sign-off,
+signoff-13 (`runs/signoff-13.rst`, flow of commit `1f74e7b`), ended
+`SIGNOFF FAIL zrr (not signed off): 29 passed; failed: electrical; not
+applicable: antenna, levels, faults, record`. The one miss is slew at FF:
+7 clock gate `SE` pins on one scan enable net reach 322.2 ps against the
+320 ps limit. The net's slew comes from its 155 um of wire, and the ECO
+stage's route lengthened it after the stage's own slew check. The miss
+stands in `signoff/pending` (`zrr:electrical:slew/*/FF`). Antenna is not
+applicable because the kit has no antenna rules, levels because no macro
+is a hardened block, faults because the run lists none, and record
+because `--record` writes the figures.
 
-**Own checks: DFM rule 1 fails**, by 4 shapes at one place: an M4 and an
-M5 wire (0.66 um in all) with a VIA45 and a VIA56 of the trunk net
-`core_clk_trunk_0_0_3_net`, within 2 um of its own pin but outside the
-0.5 um of pin access (`make dfm_rules`, the `dfm_rule_1` row in
-`signoff/pending`). The trunk stage had left markers on that net, so the
-route stage routed it with the signal nets, and the trunk ECO cannot
-redraw a jog with only one end on M6. The block is therefore not done: the
-requirements ask for sign-off with all three rules holding. DFM rules 2
-and 3 hold. Every other own check passes: the floorplan check on the
-finished block, the scan shift and four-state reset simulations, the clock
-tree check, the block figures, the timing-model check, the top timed
-through the models at seven pairs of edges and the base layer check. Every
-bad case fails as it should (`runs/signoff-12.rst`).
+**Own checks: all pass**, all three DFM rules among them: no trunk shape
+below M6 outside pin access on 350 trunk nets, no signal shape on the
+1,113 reserved M7 tracks, and every one of the 19,209 padded cells kept its
+padding (`make dfm_rules`). The floorplan check on the finished block, the
+scan shift and four-state reset simulations, the clock tree check, the
+block figures, the timing-model check, the top timed through the models at
+seven pairs of edges and the base layer check pass, and every bad case
+fails as it should (`runs/signoff-13.rst`).
 
 DRC of the sign-off is sampled by window (the `tool:` row
-`drc_window_coverage` in `signoff/pending`). On this stream only the
-default draw of signoff-12 ran; the seed draws and the project's stand-in
-on the windows they never reach (`make drc_window_deck`) ran on release
-1.4's stream (`runs/drc-draws-1.rst`) and were not repeated here.
+`drc_window_coverage` in `signoff/pending`, and `runs/drc-draws-2.rst`).
 
-The release is 1.5 (`doc/release.rst`). It mends three faults of release
-1.4's RTL (the first error after overlapping resets set no `IRQ_STATUS`
-bit, an empty stripe waited behind a full fence, and the held
-configuration word was reloaded during a fabric reset) and bounds the held
-word into the core by one `core_clk` period, 1176 ps, in the constraints
-and the hand-off SDC. The routed block meets it with +974.97 ps at SS: the
-word's latest arrival is 172.63 ps (`runs/route-9.rst`). CI (`bash
+The last release is 1.5 (`doc/release.rst`), route-9's block, which
+passed the sign-off but failed DFM rule 1 at one place. Route-10's block
+holds the rule but misses the slew limit, so it is not released. Release
+1.5 mends three faults of release 1.4's RTL (the first error after
+overlapping resets set no `IRQ_STATUS` bit, an empty stripe waited behind
+a full fence, and the held configuration word was reloaded during a
+fabric reset) and bounds the held word into the core by one `core_clk`
+period, 1176 ps, in the constraints and the hand-off SDC. On route-10's
+block the word's latest arrival is 172.61 ps, +975.01 ps of slack at SS
+(an OpenROAD session on the final database and its SPEF). CI (`bash
 .ci/run`) passed 5 of 5 steps with an empty `HOME` in a clean clone of
-commit `6fb57de`, which holds every file that CI reads at this release, in
-about 16 minutes at three threads beside the sign-off.
+commit `aa23c39`, which holds every file that CI reads at this state, in
+about 17 minutes at three threads beside the DRC draws.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS | 850 MHz (1.176 ns) | +28.91 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-9, signoff-12 |
-| hold at FF | no negative slack | +6.43 ps | route-9, signoff-12 |
-| slew, capacitance, fanout | no violation | none (worst slew 318.4 ps against 320 ps, at a scan input) | signoff-12 (electrical) |
+| core clock at SS | 850 MHz (1.176 ns) | +7.12 ps at SS, routed and extracted; met in both modes at SS, TT and FF | route-10, signoff-13 |
+| hold at FF | no negative slack | +8.15 ps | route-10, signoff-13 |
+| slew, capacitance, fanout | no violation | **fails**: 7 clock gate `SE` pins of one net at 320.7 to 322.2 ps at FF against 320 ps (310.5 ps at TT, worst at SS 318.4 ps); capacitance met | signoff-13 (electrical) |
 | placed timing before the tree | within 59 ps | +0.20 ps at SS, ideal clocks | route-9 (place) |
 | global-route timing before repair | within 59 ps | -41.37 ps at SS, hold -5.23 ps at FF, no overflow; +5.72 ps and +8.75 ps after repair | route-9 (repair) |
-| held configuration word into the core | at most 1176 ps (one `core_clk` period) | 172.63 ps latest arrival, +974.97 ps of slack at SS | route-9 (pin buffer stage's timing) |
-| read lookup | at most 10 core cycles | 4 cycles (workload); largest 4 over 11,546 reads of the bench | signoff-12 (bench) |
-| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-12 (bench workload) |
-| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-12 (bench workload) |
-| empty stripe returned | within 96 cycles of its `sb_done`, stalls of `sb_free` aside | longest 30 cycles (bench run `release`) | signoff-12 (bench) |
-| starting utilization of the L | 52% | 52.0% (53.9% after the tree, repair and ECOs) | `make block_figures` in signoff-12 |
-| SLVT share | at most 25% of cells | 17.6% (11,543 of 65,594 cells) | `make block_figures` in signoff-12 |
-| die area | at most 67,745 um2 | 67,745 um2 | signoff-12 (goals) |
-| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 57,821 at synthesis, 65,594 in the finished block without taps and macros | synth-4, route-9, signoff-12 |
-| core skew | 80 ps | 70.9 ps at SS, 63.2 ps at TT, 59.7 ps at FF, extracted | `make clock_tree_check` in signoff-12 |
-| insertion delay | at most 350 ps | 335.0 ps at SS, 276.4 ps at TT, 246.4 ps at FF, extracted | `make clock_tree_check` in signoff-12 |
-| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 59.2 ps; 20.2 ps at SS | signoff-12 (clocks) |
-| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.4 mW) | signoff-12 (ir) |
-| DFM rule 1, trunks on M6 and M7 | holds | **fails**: 4 trunk wires and vias below M6 outside pin access, at one place | `make dfm_rules` in signoff-12 |
-| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-12 |
-| DFM rule 3, padding | holds | holds: 19,209 padded cells | `make dfm_rules` in signoff-12 |
-| stages after the finished block | cells, placement, clock tree, pins and outline as the finish stage wrote them, changes only where a stage names them | from the finish stage's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the base layers of the final stream equal the marker stage's outside the buffer's cells | signoff-12 (frozen), `make base_layers_check` |
-| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 429 markers, all checker artifacts, 0 confirmed on their own boxes | route-9, signoff-12 |
-| DRC | no class beyond a stock block's | none in the 140 of 696 windows of 10 um of the default draw; LVS clean (no device extraction in the kit) | signoff-12 |
-| scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-12 |
-| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-12 |
-| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-12 |
-| top timed through the models | within 2 ps of flat timing | pass at seven pairs of clock and data edges: every port within +0.28 ps (`cmd_offset[3]` hold) | `make top_timing_compare` in signoff-12 |
-| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 975 lines and 363 branches; 30 of 30 mutants caught, 19 of 20 in control logic (the survivor is listed below) | signoff-12 |
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 30 passed, none failed; the block is not done while DFM rule 1 fails | signoff-12 |
+| held configuration word into the core | at most 1176 ps (one `core_clk` period) | 172.61 ps latest arrival, +975.01 ps of slack at SS | route-10 (final database and SPEF) |
+| read lookup | at most 10 core cycles | 4 cycles (workload); largest 4 over 11,546 reads of the bench | signoff-13 (bench) |
+| read rate per lane | at most 1000 cycles per 1000 reads | 1000 | signoff-13 (bench workload) |
+| mover rate | at most 128 cycles per 4 KiB block | 128 | signoff-13 (bench workload) |
+| empty stripe returned | within 96 cycles of its `sb_done`, stalls of `sb_free` aside | longest 30 cycles (bench run `release`) | signoff-13 (bench) |
+| starting utilization of the L | 52% | 52.0% (53.9% after the tree, repair and ECOs) | `make block_figures` in signoff-13 |
+| SLVT share | at most 25% of cells | 17.3% (11,330 of 65,604 cells) | `make block_figures` in signoff-13 |
+| die area | at most 67,745 um2 | 67,745 um2 | signoff-13 (goals) |
+| cells | about 50,000 (planned: 56,527 as synthesized, `doc/plan.rst`) | 57,821 at synthesis, 65,604 in the finished block without taps and macros | synth-4, route-10, signoff-13 |
+| core skew | 80 ps | 70.2 ps at SS, 62.6 ps at TT, 59.2 ps at FF, extracted | `make clock_tree_check` in signoff-13 |
+| insertion delay | at most 350 ps | 334.6 ps at SS, 276.0 ps at TT, 246.1 ps at FF, extracted | `make clock_tree_check` in signoff-13 |
+| clock pin slew at TT, port registers to the mean arrival | 60 ps, 59 ps | 59.2 ps; 20.0 ps at SS | signoff-13 (clocks) |
+| static IR drop | 3% per rail | 1.09% VDD, 1.04% VSS at the workload's power (148.4 mW) | signoff-13 (ir) |
+| DFM rule 1, trunks on M6 and M7 | holds | holds: 350 trunk nets, no shape below M6 outside pin access | `make dfm_rules` in signoff-13 |
+| DFM rule 2, reserved M7 tracks | holds | holds: 0 shapes on 1,113 tracks | `make dfm_rules` in signoff-13 |
+| DFM rule 3, padding | holds | holds: 19,209 padded cells | `make dfm_rules` in signoff-13 |
+| stages after the finished block | cells, placement, clock tree, pins and outline as the finish stage wrote them, changes only where a stage names them | from the finish stage's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the base layers of the final stream equal the marker stage's outside the buffer's cells | signoff-13 (frozen), `make base_layers_check` |
+| routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 299 markers, all checker artifacts, 0 confirmed on their own boxes | route-10, signoff-13 |
+| DRC | no class beyond a stock block's | none beyond the stock rules in the default draw and `--seed 1` to `--seed 3`, 140 of the 696 windows of 10 um each; LVS clean (no device extraction in the kit) | signoff-13, drc-draws-2 |
+| scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-13 |
+| control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-13 |
+| timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-13 |
+| top timed through the models | within 2 ps of flat timing | pass at seven pairs of clock and data edges: every port within +0.60 ps (`sb_arready` hold) | `make top_timing_compare` in signoff-13 |
+| coverage, mutants | 90% of lines and branches; every mutant caught | 100% of 975 lines and 363 branches; 30 of 30 mutants caught, 19 of 20 in control logic (the survivor is listed below) | signoff-13 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 29 passed, electrical failed (slew at FF, above) | signoff-13 |
 
 ## What is closed and what is open
 
@@ -107,39 +108,45 @@ Closed:
 - Designed clock tree: clock gates cloned into gate cells, a balanced trunk
   of six net levels on M6 and M7 under the trunk rule, routed first and
   held during the signal routes, with spacing blockages beside it
-  (`flow/clock_trunks.rst`).
+  (`flow/clock_trunks.rst`). A trunk net that the first trunk route leaves
+  with a marker against another net is routed again alone, so no trunk
+  net is left to the signal route (`runs/route-10.rst`).
+- DFM rules 1, 2 and 3 hold on route-10's block (`make dfm_rules`).
 - Timing closure by stages: repair with global-route parasitics, an ECO
   stage on the routed database (routed slew, bounded setup and hold repair,
   every net routed again from its guides), a markers stage, and a finish
   stage that swaps the data cells of any path that misses setup once
-  extracted to SLVT, which changes no wire (`runs/route-9.rst`).
+  extracted to SLVT, which changes no wire (`runs/route-9.rst`; on
+  route-10 it had nothing to swap).
 - Metal-only stages after the finish stage: the trunk ECO redraws trunk
   wires that the router took below M6, the marker stage checks every
   router marker again on its own box and routes again the nets of any that
   it confirms, and the pin buffer stage buffers any input whose port net
   has more than 5 ps of Elmore delay (`flow/port_buffers.rst`). All three
-  act on route-9's block: the trunk ECO redrew 15 of its 16 places, the
-  marker stage confirmed none of 429 markers, and the pin buffer stage
+  act on route-10's block: the trunk ECO redrew all 15 of its places, the
+  marker stage confirmed none of 299 markers, and the pin buffer stage
   buffered `sb_rvalid` again.
 - `make signoff`, which rebuilds every result from a clean checkout, with
   the hand-off views and their abstract check. The text views are
   committed under `views/`. Release 1.4 was rebuilt so in a clean clone
-  (run release-5); release 1.5's figures come from the main build.
+  (run release-5); route-10's figures come from the main build.
+- The integration notes' model and top timing figures are route-10's
+  (signoff-13).
 
 Open:
-- DFM rule 1 fails at one place (above, and `dfm_rule_1` in
-  `signoff/pending`). The fix belongs upstream: the trunk stage must route
-  every trunk net without markers, so that none is left to the signal
-  route. It was not made in this release.
+- Slew at FF on one scan enable net (`zrr:electrical:slew/*/FF` in
+  `signoff/pending`): 7 clock gate `SE` pins of `net15037` at up to
+  322.2 ps against 320 ps. The net met the ECO stage's 288 ps split target
+  on the route stage's extraction (285.3 ps), and the ECO's full route
+  lengthened its wires afterwards (`runs/signoff-13.rst`). The ECO stage
+  needs a slew check, split and route on its own routed block; not made.
 - DRC is sampled (row `drc_window_coverage` in `signoff/pending`, a
-  `tool:` row). The sign-off's deck runs on 140 of the die's 696 windows of
-  10 um a draw. On release 1.4's stream the default draw and nine seeds
-  reached 391 windows (56.2%) and found nothing beyond the stock rules, and
-  the project's stand-in passed on the 102 windows with cells or signal
-  metal that they never reached (`runs/drc-draws-1.rst`). On release 1.5's
-  stream only the default draw ran, so the rest of the die is not checked
-  by either.
-- The router's whole-block check reports 429 markers, all checker
+  `tool:` row, and `runs/drc-draws-2.rst`). The sign-off's deck runs on
+  140 of the die's 696 windows of 10 um a draw. On route-10's stream the
+  default draw and `--seed 1` to `--seed 3` found nothing beyond the stock
+  rules. The windows that none of them reached are checked only by the
+  project's stand-in, `make drc_window_deck`.
+- The router's whole-block check reports 299 markers, all checker
   artifacts by the recheck on their own boxes; the marker stage's bar is 0
   confirmed. Its ability to confirm a real fault was shown on M3 for every
   class, not on other layers. The kit's M4 and M5 keep-out side extension
@@ -152,12 +159,12 @@ Open:
   stage's SLVT swaps close what is left. A repair timed from routed
   parasitics would need neither the margin nor the swaps.
 - The markers stage's guard against a DRT-1231 stop has not run on a real
-  stop. The timing models' tables reach 30 ps edges; a slower edge is
-  extrapolated, which has not been checked.
-- The integration notes' port figures and model differences were measured
-  on release 1.4's block (run port-eco-1), where they name it; on release
-  1.5's block the model and top timing checks pass (signoff-12), but the
-  notes' tables were not rewritten from it.
+  stop; the trunk ECO's ran on one in route-10. The
+  timing models' tables reach 30 ps edges; a slower edge is extrapolated,
+  which has not been checked.
+- The build's stamps date from commit `1f74e7b`; the later comment fix in
+  `flow/trunk_eco_route.tcl` makes the next `make` run the trunk ECO and
+  the stages after it again, which has not been done.
 
 Known weaknesses left in the frozen RTL and its bench: `ahb_hreadyout` is
 a flop, so a reset in the first cycle of an ERROR response keeps it low to
@@ -167,7 +174,7 @@ are unknown in four-state simulation until their first transfer;
 `sb_arready` has no port stage because it reaches one flip-flop. Two
 mutants that no run can catch are described in `tb/README.rst`: the
 reset value of `zone_next_valid` in `zrr_release` (1 instead of 0), the
-survivor of signoff-12, which starts one probe of an empty zone after each
+survivor of signoff-13, which starts one probe of an empty zone after each
 core reset without costing the lane a slot (an argument from the RTL with
 edge counts read, not measured), and `next_probe` in `zrr_pipe` (it marks
 every commit as a probe too), not drawn on this RTL, where a bounded proof
