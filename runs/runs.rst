@@ -582,3 +582,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF FAIL on slew at FF (7 pins, up to 322.2 ps); every own check passes
      - 30,540
      - ``signoff-13.rst``
+   * - drc-draws-2
+     - DRC seed draws 1 to 3 and the project's stand-in on route-10's stream
+     - 65,604
+     - 
+     - 
+     - 
+     - 
+     - nothing beyond the stock rules in 305 drawn windows and 212 stand-in windows; window 4,14 not checked (stand-in fails)
+     - 30,540
+     - ``drc-draws-2.rst``

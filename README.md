@@ -144,8 +144,13 @@ Open:
   `tool:` row, and `runs/drc-draws-2.rst`). The sign-off's deck runs on
   140 of the die's 696 windows of 10 um a draw. On route-10's stream the
   default draw and `--seed 1` to `--seed 3` found nothing beyond the stock
-  rules. The windows that none of them reached are checked only by the
-  project's stand-in, `make drc_window_deck`.
+  rules (305 windows together). The project's stand-in, `make
+  drc_window_deck`, ran the kit's deck on the 213 windows with cells or
+  signal metal that the default draw and the first two seeds missed: 212
+  with nothing beyond the stock rules, and window 4,14 not checked, because
+  its 30 um latch-up rerun was killed at 9.1 GB by the OOM killer, so the
+  stand-in fails. The macro windows without signal metal and the notch are
+  checked by neither.
 - The router's whole-block check reports 299 markers, all checker
   artifacts by the recheck on their own boxes; the marker stage's bar is 0
   confirmed. Its ability to confirm a real fault was shown on M3 for every
