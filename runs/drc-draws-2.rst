@@ -9,7 +9,7 @@ drc --seed N -j 3 --out build/signoff/drc/seed_N``, three at a time beside
 the own checks and CI, about 35 minutes each. Every draw printed ``PASS
 drc  3 of 3 items passed`` and ``the deck ran on 140 of the die's 696
 windows``, and found nothing beyond the stock rules (48,428 to 49,964
-stock markers a draw). Seeds 4 to 9 were not run, for the session's time.
+stock markers a draw). Seeds 4 to 9 were not run, for lack of time.
 
 What the draws reached
 ----------------------
@@ -77,7 +77,7 @@ latch-up rule, and that run was killed by the kernel's OOM killer at
 9.1 GB (``Out of memory: Killed process ... (klayout.bin)``), while nine
 deck runs, a seed draw and a sign-off run shared the machine. A run of
 that window alone (``--only 4,14 --processes 1``) did not finish within
-the session and was stopped. The stand-in therefore fails, as a check that
+the time left and was stopped. The stand-in therefore fails, as a check that
 cannot run must. The stand-in's deck runs took about 65 minutes in nine processes.
 
 Not checked
