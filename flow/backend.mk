@@ -80,19 +80,37 @@ $(ROUTE)/$(TOP).odb: $(ROUTE)/inputs.md5
 	  --out $@ | tee $(ROUTE)/release.log
 
 # ECO ON THE ROUTED DATABASE
+# After the ECO's route, nets above the slew target on its own extraction
+# are split and routed alone, and the result is checked against the limit.
+# The marker stage takes the markers of both routes.
 eco: $(ECO)/$(TOP).odb
 $(ECO)/inputs.md5: $(ROUTE)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/trunk_hold.py \
-	  flow/eco_route.tcl flow/eco_timing.tcl $(BACKEND),$(DONT_USE_CELLS))
+	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_split.tcl \
+	  flow/trunk_hold.py flow/eco_route.tcl flow/eco_timing.tcl flow/eco_slew.tcl $(BACKEND),$(DONT_USE_CELLS))
 $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	@mkdir -p $(ECO) $(REPORTS)
 	$(OPENROAD_RUN) -log $(ECO)/eco_extract.log flow/eco_extract.tcl
 	$(OPENROAD_RUN) -log $(ECO)/eco.log flow/eco.tcl
 	$(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO)/edit.odb --out $(ECO)/held.odb | tee $(ECO)/hold.log
-	$(OPENROAD_RUN) -log $(ECO)/eco_route.log flow/eco_route.tcl
+	ECO_ROUTE_HELD=$(ECO)/held.odb ECO_ROUTE_DRC=$(REPORTS)/eco_drc.rpt ECO_ROUTE_LOG=$(REPORTS)/eco_route.txt \
+	  ECO_ROUTE_OUT=$(ECO)/routed.odb $(OPENROAD_RUN) -log $(ECO)/eco_route.log flow/eco_route.tcl
 	$(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO)/routed.odb --out $(ECO)/released.odb \
 	  | tee $(ECO)/release.log
 	$(OPENROAD_RUN) -log $(ECO)/eco_timing.log flow/eco_timing.tcl
+	rm -f $(ECO)/slew_edit.odb
+	ECO_SLEW_ROUND=1 $(OPENROAD_RUN) -log $(ECO)/eco_slew_split.log flow/eco_slew.tcl
+	if [ -s $(ECO)/slew_edit.odb ]; then \
+	  $(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO)/slew_edit.odb --out $(ECO)/slew_held.odb \
+	    | tee $(ECO)/slew_hold.log; \
+	  ECO_ROUTE_HELD=$(ECO)/slew_held.odb ECO_ROUTE_DRC=$(REPORTS)/eco_slew_drc.rpt \
+	    ECO_ROUTE_LOG=$(REPORTS)/eco_slew_route.txt ECO_ROUTE_OUT=$(ECO)/slew_routed.odb \
+	    $(OPENROAD_RUN) -log $(ECO)/eco_slew_route.log flow/eco_route.tcl; \
+	  $(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO)/slew_routed.odb --out $(ECO)/released.odb \
+	    | tee $(ECO)/slew_release.log; \
+	  cat $(REPORTS)/eco_slew_drc.rpt >> $(REPORTS)/eco_drc.rpt; \
+	  $(OPENROAD_RUN) -log $(ECO)/eco_slew_timing.log flow/eco_timing.tcl; \
+	fi
+	ECO_SLEW_ROUND=2 $(OPENROAD_RUN) -log $(ECO)/eco_slew_check.log flow/eco_slew.tcl
 	mv $(ECO)/released.odb $@
 
 # MARKERS LEFT BY THE ECO, ROUTED AGAIN

@@ -1,7 +1,8 @@
 source $::env(FLOW_DIR)/backend.tcl
 
-# The edited block with the trunk nets held as special wiring.
-read_db $build/eco/held.odb
+# The edited block with the trunk nets held as special wiring. The slew
+# split's nets are routed by this script too, in a session of their own.
+read_db $::env(ECO_ROUTE_HELD)
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
 set route_markers [router_markers $reports/route_drc.rpt]
@@ -78,10 +79,11 @@ puts "eco: $stale access points of the route stage dropped"
 
 # The router's messages are copied to a file of their own, because the
 # session log is not yet written out when the router stops.
-set log $reports/eco_route.txt
+set log $::env(ECO_ROUTE_LOG)
+set drc_report $::env(ECO_ROUTE_DRC)
 set attempt 1
 # tee runs its command unsubstituted, so the report path is put in here.
-set route_command [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+set route_command [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 while {[catch {tee -file $log $route_command} message]} {
   set pins [unreachable_pins $log]
   if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= 3} {
@@ -110,7 +112,7 @@ step_time detailed_route
 # A diverging route (route-1's incremental attempt reported 3.35 million
 # markers) stops the stage. A few markers more than the routed block had
 # are left to the sign-off's routing check, which lists every one.
-set eco_markers [router_markers $reports/eco_drc.rpt]
+set eco_markers [router_markers $drc_report]
 puts "eco: $eco_markers router markers after the ECO, $route_markers after the detailed route"
 if {$eco_markers > 2 * $route_markers + 10} {
   error "eco: the ECO's detailed route left $eco_markers markers against the routed block's $route_markers"
@@ -118,4 +120,4 @@ if {$eco_markers > 2 * $route_markers + 10} {
 
 # Saved ahead of the trunk wires' return and of extraction, which drops the
 # router's patch wires and reorders the wires.
-write_db $build/eco/routed.odb
+write_db $::env(ECO_ROUTE_OUT)
