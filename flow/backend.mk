@@ -7,6 +7,7 @@ TRUNKS  = $(FLOW_BUILD)/trunks
 ROUTE   = $(FLOW_BUILD)/route
 FINISH  = $(FLOW_BUILD)/finish
 ECO     = $(FLOW_BUILD)/eco
+ECO_SLEW = $(FLOW_BUILD)/eco_slew
 MARKERS = $(FLOW_BUILD)/markers
 TRUNK_ECO = $(FLOW_BUILD)/trunk_eco
 MARKER_ECO = $(FLOW_BUILD)/marker_eco
@@ -17,7 +18,7 @@ TRUNK_JOGS = $(OPENROAD_PYTHON) flow/trunk_jogs.py
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS = $(foreach vt,$(subst VT,,$(VT_LIST)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts grt repair trunks route eco markers finish trunk_eco marker_eco gds stream_check_bad_case \
+.PHONY: stitch cts grt repair trunks route eco eco_slew markers finish trunk_eco marker_eco gds stream_check_bad_case \
   marker_recheck_bad_case marker_eco_bad_case
 
 # SCAN STITCHING
@@ -80,13 +81,10 @@ $(ROUTE)/$(TOP).odb: $(ROUTE)/inputs.md5
 	  --out $@ | tee $(ROUTE)/release.log
 
 # ECO ON THE ROUTED DATABASE
-# After the ECO's route, nets above the slew target on its own extraction
-# are split and routed alone, and the result is checked against the limit.
-# The marker stage takes the markers of both routes.
 eco: $(ECO)/$(TOP).odb
 $(ECO)/inputs.md5: $(ROUTE)/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_extract.tcl flow/eco.tcl flow/eco_split.tcl \
-	  flow/trunk_hold.py flow/eco_route.tcl flow/eco_timing.tcl flow/eco_slew.tcl $(BACKEND),$(DONT_USE_CELLS))
+	  flow/trunk_hold.py flow/eco_route.tcl flow/eco_timing.tcl $(BACKEND),$(DONT_USE_CELLS))
 $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	@mkdir -p $(ECO) $(REPORTS)
 	$(OPENROAD_RUN) -log $(ECO)/eco_extract.log flow/eco_extract.tcl
@@ -97,21 +95,35 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	$(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO)/routed.odb --out $(ECO)/released.odb \
 	  | tee $(ECO)/release.log
 	$(OPENROAD_RUN) -log $(ECO)/eco_timing.log flow/eco_timing.tcl
-	rm -f $(ECO)/slew_edit.odb
-	ECO_SLEW_ROUND=1 $(OPENROAD_RUN) -log $(ECO)/eco_slew_split.log flow/eco_slew.tcl
-	if [ -s $(ECO)/slew_edit.odb ]; then \
-	  $(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO)/slew_edit.odb --out $(ECO)/slew_held.odb \
-	    | tee $(ECO)/slew_hold.log; \
-	  ECO_ROUTE_HELD=$(ECO)/slew_held.odb ECO_ROUTE_DRC=$(REPORTS)/eco_slew_drc.rpt \
-	    ECO_ROUTE_LOG=$(REPORTS)/eco_slew_route.txt ECO_ROUTE_OUT=$(ECO)/slew_routed.odb \
-	    $(OPENROAD_RUN) -log $(ECO)/eco_slew_route.log flow/eco_route.tcl; \
-	  $(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO)/slew_routed.odb --out $(ECO)/released.odb \
-	    | tee $(ECO)/slew_release.log; \
-	  cat $(REPORTS)/eco_slew_drc.rpt >> $(REPORTS)/eco_drc.rpt; \
-	  $(OPENROAD_RUN) -log $(ECO)/eco_slew_timing.log flow/eco_timing.tcl; \
-	fi
-	ECO_SLEW_ROUND=2 $(OPENROAD_RUN) -log $(ECO)/eco_slew_check.log flow/eco_slew.tcl
 	mv $(ECO)/released.odb $@
+
+# SLEW ON THE ECO'S OWN ROUTE
+# A block with a net above the slew limit gets every net above the target
+# split and is routed again in full, at most twice. The stage's router
+# report is the last route's, or the ECO's when no round routed.
+eco_slew: $(ECO_SLEW)/$(TOP).odb
+$(ECO_SLEW)/inputs.md5: $(ECO)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_split.tcl \
+	  flow/eco_slew_extract.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/trunk_hold.py $(BACKEND),$(DONT_USE_CELLS))
+$(ECO_SLEW)/$(TOP).odb: $(ECO_SLEW)/inputs.md5
+	@mkdir -p $(ECO_SLEW) $(REPORTS)
+	cp $(ECO)/$(TOP).odb $(ECO_SLEW)/released.odb
+	cp $(REPORTS)/eco_drc.rpt $(REPORTS)/eco_slew_drc.rpt
+	: > $(ECO_SLEW)/hold.log
+	for round in 1 2 3; do \
+	  rm -f $(ECO_SLEW)/edit.odb; \
+	  $(OPENROAD_RUN) -log $(ECO_SLEW)/extract_$$round.log flow/eco_slew_extract.tcl; \
+	  ECO_SLEW_ROUND=$$round $(OPENROAD_RUN) -log $(ECO_SLEW)/slew_$$round.log flow/eco_slew.tcl; \
+	  if [ ! -s $(ECO_SLEW)/edit.odb ]; then break; fi; \
+	  $(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO_SLEW)/edit.odb --out $(ECO_SLEW)/held.odb \
+	    | tee -a $(ECO_SLEW)/hold.log; \
+	  ECO_ROUTE_HELD=$(ECO_SLEW)/held.odb ECO_ROUTE_DRC=$(REPORTS)/eco_slew_drc.rpt \
+	    ECO_ROUTE_LOG=$(REPORTS)/eco_slew_route.txt ECO_ROUTE_OUT=$(ECO_SLEW)/routed.odb \
+	    $(OPENROAD_RUN) -log $(ECO_SLEW)/route_$$round.log flow/eco_route.tcl; \
+	  $(TRUNK_HOLD) release --source $(ROUTE)/$(TOP).odb --target $(ECO_SLEW)/routed.odb \
+	    --out $(ECO_SLEW)/released.odb | tee -a $(ECO_SLEW)/hold.log; \
+	done
+	mv $(ECO_SLEW)/released.odb $@
 
 # MARKERS LEFT BY THE ECO, ROUTED AGAIN
 # The trunk wires are held and put back from the ECO's block. Those of the
@@ -119,17 +131,17 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 # stage routed with the signal nets because of its markers (route-9: two
 # nets, whose trunk-stage wires shorted to twelve signal pins on M2 and M3).
 markers: $(MARKERS)/$(TOP).odb
-$(MARKERS)/inputs.md5: $(ECO)/$(TOP).odb FORCE
-	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl \
+$(MARKERS)/inputs.md5: $(ECO_SLEW)/$(TOP).odb FORCE
+	$(call stamp,$@,$< $(REPORTS)/eco_slew_drc.rpt flow/trunk_hold.py flow/marker_nets.py flow/markers.tcl \
 	  $(BACKEND),)
 $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	@mkdir -p $(MARKERS) $(REPORTS)
-	$(TRUNK_HOLD) hold --source $(ECO)/$(TOP).odb --target $(ECO)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
+	$(TRUNK_HOLD) hold --source $(ECO_SLEW)/$(TOP).odb --target $(ECO_SLEW)/$(TOP).odb --out $(MARKERS)/trunks_held.odb \
 	  | tee $(MARKERS)/hold.log
 	: > $(MARKERS)/no_access_pins.txt
 	for round in 1 2 3; do \
 	  $(OPENROAD_PYTHON) flow/marker_nets.py --db $(MARKERS)/trunks_held.odb --out $(MARKERS)/held.odb \
-	    --markers $(REPORTS)/eco_drc.rpt --reach 2.0 --notch-strip 0.096 --pins $(MARKERS)/no_access_pins.txt \
+	    --markers $(REPORTS)/eco_slew_drc.rpt --reach 2.0 --notch-strip 0.096 --pins $(MARKERS)/no_access_pins.txt \
 	    | tee -a $(MARKERS)/hold.log; \
 	  if $(OPENROAD_RUN) -log $(MARKERS)/markers.log flow/markers.tcl; then break; fi; \
 	  cp $(MARKERS)/markers.log $(MARKERS)/markers_$$round.log; \
@@ -138,7 +150,7 @@ $(MARKERS)/$(TOP).odb: $(MARKERS)/inputs.md5
 	  echo "markers: round $$round stopped on DRT-1231 at $$pins, its nets are routed again"; \
 	  echo "$$pins" >> $(MARKERS)/no_access_pins.txt; \
 	done
-	$(TRUNK_HOLD) release --source $(ECO)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
+	$(TRUNK_HOLD) release --source $(ECO_SLEW)/$(TOP).odb --target $(MARKERS)/routed.odb --out $@ | tee $(MARKERS)/release.log
 
 # FILL, VIEWS AND ROUTED TIMING
 finish: $(FINISH)/$(TOP).odb

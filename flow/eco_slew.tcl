@@ -3,11 +3,11 @@ source $::env(FLOW_DIR)/backend.tcl
 # SLEW ON THE ECO'S OWN ROUTE
 # The ECO splits slow nets on the route stage's wires, but then routes every
 # net again, and on route-10 that took net15037 (67 scan enable loads over
-# 155 um) from 285.3 ps to 322.2 ps at FF. In the first round every net
-# above the target on the ECO's routed and extracted block is split, and
-# only the split nets are routed again. The second round checks the result
-# against the cells' limit.
-read_db $build/eco/released.odb
+# 155 um) from 285.3 ps to 322.2 ps at FF. Each round times the block as
+# the last route left it. When a net is above the cells' 320 ps limit,
+# every net above the target is split and the block is routed again as in
+# the ECO, and the third round only checks.
+read_db $build/eco_slew/released.odb
 set block [ord::get_db_block]
 set round $::env(ECO_SLEW_ROUND)
 set ::scan_enable_free 1
@@ -17,50 +17,43 @@ set_parasitic_estimates
 source $build/dfm/padded_cells.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-M7 -clock M6-M7
-read_spef -corner ss $build/eco/$top.spef
-read_spef -corner ff $build/eco/$top.spef
+
+# The SPEF of the block as the last route left it, from the session before.
+read_spef -corner ss $build/eco_slew/$top.spef
+read_spef -corner ff $build/eco_slew/$top.spef
 
 source $::env(FLOW_DIR)/eco_split.tcl
-set listing [open $build/eco/slew_nets_$round.txt w]
-
-# CHECK OF THE SECOND ROUND
-# The split nets come back from their own short route, so a net left above
-# the target but within the limit is listed and kept.
-if {$round == 2} {
-  set nets [routed_slew_nets]
-  foreach net $nets {
-    puts $listing "over [$net getName]"
-  }
+set over [routed_slew_nets]
+set listing [open $build/eco_slew/round_$round.txt w]
+foreach net $over {
+  puts $listing "over [$net getName]"
+}
+if {[llength $over] == 0} {
   close $listing
-  if {[llength $nets] > 0} {
-    error "eco slew: [llength $nets] nets above the 320 ps limit after the split, e.g. [[lindex $nets 0] getName]"
-  }
-  set_max_transition 300 [current_design]
-  puts "eco slew: no net above the limit, [llength [routed_slew_nets]] between 300 and 320 ps"
+  puts "eco slew: round $round, no net above the 320 ps limit"
   exit
+}
+if {$round >= 3} {
+  close $listing
+  error "eco slew: [llength $over] nets above the 320 ps limit after two splits, e.g. [[lindex $over 0] getName]"
 }
 
 # SPLIT ABOVE THE TARGET
-# The 20 ps margin covers the route of the split nets alone, which leaves
-# every other wire in place.
-set_max_transition 300 [current_design]
-set nets [routed_slew_nets]
-if {[llength $nets] == 0} {
-  close $listing
-  puts "eco slew: no net above 300 ps on the ECO's route"
-  exit
-}
-
+# The block is routed again in full after the split, which moves a net's
+# slew by up to 37 ps (net15037 in route-10's ECO), so the target lies 50 ps
+# under the limit. That took 38 nets of route-10's ECO block.
 global_route -start_incremental
+set_max_transition 270 [current_design]
+set nets [routed_slew_nets]
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
 }
 foreach net $nets {
   puts $listing "split [$net getName]"
-  split_loads $net BUFx6f_ASAP7_75t_R routed_slew
+  split_loads $net BUFx6f_ASAP7_75t_R slew${round}_
 }
-puts "eco slew: [llength $nets] nets above 300 ps split by $slew_buffers buffers"
+puts "eco slew: round $round, [llength $over] nets above the limit, [llength $nets] nets above 270 ps split by $slew_buffers buffers"
 
 # Only the new buffers are legalized.
 set added {}
@@ -83,35 +76,41 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# The nets of the new buffers lose their wires and are routed alone.
-set split_nets {}
+# EVERY NET ROUTED AGAIN
+# The nets of the new buffers get global routes first. Routing the split
+# nets alone left 45 shorts on route-11's first attempt, because the router
+# kept the other nets' wires where those nets' guides ran.
+set touched 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
   foreach iterm [$net getITerms] {
     if {[dict exists $added [[$iterm getInst] getName]]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend split_nets [$net getName]
+      odb::dbWire_destroy [$net getWire]
+      incr touched
       break
     }
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
-set unrouted 0
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+set unguided {}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
-    incr unrouted
-    if {[llength [$net getGuides]] == 0} {
-      error "eco slew: net [$net getName] has no global route"
-    }
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
-if {$unrouted != [llength $split_nets]} {
-  error "eco slew: $unrouted nets without wires, [llength $split_nets] expected"
+if {[llength $unguided] > 0} {
+  error "eco slew: [llength $unguided] nets without wires have no global route, e.g. [lrange $unguided 0 2]"
 }
-puts "eco slew: [llength $split_nets] nets to route: $split_nets"
-write_db $build/eco/slew_edit.odb
+puts "eco slew: $touched split nets and $rerouted more nets lost their wires"
+write_db $build/eco_slew/edit.odb

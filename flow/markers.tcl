@@ -10,7 +10,7 @@ read_db $build/markers/held.odb
 set block [ord::get_db_block]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M6-M7
-set eco_markers [router_markers $reports/eco_drc.rpt]
+set eco_markers [router_markers $reports/eco_slew_drc.rpt]
 
 # NOTCH WEST EDGE
 # Routes down the notch's west edge take the last M5 track before it, and
@@ -45,7 +45,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$unrouted == 0} {
-  file copy -force $reports/eco_drc.rpt $reports/markers_drc.rpt
+  file copy -force $reports/eco_slew_drc.rpt $reports/markers_drc.rpt
 } else {
   detailed_route -output_drc $reports/markers_drc.rpt -droute_end_iter 16 -verbose 1
 }
