@@ -178,7 +178,7 @@ block_figures_bad_case:
 BASE_BEFORE ?= $(FLOW_BUILD)/marker_eco/$(TOP).gds
 BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
 BASE_ECO_CELLS ?= $(FLOW_BUILD)/port_eco/eco_cells.txt
-MARKER_STAGE_GDS_SHA256 = 19ea52fced43f638371690b2c7bd0f7c678ac41c9e690b92e4b19f5139f6a9aa
+MARKER_STAGE_GDS_SHA256 = 98df9eb7de4d4a82e94e34fcd70dd649169e562388fe0585eb793cbc6dd47660
 
 # $(call base_layers_run,BEFORE,AFTER,REPORT)
 base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \

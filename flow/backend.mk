@@ -98,13 +98,15 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	mv $(ECO)/released.odb $@
 
 # SLEW ON THE ECO'S OWN ROUTE
-# A block with a net above the slew limit gets every net above the target
-# split and is routed again in full, at most twice. The stage's router
+# A block with a net above the slew limit, or a register clock pin above
+# the clock slew limit at TT, gets every net above the target split and
+# every listed clock driver sized up, and is routed again in full, at most
+# twice. The stage's router
 # report is the last route's, or the ECO's when no round routed.
 eco_slew: $(ECO_SLEW)/$(TOP).odb
 $(ECO_SLEW)/inputs.md5: $(ECO)/$(TOP).odb FORCE
 	$(call stamp,$@,$< $(REPORTS)/eco_drc.rpt $(DFM)/padded_cells.tcl $(SDC_FILES) flow/eco_split.tcl \
-	  flow/eco_slew_extract.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/trunk_hold.py $(BACKEND),$(DONT_USE_CELLS))
+	  flow/eco_slew_extract.tcl flow/eco_slew_clocks.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/trunk_hold.py $(BACKEND),$(DONT_USE_CELLS))
 $(ECO_SLEW)/$(TOP).odb: $(ECO_SLEW)/inputs.md5
 	@mkdir -p $(ECO_SLEW) $(REPORTS)
 	cp $(ECO)/$(TOP).odb $(ECO_SLEW)/released.odb
@@ -113,6 +115,7 @@ $(ECO_SLEW)/$(TOP).odb: $(ECO_SLEW)/inputs.md5
 	for round in 1 2 3; do \
 	  rm -f $(ECO_SLEW)/edit.odb; \
 	  $(OPENROAD_RUN) -log $(ECO_SLEW)/extract_$$round.log flow/eco_slew_extract.tcl; \
+	  $(OPENROAD_RUN) -log $(ECO_SLEW)/clocks_$$round.log flow/eco_slew_clocks.tcl; \
 	  ECO_SLEW_ROUND=$$round $(OPENROAD_RUN) -log $(ECO_SLEW)/slew_$$round.log flow/eco_slew.tcl; \
 	  if [ ! -s $(ECO_SLEW)/edit.odb ]; then break; fi; \
 	  $(TRUNK_HOLD) hold --source $(ROUTE)/$(TOP).odb --target $(ECO_SLEW)/edit.odb --out $(ECO_SLEW)/held.odb \
