@@ -109,6 +109,7 @@ $(ECO_SLEW)/inputs.md5: $(ECO)/$(TOP).odb FORCE
 	  flow/eco_slew_extract.tcl flow/eco_slew_clocks.tcl flow/eco_slew.tcl flow/eco_route.tcl flow/trunk_hold.py $(BACKEND),$(DONT_USE_CELLS))
 $(ECO_SLEW)/$(TOP).odb: $(ECO_SLEW)/inputs.md5
 	@mkdir -p $(ECO_SLEW) $(REPORTS)
+	rm -f $(ECO_SLEW)/*.log $(ECO_SLEW)/round_*.txt $(ECO_SLEW)/clock_pins.txt
 	cp $(ECO)/$(TOP).odb $(ECO_SLEW)/released.odb
 	cp $(REPORTS)/eco_drc.rpt $(REPORTS)/eco_slew_drc.rpt
 	: > $(ECO_SLEW)/hold.log
