@@ -98,10 +98,9 @@ $(ECO)/$(TOP).odb: $(ECO)/inputs.md5
 	mv $(ECO)/released.odb $@
 
 # SLEW ON THE ECO'S OWN ROUTE
-# A block with a net above the slew limit, or a register clock pin above
-# the clock slew limit at TT, gets every net above the target split and
-# every listed clock driver sized up, and is routed again in full, at most
-# twice. The stage's router
+# A block with a net above the slew limit gets every net above the target
+# split and is routed again in full, leaf clock nets aside, at most twice.
+# The register clock pins are timed at TT in each round for the record. The stage's router
 # report is the last route's, or the ECO's when no round routed.
 eco_slew: $(ECO_SLEW)/$(TOP).odb
 $(ECO_SLEW)/inputs.md5: $(ECO)/$(TOP).odb FORCE

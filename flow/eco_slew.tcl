@@ -4,11 +4,10 @@ source $::env(FLOW_DIR)/backend.tcl
 # The ECO splits slow nets on the route stage's wires, but then routes every
 # net again, and on route-10 that took net15037 (67 scan enable loads over
 # 155 um) from 285.3 ps to 322.2 ps at FF. Each round times the block as
-# the last route left it. When a net is above the cells' 320 ps limit, or a
-# register clock pin above the specification's 60 ps at TT, every net above
-# the target is split, every clock driver that the TT session listed is
-# sized up, and the block is routed again as in the ECO. The third round
-# only checks.
+# the last route left it. When a net is above the cells' 320 ps limit,
+# every net above the target is split and the block is routed again as in
+# the ECO, with the leaf clock nets kept as the ECO routed them. The third
+# round only checks.
 read_db $build/eco_slew/released.odb
 set block [ord::get_db_block]
 set round $::env(ECO_SLEW_ROUND)
@@ -31,31 +30,26 @@ foreach net $over {
   puts $listing "over [$net getName]"
 }
 
-# Register clock pins above the limit at TT, and the drivers to size up,
-# from the TT session before.
-set clock_over 0
-set clock_drivers {}
+# Register clock pins at TT, from the session before, for the record. The
+# stage keeps the leaf clock wires and sizes no clock cell, so it does not
+# act on them.
 set file [open $build/eco_slew/clock_pins.txt]
-foreach line [split [read $file] \n] {
-  if {[regexp {^over (\d+)$} $line -> count]} {
-    set clock_over $count
-  } elseif {[regexp {^driver (\S+) } $line -> name]} {
-    lappend clock_drivers $name
-  } elseif {[string trim $line] ne ""} {
-    error "eco slew: unparsed line in clock_pins.txt: $line"
-  }
-}
+set clock_figures [string trim [read $file]]
 close $file
-puts $listing "clock pins over $clock_over"
+if {![regexp {^over (\d+)\nworst ([0-9.]+) (\S+)$} $clock_figures -> clock_over clock_worst clock_pin]} {
+  error "eco slew: unparsed clock_pins.txt: $clock_figures"
+}
+puts $listing "clock pins over $clock_over, worst $clock_worst ps at $clock_pin"
+puts "eco slew: round $round, $clock_over register clock pins above 60 ps at TT, worst $clock_worst ps"
 
-if {[llength $over] == 0 && $clock_over == 0} {
+if {[llength $over] == 0} {
   close $listing
-  puts "eco slew: round $round, no net above the 320 ps limit and no register clock pin above 60 ps at TT"
+  puts "eco slew: round $round, no net above the 320 ps limit"
   exit
 }
 if {$round >= 3} {
   close $listing
-  error "eco slew: after two rounds [llength $over] nets above the 320 ps limit and $clock_over register clock pins above 60 ps at TT"
+  error "eco slew: [llength $over] nets above the 320 ps limit after two splits, e.g. [[lindex $over 0] getName]"
 }
 
 # SPLIT ABOVE THE TARGET
@@ -75,51 +69,13 @@ foreach net $nets {
 }
 puts "eco slew: round $round, [llength $over] nets above the limit, [llength $nets] nets above 270 ps split by $slew_buffers buffers"
 
-# CLOCK DRIVERS SIZED UP
-# One size up within the tree stage's families. A trunk driver is not
-# sized here, because the trunk wires come back as the trunk stage drew
-# them.
-set larger {
-  ICGx1 ICGx2 ICGx2 ICGx3 ICGx3 ICGx4 ICGx4 ICGx5
-  BUFx2 BUFx3 BUFx3 BUFx4 BUFx4 BUFx4f BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f
-  BUFx12f BUFx16f BUFx16f BUFx24
-}
-set resized {}
-foreach name $clock_drivers {
-  set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-  if {$inst eq "NULL"} {
-    error "eco slew: clock driver $name is not in the database"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getNonDefaultRule] ne "NULL"
-        && [[$net getNonDefaultRule] getName] eq "clock_trunk"} {
-      error "eco slew: clock driver $name drives the trunk net [$net getName]"
-    }
-  }
-  set master [[$inst getMaster] getName]
-  set split [string first _ASAP7 $master]
-  set family [string range $master 0 [expr {$split - 1}]]
-  if {![dict exists $larger $family]} {
-    error "eco slew: no larger master for clock driver $name ($master)"
-  }
-  set new_master [dict get $larger $family][string range $master $split end]
-  $inst swapMaster [[ord::get_db] findMaster $new_master]
-  $inst setPlacementStatus PLACED
-  dict set resized [$inst getName] 1
-  puts $listing "resized $name $master $new_master"
-}
-puts "eco slew: round $round, $clock_over register clock pins above 60 ps at TT, [dict size $resized] clock drivers sized up"
-
-# Only the new buffers and the sized clock drivers are legalized.
+# Only the new buffers are legalized.
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
     dict set added $name 1
     puts $listing "added $name"
-  } elseif {[dict exists $resized $name]} {
-    dict set added $name 1
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
@@ -128,16 +84,18 @@ close $listing
 detailed_placement
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && ([$inst getPlacementStatus] eq "LOCKED" || [dict exists $resized $name])} {
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus [dict get $before $name]
   }
 }
 check_placement -verbose
 
 # EVERY NET ROUTED AGAIN
-# The nets of the new and sized cells get global routes first. Routing the split
-# nets alone left 45 shorts on route-11's first attempt, because the router
-# kept the other nets' wires where those nets' guides ran.
+# The nets of the new buffers get global routes first. Routing the split
+# nets alone left 45 shorts on route-11's first build, because the router
+# kept the other nets' wires where the split nets' guides ran. The leaf
+# clock nets keep their wires: routed again in route-11's second build, one
+# clock gate's register pins went from 59.16 to 60.88 ps at TT.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
@@ -152,9 +110,27 @@ foreach net [$block getNets] {
   }
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
+proc is_leaf_clock {net} {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] eq "CLOCK" || ([[[$iterm getInst] getMaster] isBlock] && [$mterm getName] eq "clk")} {
+      return 1
+    }
+  }
+  return 0
+}
 set rerouted 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[is_leaf_clock $net]} {
+    incr kept
     continue
   }
   odb::dbWire_destroy [$net getWire]
@@ -170,5 +146,5 @@ foreach net [$block getNets] {
 if {[llength $unguided] > 0} {
   error "eco slew: [llength $unguided] nets without wires have no global route, e.g. [lrange $unguided 0 2]"
 }
-puts "eco slew: $touched nets of new or sized cells and $rerouted more nets lost their wires"
+puts "eco slew: $touched split nets and $rerouted more nets lost their wires, $kept leaf clock nets kept theirs"
 write_db $build/eco_slew/edit.odb

@@ -24,32 +24,22 @@ source $platform/setRC.tcl
 read_spef $build/eco_slew/$top.spef
 
 # CLOCK PIN SLEW
-# Every driver of a register clock pin above the target is listed with its
-# worst pin. The target leaves 3 ps under the limit for the route that
-# follows a resize.
 set limit 60.0
-set target 57.0
 set over 0
-set drivers {}
+set worst 0.0
+set worst_pin ""
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {$slew > $limit} {
     incr over
   }
-  if {$slew <= $target} {
-    continue
-  }
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set name [get_full_name [get_cells -of_objects $driver]]
-  if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
-    dict set drivers $name $slew
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
   }
 }
 set listing [open $build/eco_slew/clock_pins.txt w]
 puts $listing "over $over"
-dict for {name slew} $drivers {
-  puts $listing [format "driver %s %.2f" $name $slew]
-}
+puts $listing [format "worst %.2f %s" $worst $worst_pin]
 close $listing
-puts [format "eco slew: %d register clock pins above %.0f ps at TT, %d drivers of pins above %.0f ps" \
-  $over $limit [dict size $drivers] $target]
+puts [format "eco slew: %d register clock pins above %.0f ps at TT, worst %.2f ps at %s" $over $limit $worst $worst_pin]
