@@ -592,3 +592,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - nothing beyond the stock rules in 305 drawn windows and 212 stand-in windows; window 4,14 not checked (stand-in fails)
      - 30,540
      - ``drc-draws-2.rst``
+   * - signoff-14
+     - the sign-off and own checks on route-11's second build
+     - 65,667
+     - +11.62
+     - 0
+     - +7.64
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF FAIL on clock pin slew at TT (8 pins, 60.88 ps) and on the pending row that nothing failed under; every own check passes
+     - 30,549
+     - ``signoff-14.rst``

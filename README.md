@@ -134,12 +134,15 @@ Closed:
   (signoff-13).
 
 Open:
-- Slew at FF on one scan enable net (`zrr:electrical:slew/*/FF` in
-  `signoff/pending`): 7 clock gate `SE` pins of `net15037` at up to
-  322.2 ps against 320 ps. The net met the ECO stage's 288 ps split target
-  on the route stage's extraction (285.3 ps), and the ECO's full route
-  lengthened its wires afterwards (`runs/signoff-13.rst`). The ECO stage
-  needs a slew check, split and route on its own routed block; not made.
+- Slew at FF on one scan enable net (signoff-13: 7 clock gate `SE` pins of
+  `net15037` at up to 322.2 ps against 320 ps). A slew stage after the ECO
+  now splits slow nets on the ECO's own extraction and routes the block
+  again (`runs/route-11.rst`). Its second build met the data slew limit
+  (292.9 ps at worst) but moved one clock gate's register pins to 60.88 ps
+  at TT against 60 ps (signoff-14, `runs/signoff-14.rst`), so the slew
+  row left `signoff/pending`. The fourth build keeps the leaf clock wires
+  through that route and was still being built when this was written; its
+  sign-off has not run.
 - DRC is sampled (row `drc_window_coverage` in `signoff/pending`, a
   `tool:` row, and `runs/drc-draws-2.rst`). The sign-off's deck runs on
   140 of the die's 696 windows of 10 um a draw. On route-10's stream the
