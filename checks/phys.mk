@@ -178,7 +178,7 @@ block_figures_bad_case:
 BASE_BEFORE ?= $(FLOW_BUILD)/marker_eco/$(TOP).gds
 BASE_AFTER  ?= $(PHYS_FINAL)/$(TOP).gds
 BASE_ECO_CELLS ?= $(FLOW_BUILD)/port_eco/eco_cells.txt
-MARKER_STAGE_GDS_SHA256 = 98df9eb7de4d4a82e94e34fcd70dd649169e562388fe0585eb793cbc6dd47660
+MARKER_STAGE_GDS_SHA256 = 642828f762e722d49b7b17f6f9c3bbc42a54509c4b77e6e1752d2a9c18866a43
 
 # $(call base_layers_run,BEFORE,AFTER,REPORT)
 base_layers_run = $(KLAYOUT_PYTHON) checks/base_layers.py --before $(1) --after $(2) \

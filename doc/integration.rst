@@ -458,7 +458,7 @@ We timed the top of Top timed through the models at every grid point with
 both pins alike, at 15 ps on both, and with 10 ps on the clock pins and
 30 ps on the data inputs and the reverse, which would show a table read
 along the wrong axis. Differences are model less flat, in ps, over the 834
-timed ports of route-10's block (run signoff-13):
+timed ports of route-11's block (run signoff-15):
 
 .. list-table::
    :header-rows: 1
@@ -468,37 +468,37 @@ timed ports of route-10's block (run signoff-13):
      - hold at FF
      - ``sb_rvalid`` hold at FF
    * - 0, 0 ps
-     - -0.39 to +0.04
-     - -0.00 to +0.60
-     - +0.10
+     - -0.44 to +0.04
+     - -0.01 to +0.60
+     - +0.09
    * - 10, 10 ps
-     - -0.39 to +0.04
-     - -0.00 to +0.60
-     - +0.10
+     - -0.44 to +0.04
+     - -0.01 to +0.60
+     - +0.09
    * - 20, 20 ps
-     - -0.39 to +0.04
+     - -0.44 to +0.04
      - -0.00 to +0.60
-     - +0.10
+     - +0.09
    * - 30, 30 ps
-     - -0.39 to +0.04
-     - -0.00 to +0.60
-     - +0.10
+     - -0.44 to +0.04
+     - -0.01 to +0.60
+     - +0.09
    * - 15, 15 ps
-     - -0.38 to +0.02
+     - -0.43 to +0.03
      - -0.02 to +0.59
-     - +0.11
+     - +0.08
    * - 10, 30 ps
-     - -0.39 to +0.04
-     - -0.00 to +0.60
-     - +0.10
+     - -0.44 to +0.04
+     - -0.01 to +0.60
+     - +0.09
    * - 30, 10 ps
-     - -0.39 to +0.04
-     - -0.00 to +0.60
-     - +0.10
+     - -0.44 to +0.04
+     - -0.01 to +0.60
+     - +0.09
 
-The most negative setup difference is that of the output ``scan_out[0]``,
+The most negative setup difference is that of the output ``sb_rready``,
 which is pessimistic. Against the ideal edges the flat worst slack of a
-group moves by up to 10.7 ps in these runs, and the models follow it to
+group moves by up to 7.2 ps in these runs, and the models follow it to
 within the figures above. No arc of the models stays scalar, so no shift
 table is needed, and no port needs a rule of its own.
 
@@ -699,7 +699,7 @@ with the setup tables of ``cmd_valid`` 25 ps smaller, which must fail on that
 port with ideal edges, or on it and the group's worst slack, beyond the
 faults of the unchanged model.
 
-On route-10's block the check passes in every run (run signoff-13).
+On route-11's block the check passes in every run (run signoff-15).
 Slack in ps with ideal edges, with the differences model less flat:
 
 .. list-table::
@@ -715,72 +715,72 @@ Slack in ps with ideal edges, with the differences model less flat:
      - difference
      - largest port difference
    * - ``cmd_``
-     - 281.48
-     - 281.46
+     - 281.67
+     - 281.65
      - -0.01
-     - -0.01
-     - 65.08
-     - 65.33
+     - 0.00
+     - 63.78
+     - 64.04
      - +0.26
      - +0.26
    * - ``hit_``
-     - 333.40
-     - 333.36
+     - 335.72
+     - 335.68
      - -0.05
      - +0.01
-     - 61.73
-     - 61.73
+     - 62.97
+     - 62.97
      - 0.00
      - +0.12
    * - ``sb_``
-     - 122.18
-     - 122.22
-     - +0.03
+     - 146.09
+     - 146.13
      - +0.04
-     - 56.53
-     - 56.53
+     - +0.04
+     - 57.83
+     - 57.83
      - 0.00
      - +0.60
    * - ``cpl_``
-     - 247.64
-     - 247.59
+     - 248.13
+     - 248.07
      - -0.06
      - -0.01
-     - 72.30
-     - 72.30
+     - 73.13
+     - 73.13
      - 0.00
      - +0.26
    * - ``miss_``
-     - 307.13
-     - 307.05
+     - 306.33
+     - 306.25
      - -0.09
      - -0.01
-     - 65.33
-     - 65.33
+     - 66.93
+     - 66.93
      - 0.00
      - +0.26
    * - ``ahb_``
-     - 832.75
-     - 832.65
-     - -0.09
+     - 830.33
+     - 830.25
+     - -0.08
      - +0.01
-     - 42.11
-     - 42.23
+     - 43.31
+     - 43.43
      - +0.12
      - +0.26
    * - ``scan_in``, ``scan_out``
-     - 211.54
-     - 211.56
+     - 212.56
+     - 212.58
      - +0.02
      - +0.02
-     - 63.20
-     - 63.31
+     - 62.00
+     - 62.11
      - +0.11
      - +0.25
 
 A positive difference is slack that the models promise and flat timing
 does not give. The largest is +0.60 ps of hold at ``sb_arready``, and the
-largest of setup +0.04 ps at ``sb_rdata[52]``. The other runs stay within
+largest of setup +0.04 ps at ``sb_rvalid``. The other runs stay within
 0.03 ps of these ranges (Clock and data edges at the pins).
 
 Up to release 1.3, ``sb_rvalid`` read 5.75 ps more hold slack at FF through
@@ -789,7 +789,7 @@ the pin down the notch's west edge to a wire buffer, and the model lumped
 the net's 19.11 fF, behind 1.70 kOhm of wire, into the pin. Release 1.4
 puts a BUFx4 beside the pin (``flow/port_buffers.rst``), so the pin carries
 0.53 fF and the long net lies behind the buffer, inside the arcs. The
-difference on route-10's block is +0.10 ps (150.16 against 150.07 ps with
+difference on route-11's block is +0.09 ps (133.51 against 133.42 ps with
 ideal edges), and ``sb_rvalid`` needs no rule of its own.
 
 Known risks, measured

@@ -151,3 +151,61 @@ DRT-1231 at a CRC cell's pin away from the two nets it routes, and the
 stage had no guard against it. It now clears the nets around such a pin
 and routes again, as the ECO and trunk ECO routes do (commit ``8cbed83``),
 and the build went on from the pin buffer stage.
+
+.. code-block:: text
+
+   port eco: detailed route 1 stopped on 1 pins without access, e.g. u_mover/u_crc/_3202_/B; 87 nets around them lost their wires
+   port eco: 4 markers left by the route
+   port eco: 289 router markers on the whole block
+   marker summary: 289 markers on the whole block, 289 checker artifacts, 0 confirmed on their own boxes
+   changed nets: 67 of 68361 signal nets differ in their routed shapes
+   port_eco_setup_wns: worst slack max 14.64        port_eco_hold_wns: worst slack min 6.24
+   port_eco_area: Design area 30549 um^2 45% utilization.
+
+The 65 nets besides the two halves of ``sb_rvalid`` are those cleared
+around the CRC cell's pin and taken up by the router, two leaf clock nets
+(``core_clk_gated_81`` and ``_82``) among them. The pin buffer's load is
+``u_mover/wire18447`` again, so ``[frozen]`` stays as it was, and the
+marker stage's stream checksum in ``checks/phys.mk`` is this build's.
+DFM rules 1, 2 and 3 hold on the final block (``make dfm_rules``: 350
+trunk nets with no shape below M6 outside pin access, 0 shapes on the
+1,113 reserved tracks, 19,209 padded cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-10
+     - route-11, second build
+     - route-11, fourth build
+   * - nets split after the ECO's route
+     - 0
+     - 38 (63 buffers)
+     - 38 (63 buffers)
+   * - worst data slew (SS, TT, FF)
+     - 322.2 ps at FF
+     - 292.9 ps at SS
+     - 293.2 ps at SS
+   * - worst register clock pin slew at TT
+     - 59.16 ps
+     - 60.88 ps
+     - 59.885 ps
+   * - setup at SS, final block
+     - +7.12 ps
+     - +11.62 ps
+     - +14.64 ps
+   * - hold at FF, final block
+     - +8.15 ps
+     - +7.64 ps
+     - +6.24 ps
+   * - router markers on the whole block (all artifacts)
+     - 299
+     - 295
+     - 289
+   * - area (``report_design_area``)
+     - 30,540 um2
+     - 30,549 um2
+     - 30,549 um2
+
+Not checked here: the stages before the ECO did not run again, and this
+build is the main build of the session, not a clean clone.

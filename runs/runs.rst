@@ -592,6 +592,16 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - nothing beyond the stock rules in 305 drawn windows and 212 stand-in windows; window 4,14 not checked (stand-in fails)
      - 30,540
      - ``drc-draws-2.rst``
+   * - route-11
+     - route-10's routed block from the ECO stage to the pin buffer stage, with the new slew stage after the ECO; built four times (split nets routed alone: 45 markers, stopped; full route: data slew met, one clock gate's pins at 60.88 ps at TT; clock gates sized up: DFM rule 1 broken at the trunk ends, stopped; leaf clock wires kept)
+     - 65,667
+     - +14.64 (the pin buffer stage's extraction)
+     - 0
+     - +6.24
+     - 0
+     - 0 router markers after the slew stage; 289 checker markers on the whole block, 0 confirmed; DFM rules 1 to 3 hold
+     - 30,549
+     - ``route-11.rst``
    * - signoff-14
      - the sign-off and own checks on route-11's second build
      - 65,667
@@ -602,3 +612,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF FAIL on clock pin slew at TT (8 pins, 60.88 ps) and on the pending row that nothing failed under; every own check passes
      - 30,549
      - ``signoff-14.rst``
+   * - signoff-15
+     - the sign-off and own checks on route-11's block
+     - 65,667
+     - +14.64
+     - 0
+     - +6.24
+     - 0
+     - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS (30 passed); clock pin slew 59.885 ps at TT against 60 ps
+     - 30,549
+     - ``signoff-15.rst``
