@@ -1,6 +1,109 @@
 Siaya-ZRR releases
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 is the commit titled "Release 1.6", with the block of run
+route-11 (``runs/route-11.rst``). Its RTL and constraints are release
+1.5's. Release 1.5's block passed the sign-off but failed DFM rule 1 at one
+place, and route-10, which mended that, missed the slew limit at FF on one
+scan enable net (322.2 ps against 320 ps), lengthened by the ECO's route
+after the ECO's own slew check. The flow changes:
+
+- A slew stage after the ECO (``make eco_slew``). It extracts the ECO's
+  block, and when a net is above 320 ps it splits every net above 270 ps
+  by location behind BUFx6f buffers and routes every signal net again, with
+  the trunks held and the leaf clock wires kept, at most twice. A TT session
+  records the worst register clock pin. On route-10's ECO block one net was
+  over the limit and 38 nets were split by 63 buffers.
+- The pin buffer stage's route clears the nets around a pin that the
+  router finds no access to (DRT-1231) and routes again, as the ECO and
+  trunk ECO routes do.
+
+Verdict
+~~~~~~~
+
+- ``signoff run signoff/zrr.toml --record`` on route-11's block, the steps
+  of ``make signoff`` run by hand beside the own checks (run signoff-15,
+  ``runs/signoff-15.rst``): ``SIGNOFF PASS zrr: 30 passed; not applicable:
+  antenna, levels, faults, record``.
+- Own checks: every own check passes and every bad case fails as it should, the top timed through the models within +0.60 ps of flat timing among them.
+- DFM rules 1, 2 and 3 hold: 350 trunk nets with no shape below M6 outside
+  pin access, 0 signal shapes on the 1,113 reserved M7 tracks, 19,209
+  padded cells with their padding.
+- ``frozen`` from the finish stage's database: every kept item holds, with
+  ``pin_buffer1`` and its load ``u_mover.wire18447`` under ``except``.
+- Router markers: 289 on the whole block, all checker artifacts, 0
+  confirmed on their own boxes.
+- DRC: the default draw only (140 of 696 windows), nothing beyond the stock rules. The seed draws and the stand-in of ``make drc_window_deck`` were not run on this stream.
+- The held configuration word reaches the core shadow 171.77 ps after its
+  fabric edge at the latest, +975.83 ps of slack against the 1176 ps bound
+  at SS (the pin buffer stage's timing report).
+- CI (``bash .ci/run``) with an empty ``HOME``: 5 of 5 steps in a clean
+  clone of ``0f70c0f``; the later commits change flow stages after global
+  placement, which CI does not run, and documents.
+- Not run for this release: ``make signoff`` in a clean clone and
+  ``signoff run --release``. The build ran from the ECO stage on in the
+  main build, whose earlier stages are route-10's and route-9's.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification
+     - release 1.6 (route-11)
+     - route-10
+   * - setup at SS
+     - 1.176 ns, 35 ps uncertainty
+     - +14.64 ps
+     - +7.12 ps
+   * - hold at FF
+     - 8 ps uncertainty
+     - +6.24 ps
+     - +8.15 ps
+   * - worst data slew
+     - 320 ps
+     - 293.2 ps at SS
+     - 322.2 ps at FF
+   * - worst register clock pin slew at TT
+     - 60 ps
+     - 59.885 ps
+     - 59.157 ps
+   * - core skew at SS, TT, FF
+     - 80 ps
+     - 71.2, 63.5, 60.0 ps
+     - 70.2, 62.6, 59.2 ps
+   * - core insertion delay at SS, TT, FF
+     - at most 350 ps
+     - 335.4, 276.7, 246.7 ps
+     - 334.6, 276.0, 246.1 ps
+   * - cells without taps and fill, SLVT share
+     - about 50,000; at most 25%
+     - 65,667; 17.3%
+     - 65,604; 17.3%
+   * - routed wire length
+     - 
+     - 892,980 um
+     - 895,150 um
+   * - power at the workload, IR drop VDD and VSS
+     - 3% per rail
+     - 148.4 mW, 1.09%, 1.04%
+     - 148.4 mW, 1.09%, 1.04%
+
+Open rows and known weaknesses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The register clock pin slew at TT has 0.115 ps of margin. The slew stage
+  sizes no clock gate, because every gate is a trunk load and the trunk
+  wires keep the trunk stage's pin access.
+- DRC is sampled by window (``drc_window_coverage`` in
+  ``signoff/pending``).
+- The marker stage's DRT-1231 guard has still not met a real stop.
+
 Release 1.5
 -----------
 
