@@ -36,13 +36,14 @@ Verdict
   ``pin_buffer1`` and its load ``u_mover.wire18447`` under ``except``.
 - Router markers: 289 on the whole block, all checker artifacts, 0
   confirmed on their own boxes.
-- DRC: the default draw only (140 of 696 windows), nothing beyond the stock rules. The seed draws and the stand-in of ``make drc_window_deck`` were not run on this stream.
+- DRC: the default draw and ``--seed 1`` and ``--seed 2`` (271 of 696
+  windows), nothing beyond the stock rules (``runs/drc-draws-3.rst``).
+  The stand-in of ``make drc_window_deck`` had not finished on this stream.
 - The held configuration word reaches the core shadow 171.77 ps after its
   fabric edge at the latest, +975.83 ps of slack against the 1176 ps bound
   at SS (the pin buffer stage's timing report).
 - CI (``bash .ci/run``) with an empty ``HOME``: 5 of 5 steps in a clean
-  clone of ``0f70c0f``; the later commits change flow stages after global
-  placement, which CI does not run, and documents.
+  clone of the release commit, about 9 minutes at three threads.
 - Not run for this release: ``make signoff`` in a clean clone and
   ``signoff run --release``. The build ran from the ECO stage on in the
   main build, whose earlier stages are route-10's and route-9's.

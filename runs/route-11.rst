@@ -12,7 +12,7 @@ ECO's own timing report already listed the 7 pins
 the net must be split.
 
 Route-11 builds from the ECO stage on, ``make gds views FLOW_THREADS=14``,
-three times. Everything before the ECO is route-10's (and route-9's before
+four times. Everything before the ECO is route-10's (and route-9's before
 the trunk stage).
 
 First build: the split nets routed alone

@@ -622,3 +622,13 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 0 routing rule violations; DRC (140 of 696 windows) and LVS clean; SIGNOFF PASS (30 passed); clock pin slew 59.885 ps at TT against 60 ps
      - 30,549
      - ``signoff-15.rst``
+   * - drc-draws-3
+     - DRC seed draws 1 and 2 on route-11's stream
+     - 65,667
+     - 
+     - 
+     - 
+     - 
+     - nothing beyond the stock rules in 271 drawn windows; the stand-in not finished
+     - 30,549
+     - ``drc-draws-3.rst``

@@ -115,5 +115,5 @@ The top timed through the models differs from flat timing by at most
 The survivor of the mutants is 101 at ``zone_next_valid`` again, which
 ``tb/README.rst`` describes.
 
-Not run here: the DRC seed draws and the stand-in on this stream, and
-``make signoff`` from a clean checkout.
+Not run here: ``make signoff`` from a clean checkout. The DRC seed draws
+are in ``runs/drc-draws-3.rst``.

@@ -42,9 +42,10 @@ fails as it should (`runs/signoff-15.rst`).
 
 DRC of the sign-off is sampled by window (the `tool:` row
 `drc_window_coverage` in `signoff/pending`). On route-11's stream the
-default draw of signoff-15 found nothing beyond the stock rules; the
-`--seed` draws and the project's stand-in (`make drc_window_deck`) have not
-run on it.
+default draw of signoff-15 and `--seed 1` and `--seed 2` reached 271 of
+the 696 windows and found nothing beyond the stock rules
+(`runs/drc-draws-3.rst`); the project's stand-in on the windows they
+missed has not finished.
 
 Release 1.6 (`doc/release.rst`) is route-11's block. It carries release
 1.5's RTL, which mends three faults of release 1.4 (the first error after
@@ -55,9 +56,8 @@ period, 1176 ps, in the constraints and the hand-off SDC. On route-11's
 block the word's latest arrival is 171.77 ps, +975.83 ps of slack at SS
 (the pin buffer stage's timing report of the final database). CI (`bash
 .ci/run`) passed 5 of 5 steps with an empty `HOME` in a clean clone of
-commit `0f70c0f`, in about 12 minutes at three threads beside the flow;
-the later commits change only flow stages after global placement, which
-CI does not run, and documents.
+commit `c17cc40` (Release 1.6), in about 9 minutes at three threads beside
+the DRC draws.
 
 ## Targets and results
 
@@ -86,7 +86,7 @@ CI does not run, and documents.
 | DFM rule 3, padding | holds | holds: 19,209 padded cells | `make dfm_rules` in signoff-15 |
 | stages after the finished block | cells, placement, clock tree, pins and outline as the finish stage wrote them, changes only where a stage names them | from the finish stage's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the base layers of the final stream equal the marker stage's outside the buffer's cells | signoff-15 (frozen), `make base_layers_check` |
 | routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 289 markers, all checker artifacts, 0 confirmed on their own boxes | route-11, signoff-15 |
-| DRC | no class beyond a stock block's | none beyond the stock rules in the default draw, 140 of the 696 windows of 10 um each; LVS clean (no device extraction in the kit) | signoff-15 |
+| DRC | no class beyond a stock block's | none beyond the stock rules in the default draw and `--seed 1` and `--seed 2`, 271 of the 696 windows of 10 um each; LVS clean (no device extraction in the kit) | signoff-15, drc-draws-3 |
 | scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-15 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-15 |
 | timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-15 |
@@ -149,12 +149,14 @@ Open:
   for the skew trim's gate sizes.
 - DRC is sampled (row `drc_window_coverage` in `signoff/pending`, a
   `tool:` row). The sign-off's deck runs on 140 of the die's 696 windows
-  of 10 um a draw. On route-11's stream the default draw found nothing
-  beyond the stock rules. The seed draws and the project's stand-in, `make
-  drc_window_deck`, have not run on it. On route-10's stream they reached
-  305 drawn windows and 212 more, and the stand-in failed on window 4,14,
-  which it could not check (`runs/drc-draws-2.rst`). The macro windows
-  without signal metal and the notch are checked by neither.
+  of 10 um a draw. On route-11's stream the default draw and `--seed 1`
+  and `--seed 2` found nothing beyond the stock rules (271 windows
+  together, `runs/drc-draws-3.rst`). The project's stand-in, `make
+  drc_window_deck`, on the 203 windows with cells or signal metal that
+  they missed, was started and has not finished. On route-10's stream it
+  could not check window 4,14, whose latch-up rerun was killed by the OOM
+  killer (`runs/drc-draws-2.rst`). The macro windows without signal metal
+  and the notch are checked by neither.
 - The router's whole-block check reports 289 markers, all checker
   artifacts by the recheck on their own boxes; the marker stage's bar is 0
   confirmed. Its ability to confirm a real fault was shown on M3 for every
