@@ -55,11 +55,13 @@ and its block from the new scripts is byte-identical to route-10's
 (SHA-256 ``a60efc2b098ac26c``).
 
 The stage's final check was seen to fail on route-10's ECO block
-(``ECO_SLEW_ROUND=3`` on that block and its extraction):
+(``ECO_SLEW_ROUND=3`` on that block and its extraction), with this build's
+script and again with the final one of commit ``e4fa230``:
 
 .. code-block:: text
 
    Error: eco_slew.tcl, 39 eco slew: 1 nets above the 320 ps limit after two splits, e.g. net15037
+   Error: eco_slew.tcl, 53 eco slew: 1 nets above the 320 ps limit after two splits, e.g. net15037
 
 .. code-block:: text
 
