@@ -38,7 +38,8 @@ Verdict
   confirmed on their own boxes.
 - DRC: the default draw and ``--seed 1`` and ``--seed 2`` (271 of 696
   windows), nothing beyond the stock rules (``runs/drc-draws-3.rst``).
-  The stand-in of ``make drc_window_deck`` had not finished on this stream.
+  The stand-in of ``make drc_window_deck`` checked the 213 other windows
+  with cells or signal metal, with nothing beyond the stock rules.
 - The held configuration word reaches the core shadow 171.77 ps after its
   fabric edge at the latest, +975.83 ps of slack against the 1176 ps bound
   at SS (the pin buffer stage's timing report).

@@ -41,11 +41,29 @@ nothing beyond the stock rules (47,469 to 48,427 stock markers a draw).
 ``runs/drc-draws-3/windows.txt`` names every window of each draw and the
 windows never drawn, by what they hold.
 
+The stand-in
+------------
+
+``make drc_window_deck DRC_DRAWS="build/signoff/zrr
+build/signoff/drc/seed_1 build/signoff/drc/seed_2" PHYS_THREADS=8`` ran
+the flow's KLayout deck on every window that the three draws missed and
+that holds standard cells or signal metal: 169 standard-cell windows, 34
+windows of signal metal over macros, and the windows whose drawn name a
+neighbour shares, 213 in all. It took 45 minutes in eight processes with
+nothing else running, and checked every window, window 4,14 among them,
+whose 30 um latch-up rerun the OOM killer had stopped on route-10's
+stream (``runs/drc-draws-3/deck_result.txt``)::
+
+   drc window deck: 213 windows, 0 with a rule beyond the stock rules, 0 not checked
+   drc window deck: PASS
+
+Every window in which the deck reported ``ACTIVE.LUP.1`` (37) was written
+again with the 30 um margin of the rule, and none reported it then.
+
 Not checked
 -----------
 
-- The 169 standard-cell windows and 34 windows of signal metal over
-  macros that no draw reached. The project's stand-in, ``make
-  drc_window_deck``, was started on them after the draws; its result is
-  not part of this record.
-- The macro windows without signal metal (127) and the notch (99).
+- The macro windows without signal metal (127) and the notch (99), by a
+  draw or by the stand-in.
+- The stand-in is the kit's deck run by the project, not the sign-off, so
+  ``signoff/pending`` keeps its ``tool:`` row.

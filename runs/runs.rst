@@ -623,12 +623,12 @@ parasitics. Cell counts leave out taps and fill. Area is OpenROAD's
      - 30,549
      - ``signoff-15.rst``
    * - drc-draws-3
-     - DRC seed draws 1 and 2 on route-11's stream
+     - DRC seed draws 1 and 2 and the project's stand-in on route-11's stream
      - 65,667
      - 
      - 
      - 
      - 
-     - nothing beyond the stock rules in 271 drawn windows; the stand-in not finished
+     - nothing beyond the stock rules in 271 drawn windows and 213 stand-in windows; stand-in passes
      - 30,549
      - ``drc-draws-3.rst``

@@ -44,8 +44,9 @@ DRC of the sign-off is sampled by window (the `tool:` row
 `drc_window_coverage` in `signoff/pending`). On route-11's stream the
 default draw of signoff-15 and `--seed 1` and `--seed 2` reached 271 of
 the 696 windows and found nothing beyond the stock rules
-(`runs/drc-draws-3.rst`); the project's stand-in on the windows they
-missed has not finished.
+(`runs/drc-draws-3.rst`). The project's stand-in, `make
+drc_window_deck`, ran the kit's deck on the 213 windows with cells or
+signal metal that they missed and found nothing beyond the stock rules.
 
 Release 1.6 (`doc/release.rst`) is route-11's block. It carries release
 1.5's RTL, which mends three faults of release 1.4 (the first error after
@@ -86,7 +87,7 @@ the DRC draws.
 | DFM rule 3, padding | holds | holds: 19,209 padded cells | `make dfm_rules` in signoff-15 |
 | stages after the finished block | cells, placement, clock tree, pins and outline as the finish stage wrote them, changes only where a stage names them | from the finish stage's database the netlist, logic, placement, clock tree, pins and outline hold with the pin buffer and its load excepted; the base layers of the final stream equal the marker stage's outside the buffer's cells | signoff-15 (frozen), `make base_layers_check` |
 | routing | no opens, no markers | 0 open nets, 0 rule violations in the sign-off; the router's whole-block check finds 289 markers, all checker artifacts, 0 confirmed on their own boxes | route-11, signoff-15 |
-| DRC | no class beyond a stock block's | none beyond the stock rules in the default draw and `--seed 1` and `--seed 2`, 271 of the 696 windows of 10 um each; LVS clean (no device extraction in the kit) | signoff-15, drc-draws-3 |
+| DRC | no class beyond a stock block's | none beyond the stock rules in the default draw and `--seed 1` and `--seed 2`, 271 of the 696 windows of 10 um each, nor in the project's stand-in on the 213 other windows with cells or signal metal; LVS clean (no device extraction in the kit) | signoff-15, drc-draws-3 |
 | scan chains | 16, shifting | 16 chains of 9,353 flops shift as stitched, every flop at its position in `views/zrr.scandef` | `make scan_shift_sim` in signoff-15 |
 | control outputs after reset | known | every control output known after reset | `make reset_four_state` in signoff-15 |
 | timing models | within 2 ps or 0.5% of the block, transitions within 5 ps | pass at SS, TT and FF for the late and the early models: 47,024 figures each | `make liberty_check` in signoff-15 |
@@ -151,12 +152,11 @@ Open:
   `tool:` row). The sign-off's deck runs on 140 of the die's 696 windows
   of 10 um a draw. On route-11's stream the default draw and `--seed 1`
   and `--seed 2` found nothing beyond the stock rules (271 windows
-  together, `runs/drc-draws-3.rst`). The project's stand-in, `make
-  drc_window_deck`, on the 203 windows with cells or signal metal that
-  they missed, was started and has not finished. On route-10's stream it
-  could not check window 4,14, whose latch-up rerun was killed by the OOM
-  killer (`runs/drc-draws-2.rst`). The macro windows without signal metal
-  and the notch are checked by neither.
+  together, `runs/drc-draws-3.rst`), and the project's stand-in, `make
+  drc_window_deck`, passes on the 213 windows with cells or signal metal
+  that they missed. The stand-in is not the sign-off, so the row stays.
+  The macro windows without signal metal and the notch are checked by
+  neither.
 - The router's whole-block check reports 289 markers, all checker
   artifacts by the recheck on their own boxes; the marker stage's bar is 0
   confirmed. Its ability to confirm a real fault was shown on M3 for every
