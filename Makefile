@@ -170,6 +170,7 @@ include flow/port_eco.mk
 include flow/views.mk
 include checks/sim.mk
 include checks/phys.mk
+include checks/lanes.mk
 include model/murphi/Makefile
 
 # SIGN-OFF
@@ -181,13 +182,13 @@ include model/murphi/Makefile
 SIGNOFF_OUT ?= build/signoff/zrr
 SIGNOFF_FLAGS ?= --record
 OWN_CHECKS = floorplan_check_final scan_shift_sim reset_four_state clock_tree_check dfm_rules block_figures \
-  liberty_check top_timing_compare base_layers_check
+  liberty_check top_timing_compare base_layers_check bench_lanes
 # The marker stage's own bad case (make marker_eco_bad_case) routes a block
 # again and needs about 40 minutes and 19 GB, so it runs on its own.
 OWN_BAD_CASES = floorplan_check_bad_case stream_check_bad_case scan_shift_sim_bad_case scan_order_bad_case \
   reset_four_state_bad_case clock_tree_check_bad_case dfm_rules_bad_case block_figures_bad_case \
   views_lef_check_bad_case liberty_check_bad_case top_timing_compare_bad_case base_layers_check_bad_case \
-  marker_recheck_bad_case port_nets_bad_case
+  marker_recheck_bad_case port_nets_bad_case bench_lanes_bad_case
 
 .PHONY: signoff own_checks own_bad_cases floorplan_check_final
 signoff:

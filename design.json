@@ -57,6 +57,7 @@
       "tb/zrr_tb_buffer.sv",
       "tb/zrr_tb_ahb.sv",
       "tb/zrr_tb_scoreboard.sv",
+      "tb/zrr_tb_env.sv",
       "tb/zrr_tb.sv"
     ],
     "inc": [],

@@ -157,7 +157,9 @@ after reset works from any power-up contents. Roots, leaves and payloads
 need no flag, because the lookup reads only the live ring.
 
 The RTL keeps ``LOOKUP_PIPES`` as a parameter of 1 to 4, and the delivered
-block is built, verified and laid out with 1. With 2 or more, each pipeline
+block is built, verified and laid out with 1. Builds of 2, 3 and 4 are
+simulated with the bench's lanes case (``make bench_lanes``, in CI), and
+the flow builds only 1. With 2 or more, each pipeline
 has its own pointer file, root and four single-macro banks, with
 ``q = z / P``. Two pipelines therefore also come to 21 macros, while 3 and 4
 add ten macros for each further pipeline.

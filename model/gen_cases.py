@@ -8,7 +8,6 @@ from pathlib import Path
 from zrr_model import (APPEND_MAX, BAD, BUSY, END, FULL, OK, OP_APPEND, OP_READ, OP_UNDEFINED,
                        OP_ZONE_SET, QUEUE_ENTRIES, RANGES_PER_ZONE, Resolver, read_spacing)
 
-PIPES = 1
 BUFFER_SLOTS = 0xF00000 // 512
 CASE_LIMIT = 1 << 17
 
@@ -110,17 +109,18 @@ class Ambiguous(Exception):
 
 
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, pipes=1):
         self.name = name
+        self.pipes = pipes
         self.rng = random.Random(seed)
-        self.model = Resolver(PIPES)
+        self.model = Resolver(pipes)
         self.records = []
         self.known = [0] * 128  # ranges known to be released, from waited frees
         self.returnable = set()
         self.used_slots = set()
         self.next_stripe = 0
-        self.read_tags = [0] * PIPES
-        self.other_tags = [0x80] * PIPES
+        self.read_tags = [0] * pipes
+        self.other_tags = [0x80] * pipes
         self.last_cmd = None
         self.stripe_last = {}  # the last append that carried each stripe tag
         self.blocked = set()  # tags that may still be held from before a core reset
@@ -196,7 +196,7 @@ class Case:
 
     # COMMANDS
     def command(self, op, zone, offset=0, count=0, buffer=0, stripe=0, lane=None, tag=None):
-        lane = zone % PIPES if lane is None else lane
+        lane = zone % self.pipes if lane is None else lane
         tag = self.command_tag(lane, op) if tag is None else tag
         status = cpl_offset = hit_min = hit_max = hit_end = error = 0
         blocks = []
@@ -209,7 +209,7 @@ class Case:
                 hit_min, hit_max, hit_end = earliest.hit_first, latest.hit_first, latest.hit_end
                 blocks = earliest.blocks
         else:
-            if lane == zone % PIPES and op in (OP_APPEND, OP_ZONE_SET):
+            if lane == zone % self.pipes and op in (OP_APPEND, OP_ZONE_SET):
                 fewest, most = self.held_bounds(zone)
                 if op == OP_APPEND and count and (fewest >= RANGES_PER_ZONE) != (most >= RANGES_PER_ZONE):
                     raise Ambiguous(f"append to zone {zone}: FULL depends on release timing")
@@ -362,7 +362,7 @@ class Case:
         assert self.spacing is None, f"{self.name}: a core reset in a read spacing stretch"
         self.reset(RESET_CORE, delay, length, phase)
         if self.completions_waiting is not None:
-            self.completions_waiting = [0] * PIPES
+            self.completions_waiting = [0] * self.pipes
         self.blocked |= set(self.model.stripes) | self.returnable | set(self.stripe_last)
         self.model.core_reset()
         self.known = [0] * 128
@@ -399,7 +399,7 @@ class Case:
         self.wait_returnable()
         self.drain()
         self.traffic(gap=0, cpl_ready=0)
-        self.completions_waiting = [0] * PIPES
+        self.completions_waiting = [0] * self.pipes
 
     def take_completions(self):
         self.traffic(gap=0)
@@ -494,7 +494,7 @@ def second_slots(case, zones):
 def case_basic(case):
     rng = case.rng
     case.traffic(gap=30, hit_ready=90, cpl_ready=90, miss_ready=90, r_latency=4, r_ready=90)
-    case.ahb_read(REG_ID, 0x5A520100 | PIPES)
+    case.ahb_read(REG_ID, 0x5A520100 | case.pipes)
     case.ahb_read(REG_CONTROL, CONTROL_RESET)
     case.ahb_write(REG_CONTROL, 0x00000357)
     case.ahb_read(REG_CONTROL, 0x00000357)
@@ -1992,6 +1992,98 @@ def case_ready(case):
     case.finish()
 
 
+# LANES
+def case_lanes(case):
+    """Each lane's own pointer file, root and banks, the lane checks and the lane field of hit_tuser.
+
+    With two or more lanes every bank of a pipeline is one macro. One zone of each
+    lane takes 64 one-block ranges (every leaf word, slot and bank), and the zones
+    whose words differ from one word in one bit take 16 each. Every block is read
+    back as a hit after the appends have completed, so that its range end and its
+    buffer address come from the macros and not from the C5 forwarding.
+    """
+    pipes = case.pipes
+    case.traffic(gap=0, r_latency=2)
+    case.ahb_read(REG_ID, 0x5A520100 | pipes)
+    case.ahb_write(REG_CONTROL, 0x00000357)
+    case.settle()
+
+    # every leaf word, slot and bank of one zone a lane
+    full = [10 * pipes + lane for lane in range(pipes)]
+    stripes = {zone: [case.alloc_stripe() for _ in range(4)] for zone in full}
+    for index in range(64):
+        for zone in full:
+            buffer = case.alloc_buffer(1 + index % 3)
+            case.append(zone, 1, stripe=stripes[zone][index // 16], buffer=buffer, expect=OK)
+
+    # words one bit away from word 21, in each lane
+    word_bits = (-(-128 // pipes) - 1).bit_length()
+    words = [21] + [21 ^ (1 << bit) for bit in range(word_bits)]
+    near = [word * pipes + lane for word in words for lane in range(pipes) if word * pipes + lane < 128]
+    near_stripes = {zone: case.alloc_stripe() for zone in near}
+    for _ in range(16):
+        for zone in near:
+            case.append(zone, 1, stripe=near_stripes[zone], buffer=case.alloc_buffer(1), expect=OK)
+
+    # read back from the macros, the lanes side by side
+    case.wait(W_RESULTS)
+    case.cycles(20)
+    for offset in range(64):
+        for zone in full:
+            case.read(zone, offset, 1)
+    for offset in (0, 8):
+        for zone in near:
+            case.read(zone, offset, 8)
+
+    # commands on the wrong lane, then on the right one
+    for lane in range(pipes):
+        zone = full[(lane + 1) % pipes]
+        case.read(zone, 0, 8, lane=lane)
+        case.append(zone, 1, lane=lane, expect=BAD)
+        case.zone_set(zone, 0, lane=lane, expect=BAD)
+        case.read(zone, 0, 8)
+
+    # the first stripe of each full zone, then reads across the new heads
+    case.drain()
+    for zone in full:
+        case.done(stripes[zone][0])
+    for zone in full:
+        case.wait_free(stripes[zone][0])
+        case.read(zone, 12, 8)
+
+    # done events of unused tags are returned within 24 (P + 3) cycles
+    for _ in range(pipes):
+        case.done(case.alloc_stripe())
+    case.wait_returnable()
+
+    # a failed block on each lane sets the error bit above the lane field
+    for lane in range(pipes):
+        zone = 2 * pipes + lane
+        case.append(zone, 2, buffer=(ERROR_CRC << 16) | (0x100 * lane), expect=OK)
+        case.read(zone, 0, 2)
+    case.drain()
+    case.settle()
+    case.ahb_check()
+    case.ahb_write(REG_IRQ, 0x7)
+
+    # a zone set on each lane
+    for lane in range(pipes):
+        zone = near[lane]
+        case.release_all(zone)
+        case.zone_set(zone, 5000, expect=OK)
+        case.append(zone, 3, expect=OK)
+        case.read(zone, 4998, 8)
+
+    # mixed traffic on every lane with back-pressure everywhere
+    case.traffic(gap=15, hit_ready=85, hit_stretch=20, cpl_ready=80, miss_ready=80, ar_ready=80,
+                 r_latency=5, r_ready=85, free_ready=70, done_gap=30, back_stretch=4)
+    zones = [word * pipes + lane for word in (3, 4) for lane in range(pipes)]
+    workload_mix(case, zones, 150 * pipes, 0.2)
+    for zone in sorted(set(full + near + zones + [2 * pipes + lane for lane in range(pipes)])):
+        case.release_all(zone)
+    case.finish()
+
+
 CASES = {
     "basic": case_basic,
     "limits": case_limits,
@@ -2007,18 +2099,27 @@ CASES = {
     "ready": case_ready,
 }
 
+# Cases for builds with LOOKUP_PIPES above 1, by name: the case and its lane count.
+LANE_CASES = {
+    "lanes2": (case_lanes, 2),
+    "lanes3": (case_lanes, 3),
+    "lanes4": (case_lanes, 4),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench case files from the reference model.")
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parents[1] / "tests" / "cases")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("names", nargs="*", default=sorted(CASES))
+    parser.add_argument("names", nargs="*", default=sorted(CASES) + sorted(LANE_CASES))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+    names = sorted(CASES) + sorted(LANE_CASES)
     for name in args.names:
         # the seed follows the name, so that one case can be written alone
-        case = Case(name, args.seed * 1000 + sorted(CASES).index(name))
-        CASES[name](case)
+        function, pipes = LANE_CASES.get(name, (CASES.get(name), 1))
+        case = Case(name, args.seed * 1000 + names.index(name), pipes)
+        function(case)
         case.write(args.out / f"{name}.hex")
         print(f"{name}: {len(case.records)} records", file=sys.stderr)
 

@@ -1,5 +1,6 @@
 module zrr_tb_scoreboard #(
-  parameter int LANES = 1
+  parameter int LANES = 1,
+  localparam int TUSER_BITS = (LANES > 1) ? 14 : 12
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -9,7 +10,7 @@ module zrr_tb_scoreboard #(
 
   input  logic [LANES-1:0]    cmd_valid,
   input  logic [LANES-1:0]    cmd_ready,
-  input  int                  cmd_index,
+  input  logic [32*LANES-1:0] cmd_index,
 
   input  logic [LANES-1:0]    cpl_valid,
   input  logic [LANES-1:0]    cpl_ready,
@@ -28,7 +29,7 @@ module zrr_tb_scoreboard #(
   input  logic         hit_tready,
   input  logic [255:0] hit_tdata,
   input  logic         hit_tlast,
-  input  logic [11:0]  hit_tuser,
+  input  logic [TUSER_BITS-1:0] hit_tuser,
 
   input  logic         sb_arvalid,
   input  logic         sb_arready,
@@ -60,7 +61,10 @@ module zrr_tb_scoreboard #(
 
   // A done stripe with no inserted blocks is returned within this many cycles
   // after its sb_done, not counting cycles in which sb_free stalls.
-  localparam int EMPTY_FREE_CYCLES = 96;
+  localparam int EMPTY_FREE_CYCLES = 24 * (LANES + 3);
+
+  // The lane field of hit_tuser sits between the position and the error bit.
+  localparam int ERROR_BIT = TUSER_BITS - 1;
 
   logic [127:0] case_mem [CASE_SIZE];
 
@@ -79,13 +83,13 @@ module zrr_tb_scoreboard #(
   bit result_seen [CASE_SIZE];
 
   // PER LANE
-  // The queue arrays have one spare entry, because Verilator 5.046 loses the
-  // contents of an array of a single queue indexed by a variable.
-  int cpl_queue [LANES+1][$];
-  int miss_queue [LANES+1][$];
-  int hit_queue [LANES+1][$];
+  // Dynamic arrays of queues, because Verilator 5.046 pushes into the wrong
+  // queue of a fixed-size array of queues indexed by a variable.
+  int cpl_queue [][$];
+  int miss_queue [][$];
+  int hit_queue [][$];
   int last_miss_low [LANES];
-  int second_slot [LANES+1][$];  // cycles in which an accepted append takes its second slot
+  int second_slot [][$];  // cycles in which an accepted append takes its second slot
 
   // PER STRIPE TAG
   int tag_state [256];
@@ -114,7 +118,7 @@ module zrr_tb_scoreboard #(
   int hit_index;
   int hit_position;
   logic [23:0] hit_address;
-  logic [10:0] hit_fields;
+  logic [ERROR_BIT-1:0] hit_fields;
 
   // DONE EVENTS OF THE CONTROLLER
   int done_tags [$];
@@ -152,7 +156,7 @@ module zrr_tb_scoreboard #(
   bit previous_free_hold;
   logic [27*LANES-1:0] previous_cpl;
   logic [19*LANES-1:0] previous_miss;
-  logic [268:0] previous_hit;
+  logic [256+TUSER_BITS:0] previous_hit;
   logic [55:0] previous_ar;
   logic [7:0] previous_free;
 
@@ -211,6 +215,10 @@ module zrr_tb_scoreboard #(
   bit trace;
 
   initial begin
+    cpl_queue = new[LANES];
+    miss_queue = new[LANES];
+    hit_queue = new[LANES];
+    second_slot = new[LANES];
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     trace = $test$plusargs("trace");
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
@@ -831,18 +839,22 @@ module zrr_tb_scoreboard #(
     int tag;
     int position;
     string name;
-    lane = 0;
+    lane = (LANES > 1) ? int'((hit_tuser >> 11) & 3) : 0;
     tag = int'(hit_tuser[7:0]);
     position = int'(hit_tuser[10:8]);
+    if (lane >= LANES) begin
+      fail($sformatf("hit stream: lane field %0d", lane));
+      lane = 0;
+    end
     if (hit_beat == 0) begin
       if (trace) $display("[%0d] hit block lane %0d tag %0d position %0d word 0x%08h", cycle, lane, tag, position, hit_tdata[31:0]);
-      hit_fields = hit_tuser[10:0];
+      hit_fields = hit_tuser[ERROR_BIT-1:0];
       block_start(lane, tag, position);
       // The stretch is timed from the second block, after the buffer has filled.
       if (mover_marking && mover_first < 0 && mover_started) mover_first = cycle;
       if (mover_marking) mover_started = 1'b1;
     end else begin
-      expect_true(hit_tuser[10:0] == hit_fields, "hit stream: tuser changes inside a block");
+      expect_true(hit_tuser[ERROR_BIT-1:0] == hit_fields, "hit stream: tuser changes inside a block");
     end
     name = $sformatf("hit block lane %0d tag %0d position %0d address 0x%06h beat %0d", lane, tag, position, hit_address, hit_beat);
     if (hit_index >= 0) begin
@@ -851,11 +863,11 @@ module zrr_tb_scoreboard #(
     end
     expect_true(hit_tlast == (hit_beat == 127), $sformatf("%s: tlast %0d", name, hit_tlast));
     if (hit_beat == 127) begin
-      expect_true(hit_tuser[11] == block_error(hit_address), $sformatf("%s: error bit %0d", name, hit_tuser[11]));
+      expect_true(hit_tuser[ERROR_BIT] == block_error(hit_address), $sformatf("%s: error bit %0d", name, hit_tuser[ERROR_BIT]));
       block_end(lane);
       hit_beat = 0;
     end else begin
-      expect_true(!hit_tuser[11], $sformatf("%s: error bit before the last beat", name));
+      expect_true(!hit_tuser[ERROR_BIT], $sformatf("%s: error bit before the last beat", name));
       hit_beat = hit_beat + 1;
     end
   endfunction
@@ -1059,7 +1071,7 @@ module zrr_tb_scoreboard #(
 
       // commands
       for (int lane = 0; lane < LANES; lane++) begin
-        if (cmd_valid[lane] && cmd_ready[lane]) accept(lane, cmd_index);
+        if (cmd_valid[lane] && cmd_ready[lane]) accept(lane, int'(cmd_index[32*lane +: 32]));
         if (spacing_marking && spacing_expected == 0 && cmd_valid[lane] && !cmd_ready[lane]) begin
           spacing_refused[lane] = spacing_refused[lane] + 1;
           spacing_checks = spacing_checks + 1;

@@ -102,7 +102,10 @@ Closed:
   (`doc/design_review.rst`) and integration notes (`doc/integration.rst`).
 - RTL frozen at commit `e635c41`. The bench, coverage (975 of 975 lines,
   363 of 363 branches), mutant, equivalence, gate-level and crossing checks
-  of the sign-off pass.
+  of the sign-off pass. These run the delivered build of one lane. Builds
+  of 2, 3 and 4 lanes run the bench's lanes case (`make bench_lanes`, in
+  CI), which fails on a payload bank left undriven in those builds (`make
+  bench_lanes_bad_case`); they get no coverage or mutants (`tb/README.rst`).
 - Two Murphi models (`make model`, outside CI): five configurations pass,
   each under five minutes, and sixteen fault switches each give a trace.
 - Floorplan for one pipeline from the data flow, with an even spread of
@@ -198,7 +201,7 @@ the rest is an argument from the RTL.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, top `zrr` |
 | `sim/` | simulation models of the SRAM macros and the clock gate cell |
-| `tb/` | top-level testbench, and unit benches under `tb/unit/` |
+| `tb/` | top-level testbench (one lane for the sign-off, 2 to 4 lanes for `make bench_lanes`), and unit benches under `tb/unit/` |
 | `model/` | Python reference model, case generator, Murphi models |
 | `tests/` | pytest of the model, generated cases in `tests/cases/` |
 | `constraints/` | SDC by mode (`func`, `shift`) |
@@ -220,7 +223,8 @@ models.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `bash .ci/run` | the landing checks: model tests, `signoff run signoff/zrr.toml --only lock,design,bench,coverage,mutants`, the bench at two to four lanes, the flow through global placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make bench_lanes`, `make bench_lanes_bad_case` | the bench's lanes case on builds with `LOOKUP_PIPES` of 2, 3 and 4, and its bad case (a payload bank left undriven) |
 | `make place` | synthesis to placed and repaired database under `build/flow/` |
 | `make gds views` | every stage to the finished block (route, ECO, slew, markers, finish), the trunk ECO, the marker stage, the pin buffer stage, the GDS and the hand-off views |
 | `make trunk_eco`, `make marker_eco`, `make port_eco` | one of the metal-only stages after the finish stage, with the stages before it |
