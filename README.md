@@ -58,7 +58,11 @@ block the word's latest arrival is 171.77 ps, +975.83 ps of slack at SS
 (the pin buffer stage's timing report of the final database). CI (`bash
 .ci/run`) passed 5 of 5 steps with an empty `HOME` in a clean clone of
 commit `c17cc40` (Release 1.6), in about 9 minutes at three threads beside
-the DRC draws.
+the DRC draws. Commit `7fa5643` added the bench at two to four lanes as a
+sixth step, and CI passed 6 of 6 in a clean clone of it with an empty
+`HOME`, in about 15 minutes at eight threads (the lanes step 70 s). That
+commit changes no RTL, constraint or flow script, so route-11's block and
+the figures below stand for it.
 
 ## Targets and results
 
